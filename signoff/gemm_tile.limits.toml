@@ -1,0 +1,27 @@
+# Erythrite-GEMM PE tile: limits from the specification.
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 28,000 cells of a tile with four PE columns.
+cells = 56000
+
+# The tile's share of the 3% static drop; the engine grid has the rest.
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
