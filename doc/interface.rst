@@ -1,0 +1,241 @@
+Erythrite-GEMM interface
+========================
+
+This page specifies what is seen at the ports and in the registers of ``gemm_engine`` and of its hardened tile ``gemm_tile``.
+It is complete enough to write a testbench from, without the RTL.
+``PE_COLS`` (C) is 4, so the array has 8 rows and 16 columns.
+
+Data formats
+------------
+
+An activation and a weight are BF16 (sign, 8-bit exponent, 7-bit fraction).
+A partial sum is FP32.
+Bit ``16r+15:16r`` of a 128-bit activation or operand beat belongs to array row r, and bit ``32c+31:32c`` of a south beat to array column c.
+
+Assignment word (``asg_data``):
+
+======  ===============  ============================================
+Bits    Field            Meaning
+======  ===============  ============================================
+31      ``LAST``         last word of the stream
+30:22   reserved         ignored
+21:16   ``EXPERT``       local expert, 0 to 63
+15:0    ``TOKEN_BLOCK``  token-block index
+======  ===============  ============================================
+
+Arithmetic
+----------
+
+Each processing element (PE) at array row r and column c computes ``s_out = s_in + a * w``, where ``a`` is the token's activation for row r, ``w`` is the stationary weight of that PE, and ``s_in`` is the sum from row r - 1.
+Row 0 starts from +0.0, so column c of a south beat is the sum over rows 0 to 7 taken in that order, with one rounding per row.
+
+One step is defined on exact values:
+
+1. A BF16 input with exponent field 0 reads as zero of its sign, whatever its fraction.
+   An FP32 ``s_in`` with exponent field 0 also reads as zero of its sign.
+2. If any input is NaN, or the product is infinity times zero, or an infinite product meets an infinite ``s_in`` of the other sign, the result is the quiet NaN ``0x7FC00000``.
+3. Otherwise, if the product or ``s_in`` is infinite, the result is that infinity.
+4. Otherwise the exact sum ``S = a * w + s_in`` is formed without any intermediate rounding.
+   If S is zero, the result is -0.0 when the product and ``s_in`` are both negative zeros, and +0.0 otherwise.
+5. S is rounded to 24 significant bits, to nearest with ties to even, with an unbounded exponent.
+   If the rounded magnitude is 2^128 or more, the result is infinity of the sign of S.
+   If it is below 2^-126, the result is zero of the sign of S (flush after rounding).
+   Otherwise it is the FP32 value.
+
+The reference model in ``model/`` implements exactly these steps, and the testbench compares every south beat with it bit for bit.
+
+List build
+----------
+
+A ``BUILD`` job raises ``asg_ready`` and takes assignment words until it accepts one with ``LAST`` set.
+Words are numbered in arrival order from 0, counting only the words that are kept.
+
+* A word whose ``TOKEN_BLOCK`` is smaller than that of the last kept word is dropped and sets ``ERR_ORDER``.
+* A word that arrives after 256 words have been kept is dropped and sets ``ERR_OVERFLOW`` only, whatever its token block.
+* A dropped word with ``LAST`` set still ends the intake, and no word after ``LAST`` is taken.
+* The first word is always kept, so a built list holds 1 to 256 entries.
+* Equal token blocks, and the same pair twice, are allowed and make separate blocks.
+
+Once the intake ends, ``BLOCKS`` (N) is the number of kept words.
+The row-ordered list holds the kept words sorted by expert, and by arrival within one expert.
+The slot of a word is its position in that list, ``rowptr[e] + j`` for the j-th kept word of expert e, where ``rowptr`` is the exclusive prefix sum of the per-expert counts.
+The column-ordered list is the kept words in arrival order, each with its slot (the transpose index).
+The list stays valid until the next ``BUILD`` or a core reset.
+
+Walk
+----
+
+A ``WALK`` job processes the list in the order that ``ORDER`` selects:
+
+=========  ====================  ==========================================
+``ORDER``  Block k of the walk   Operand base of block k
+=========  ====================  ==========================================
+0 (row)    slot k                ``OPBASE_ROW + expert * 256``
+1 (column) arrival k             ``OPBASE_COL + slot * 256``
+=========  ====================  ==========================================
+
+For each block the engine requests 16 operand beats, beat c at byte address ``base + 16 * c`` (a 40-bit sum, modulo 2^40), in the order c = 0 to 15.
+Both operand bases must be multiples of 16.
+Beat c holds column c of the block's weights, and bits ``16r+15:16r`` go to the PE at row r and column c.
+
+The west stream carries the walk's blocks in walk order.
+Each beat is one token, and ``west_act_last`` marks the last token of a block.
+The k-th block of the stream (counted from the first beat accepted after the walk starts, or waiting in the engine when it starts) is multiplied with the operand of block k.
+For every token the engine sends one south beat with the 16 column sums, in token order, with ``south_psum_last`` equal to the token's ``west_act_last``.
+The walk is done after the south beat of the last token of block N - 1.
+
+Every west beat that enters the array also leaves on the east port, unchanged and in order.
+When neither side stalls and the block's weights are loaded, a beat that the west port accepts at clock edge t is presented on the east port from edge t + 2, three cycles after it was first presented on the west port.
+It passes exactly three registers (west, centre and east).
+West beats that arrive while no walk needs them wait in the engine (``west_act_ready`` falls once its input buffer is full).
+
+Ports of ``gemm_engine``
+------------------------
+
+All signals are active high unless named ``_n``.
+Valid/ready pairs transfer at a rising clock edge at which both are 1.
+Once raised, an engine output valid stays raised, with its data unchanged, until the transfer.
+
+=========================  ===  =====  ==========  =================================================
+Port                       Dir  Width  Clock       Meaning
+=========================  ===  =====  ==========  =================================================
+``core_clk``               in   1                  core clock, 800 MHz
+``core_rst_n``             in   1      async       core reset, asserted asynchronously
+``fabric_clk``             in   1                  configuration clock, 500 MHz, asynchronous to core
+``fabric_rst_n``           in   1      fabric      configuration reset, synchronous like HRESETn
+``west_act_valid``         in   1      core        west beat valid
+``west_act_last``          in   1      core        last token of a block
+``west_act_data``          in   128    core        eight BF16 activations
+``west_act_ready``         out  1      core        from a register
+``east_act_valid``         out  1      core        east beat valid
+``east_act_last``          out  1      core
+``east_act_data``          out  128    core
+``east_act_ready``         in   1      core
+``south_psum_valid``       out  1      core        one beat per token, no back-pressure
+``south_psum_last``        out  1      core
+``south_psum_data``        out  512    core        sixteen FP32 sums
+``op_req_valid``           out  1      core        operand request
+``op_req_addr``            out  40     core        byte address, 16-byte aligned
+``op_req_ready``           in   1      core
+``op_rsp_valid``           in   1      core        one return beat, in request order, no back-pressure
+``op_rsp_data``            in   128    core
+``asg_valid``              in   1      core        assignment word valid
+``asg_data``               in   32     core
+``asg_ready``              out  1      core
+``ahb_hsel`` ...           in          fabric      AHB-Lite slave inputs (HSEL, HADDR[11:0], HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
+``ahb_hreadyout``          out  1      fabric
+``ahb_hresp``              out  1      fabric      0 OKAY, 1 ERROR
+``ahb_hrdata``             out  32     fabric
+``scan_en``                in   1      both        scan shift enable, 0 in functional use
+``scan_in``                in   9      both        chains 0 to 7 on ``core_clk``, chain 8 on ``fabric_clk``
+``scan_out``               out  9      both
+=========================  ===  =====  ==========  =================================================
+
+The operand memory answers every accepted request with exactly one ``op_rsp_valid`` beat, in request order, any number of cycles later (1 or more).
+The engine never has more than 16 requests outstanding.
+A return that arrives while the core is in reset, or with no request outstanding, is dropped.
+
+Configuration registers
+-----------------------
+
+The slave decodes ``ahb_haddr[11:0]``.
+Only 32-bit accesses (``HSIZE`` = 2) to word addresses are supported.
+
+=======  ================  ======  ==========================================================
+Offset   Name              Access  Contents
+=======  ================  ======  ==========================================================
+0x000    ``ID``            RO      0x45524701
+0x004    ``CTRL``          RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start
+0x008    ``STATUS``        RO      see below
+0x010    ``OPBASE_ROW_LO``  RW     operand base for the row-order walk, bits 31:0
+0x014    ``OPBASE_ROW_HI``  RW     bits 39:32 in bits 7:0
+0x018    ``OPBASE_COL_LO``  RW     operand base for the column-order walk, bits 31:0
+0x01C    ``OPBASE_COL_HI``  RW     bits 39:32 in bits 7:0
+=======  ================  ======  ==========================================================
+
+Other offsets read as 0 and ignore writes.
+Writes to RO registers are ignored with an OKAY response.
+A write to ``CTRL`` with ``START`` clear changes nothing.
+
+``STATUS`` fields:
+
+=====  ================  ===========================================================
+Bits   Field             Meaning
+=====  ================  ===========================================================
+0      ``BUSY``          a started job has not finished
+1      ``DONE``          the last started job has finished
+2      ``CORE_RESET``    the core is in reset, as seen in the fabric domain
+3      ``LIST_VALID``    a built list is held
+4      ``ERR_ORDER``     the last build dropped a word out of order
+5      ``ERR_OVERFLOW``  the last build dropped a word beyond 256
+6      ``ERR_NO_LIST``   the last walk found no valid list
+16:8   ``BLOCKS``        entries in the list
+=====  ================  ===========================================================
+
+A job is started by a write to ``CTRL`` with ``START`` set and ``BUILD`` or ``WALK`` or both (a build followed by a walk).
+The start takes ``BUILD``, ``WALK``, ``ORDER`` and both operand bases as they are at that write.
+Later writes to the registers do not change the job that was started.
+
+Timing of an access:
+
+* Reads and writes other than to ``CTRL`` complete with no wait state and OKAY.
+* A write to ``CTRL`` has one wait state and then completes with OKAY, or with the two-cycle ERROR response.
+* An access with ``HSIZE`` other than 2 gets the two-cycle ERROR response and changes nothing.
+
+A start gets the ERROR response, and changes nothing, when ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` reads 1, or when neither ``BUILD`` nor ``WALK`` is set.
+An accepted start sets ``BUSY`` and clears ``DONE`` at once, so a ``STATUS`` read in the next access returns ``BUSY`` = 1.
+``BUSY``, ``DONE`` and the other snapshot fields then change only from a snapshot that the core took after it took that start.
+``DONE`` stays set until the next accepted start.
+``STATUS`` follows the core within 40 fabric cycles of any change.
+
+A walk with ``LIST_VALID`` clear ends at once with ``ERR_NO_LIST`` set and ``DONE`` set.
+
+Resets
+------
+
+``core_rst_n`` low resets the core domain.
+While it is low, ``asg_ready``, ``west_act_ready``, ``op_req_valid``, ``east_act_valid`` and ``south_psum_valid`` are 0 from the moment it falls, returns on ``op_rsp`` are dropped, any job is abandoned, and the list is lost.
+``STATUS.CORE_RESET`` reads 1 from at most 4 fabric cycles after ``core_rst_n`` falls until at most 6 fabric cycles after it rises, and a start is answered with ERROR while it reads 1.
+In that time the fabric domain clears ``BUSY``, ``DONE``, ``LIST_VALID``, the error fields and ``BLOCKS``, and any start waiting for the core.
+The configuration registers keep their values.
+After ``core_rst_n`` rises, ``west_act_ready`` may rise from the third ``core_clk`` edge on.
+West beats accepted before the reset, and those of the source that are not yet sent, belong to the abandoned walk: the source of the west stream must be reset with the engine (see the integration notes).
+
+``core_rst_n`` must stay low for at least 64 ``core_clk`` cycles and 8 ``fabric_clk`` cycles, and for at least the operand memory's longest latency plus 16 cycles, so that no return of an old request arrives after it.
+
+``fabric_rst_n`` low for a ``fabric_clk`` edge resets the fabric domain only.
+It clears the configuration registers and ``STATUS``.
+It does not touch a start already taken, nor the configuration captured with it, so a running job goes on with that configuration, and no job starts or stops because of it.
+Within 40 fabric cycles after ``fabric_rst_n`` rises, ``STATUS`` shows the core again.
+During the reset the slave answers OKAY with no wait state and ignores transfers.
+A transfer whose address phase is at the first ``fabric_clk`` edge after ``fabric_rst_n`` rises is carried out normally.
+
+Ports of ``gemm_tile``
+----------------------
+
+The tile holds 2 x C PEs.
+Every input but the weight inputs is captured by a register at the tile's edge, and every output comes from a register.
+
+==================  ===  ======  =====  ====================================================
+Port                Dir  Width   Edge   Meaning
+==================  ===  ======  =====  ====================================================
+``core_clk``        in   1       north  clock
+``tile_rst``        in   1       north  synchronous reset, active high
+``scan_en``         in   1       north  scan shift enable and clock-gate test enable
+``scan_in``         in   2       north  two scan chains
+``scan_out``        out  2       south
+``psum_in``         in   128     north  column c's sum at bits ``32c+31:32c``
+``psum_out``        out  128     south
+``wt_data``         in   32      north  row k's weight at bits ``16k+15:16k``
+``wt_we``           in   4       north  write enable of local column c
+``wt_bank``         in   1       north  bank written
+``act_in_valid``    in   2       west   one bit per row
+``act_in_bank``     in   2       west   weight bank that the row's beat uses
+``act_in_data``     in   32      west   row k's activation at bits ``16k+15:16k``
+``act_out_valid``   out  2       east   ``act_in_*`` one cycle later
+``act_out_bank``    out  2       east
+``act_out_data``    out  32      east
+==================  ===  ======  =====  ====================================================
+
+A weight write with ``wt_we[c]`` set at edge t loads ``wt_data`` into bank ``wt_bank`` of both PEs of local column c at that edge.
+An activation captured at edge t is multiplied in all C PEs of its row with the weight of the bank that it carries.
