@@ -3,7 +3,8 @@ Erythrite-GEMM interface
 
 This page specifies what is seen at the ports and in the registers of ``gemm_engine`` and of its hardened tile ``gemm_tile``.
 It is complete enough to write a testbench from, without the RTL.
-``PE_COLS`` (C) is 4, so the array has 8 rows and 16 columns.
+``PE_COLS`` (C) is 5, so the array has 8 rows and 4C = 20 columns, a block's operand has 20 beats, and the peak rate is 160 MACs per cycle.
+The figures below are for C = 5, and each one that depends on C says how.
 
 Data formats
 ------------
@@ -70,18 +71,19 @@ A ``WALK`` job processes the list in the order that ``ORDER`` selects:
 =========  ====================  ==========================================
 ``ORDER``  Block k of the walk   Operand base of block k
 =========  ====================  ==========================================
-0 (row)    slot k                ``OPBASE_ROW + expert * 256``
-1 (column) arrival k             ``OPBASE_COL + slot * 256``
+0 (row)    slot k                ``OPBASE_ROW + expert * 512``
+1 (column) arrival k             ``OPBASE_COL + slot * 512``
 =========  ====================  ==========================================
 
-For each block the engine requests 16 operand beats, beat c at byte address ``base + 16 * c`` (a 40-bit sum, modulo 2^40), in the order c = 0 to 15.
+For each block the engine requests 4C = 20 operand beats, beat c at byte address ``base + 16 * c`` (a 40-bit sum, modulo 2^40), in the order c = 0 to 19.
+The block stride (512 bytes) is 16 x 4C rounded up to a power of two.
 Both operand bases must be multiples of 16.
 Beat c holds column c of the block's weights, and bits ``16r+15:16r`` go to the PE at row r and column c.
 
 The west stream carries the walk's blocks in walk order.
 Each beat is one token, and ``west_act_last`` marks the last token of a block.
 The k-th block of the stream (counted from the first beat accepted after the walk starts, or waiting in the engine when it starts) is multiplied with the operand of block k.
-For every token the engine sends one south beat with the 16 column sums, in token order, with ``south_psum_last`` equal to the token's ``west_act_last``.
+For every token the engine sends one south beat with the 20 column sums, in token order, with ``south_psum_last`` equal to the token's ``west_act_last``.
 The walk is done after the south beat of the last token of block N - 1.
 
 Every west beat that enters the array also leaves on the east port, unchanged and in order.
@@ -113,7 +115,7 @@ Port                       Dir  Width  Clock       Meaning
 ``east_act_ready``         in   1      core
 ``south_psum_valid``       out  1      core        one beat per token, no back-pressure
 ``south_psum_last``        out  1      core
-``south_psum_data``        out  512    core        sixteen FP32 sums
+``south_psum_data``        out  640    core        twenty FP32 sums (32 x 4C bits)
 ``op_req_valid``           out  1      core        operand request
 ``op_req_addr``            out  40     core        byte address, 16-byte aligned
 ``op_req_ready``           in   1      core
@@ -132,7 +134,7 @@ Port                       Dir  Width  Clock       Meaning
 =========================  ===  =====  ==========  =================================================
 
 The operand memory answers every accepted request with exactly one ``op_rsp_valid`` beat, in request order, any number of cycles later (1 or more).
-The engine never has more than 16 requests outstanding.
+The engine never has more than 20 (4C) requests outstanding.
 A return that arrives while the core is in reset, or with no request outstanding, is dropped.
 
 Configuration registers
@@ -201,7 +203,7 @@ The configuration registers keep their values.
 After ``core_rst_n`` rises, ``west_act_ready`` may rise from the third ``core_clk`` edge on.
 West beats accepted before the reset, and those of the source that are not yet sent, belong to the abandoned walk: the source of the west stream must be reset with the engine (see the integration notes).
 
-``core_rst_n`` must stay low for at least 64 ``core_clk`` cycles and 8 ``fabric_clk`` cycles, and for at least the operand memory's longest latency plus 16 cycles, so that no return of an old request arrives after it.
+``core_rst_n`` must stay low for at least 64 ``core_clk`` cycles and 8 ``fabric_clk`` cycles, and for at least the operand memory's longest latency plus 20 (4C) cycles, so that no return of an old request arrives after it.
 
 ``fabric_rst_n`` low for a ``fabric_clk`` edge resets the fabric domain only.
 It clears the configuration registers and ``STATUS``.
@@ -224,10 +226,10 @@ Port                Dir  Width   Edge   Meaning
 ``scan_en``         in   1       north  scan shift enable and clock-gate test enable
 ``scan_in``         in   2       north  two scan chains
 ``scan_out``        out  2       south
-``psum_in``         in   128     north  column c's sum at bits ``32c+31:32c``
-``psum_out``        out  128     south
+``psum_in``         in   160     north  local column c's sum at bits ``32c+31:32c`` (32C bits)
+``psum_out``        out  160     south
 ``wt_data``         in   32      north  row k's weight at bits ``16k+15:16k``
-``wt_we``           in   4       north  write enable of local column c
+``wt_we``           in   5       north  write enable of local column c (C bits)
 ``wt_bank``         in   1       north  bank written
 ``act_in_valid``    in   2       west   one bit per row
 ``act_in_bank``     in   2       west   weight bank that the row's beat uses

@@ -3,12 +3,16 @@
 from dataclasses import dataclass
 from typing import Mapping, Sequence
 
+PE_COLS = 5
+
+# Array and operand sizes
 ROWS = 8
-COLS = 16
+COLS = 4 * PE_COLS
+BEAT_BYTES = 16
+OPERAND_STRIDE = 1 << (BEAT_BYTES * COLS - 1).bit_length()
+SOUTH_BITS = 32 * COLS
 MAX_BLOCKS = 256
 EXPERTS = 64
-OPERAND_STRIDE = 256
-BEAT_BYTES = 16
 ADDR_MASK = (1 << 40) - 1
 
 QNAN = 0x7FC00000
@@ -151,7 +155,7 @@ def join_beat(fields, width):
 
 
 def south_data(west_data, operand_beats):
-    """512-bit south data for one 128-bit token beat and a block's 16 operand beats."""
+    """South data (32 bits per column) for one 128-bit token beat and a block's operand beats."""
     acts = split_beat(west_data, ROWS, 16)
     sums = [column_sum(acts, split_beat(operand_beats[c], ROWS, 16)) for c in range(COLS)]
     return join_beat(sums, 32)

@@ -269,16 +269,27 @@ def test_random_against_float32_cast():
     assert checked > 20000
 
 
+def test_sizes_follow_pe_cols():
+    assert gm.COLS == 4 * gm.PE_COLS and gm.SOUTH_BITS == 32 * gm.COLS
+    stride = gm.OPERAND_STRIDE
+    assert stride & (stride - 1) == 0
+    assert gm.BEAT_BYTES * gm.COLS <= stride < 2 * gm.BEAT_BYTES * gm.COLS
+
+
 def test_column_order_and_packing():
+    cols = gm.COLS
+
     # row r, column c weight r + 1, so column c sums 1 + 2 + ... + 8
-    operand = [gm.join_beat([bf16_of(r + 1.0) for r in range(8)], 16) for _ in range(16)]
+    operand = [gm.join_beat([bf16_of(r + 1.0) for r in range(8)], 16) for _ in range(cols)]
     act = gm.join_beat([ONE] * 8, 16)
-    assert gm.split_beat(gm.south_data(act, operand), 16, 32) == [fp32_of(36.0)] * 16
+    south = gm.south_data(act, operand)
+    assert south >> gm.SOUTH_BITS == 0
+    assert gm.split_beat(south, cols, 32) == [fp32_of(36.0)] * cols
 
     # only row 3 active, column c weight c + 1
-    operand = [gm.join_beat([bf16_of(c + 1.0) if r == 3 else 0 for r in range(8)], 16) for c in range(16)]
+    operand = [gm.join_beat([bf16_of(c + 1.0) if r == 3 else 0 for r in range(8)], 16) for c in range(cols)]
     act = gm.join_beat([ONE if r == 3 else 0 for r in range(8)], 16)
-    assert gm.split_beat(gm.south_data(act, operand), 16, 32) == [fp32_of(c + 1.0) for c in range(16)]
+    assert gm.split_beat(gm.south_data(act, operand), cols, 32) == [fp32_of(c + 1.0) for c in range(cols)]
 
 
 def test_column_rounds_every_row():
@@ -310,11 +321,12 @@ def test_list_build_hand_example():
     assert [(e.token_block, e.expert, e.arrival) for e in blocks.row_list] == [
         (0, 0, 1), (2, 0, 4), (0, 2, 0), (1, 2, 3), (2, 2, 5), (1, 3, 2)]
 
+    stride = gm.OPERAND_STRIDE
     row = gm.walk(blocks, gm.ORDER_ROW, 0x1000)
-    assert [b.base for b in row] == [0x1000, 0x1000, 0x1200, 0x1200, 0x1200, 0x1300]
+    assert [b.base for b in row] == [0x1000 + stride * e for e in (0, 0, 2, 2, 2, 3)]
     col = gm.walk(blocks, gm.ORDER_COLUMN, 0x8000)
-    assert [b.base for b in col] == [0x8200, 0x8000, 0x8500, 0x8300, 0x8100, 0x8400]
-    assert col[0].addresses == tuple(0x8200 + 16 * c for c in range(16))
+    assert [b.base for b in col] == [0x8000 + stride * s for s in (2, 0, 5, 3, 1, 4)]
+    assert col[0].addresses == tuple(0x8000 + 2 * stride + 16 * c for c in range(gm.COLS))
 
 
 def test_reserved_bits_ignored():
@@ -360,23 +372,26 @@ def test_stream_without_last_is_refused():
 
 def test_walk_address_wraps():
     blocks = gm.build_list(words_of([(0, 63), (1, 0)]))
-    row = gm.walk(blocks, gm.ORDER_ROW, 0xFF_FFFF_C0F0)
-    assert row[0].entry.expert == 0 and row[0].addresses[0] == 0xFF_FFFF_C0F0
+    opbase = (1 << 40) - 16 - 63 * gm.OPERAND_STRIDE
+    row = gm.walk(blocks, gm.ORDER_ROW, opbase)
+    assert row[0].entry.expert == 0 and row[0].addresses[0] == opbase
     assert row[1].base == 0xFF_FFFF_FFF0
-    assert row[1].addresses[1] == 0 and row[1].addresses[15] == 0xE0
+    assert row[1].addresses[1] == 0 and row[1].addresses[-1] == 16 * (gm.COLS - 2)
     assert [b.entry.slot for b in gm.walk(blocks, gm.ORDER_COLUMN, 0)] == [1, 0]
 
 
 def test_south_stream_blocks():
     blocks = gm.build_list(words_of([(0, 1), (1, 0)]))
     walk = gm.walk(blocks, gm.ORDER_ROW, 0)
-    memory = {16 * i: gm.join_beat([bf16_of(1.0 + (i >= 16))] * 8, 16) for i in range(32)}
+    memory = {gm.OPERAND_STRIDE * e + 16 * c: gm.join_beat([bf16_of(1.0 + e)] * 8, 16)
+              for e in (0, 1) for c in range(gm.COLS)}
     act = gm.join_beat([ONE] * 8, 16)
     west = [(0, act), (1, act), (1, act), (1, act)]
     south = gm.south_stream(walk, west, memory)
     # block 0 is expert 0 (weights 1), block 1 expert 1 (weights 2); the last west block waits
     assert [last for last, _ in south] == [0, 1, 1]
-    assert [gm.split_beat(d, 16, 32)[0] for _, d in south] == [fp32_of(8.0)] * 2 + [fp32_of(16.0)]
+    sums = [fp32_of(8.0)] * 2 + [fp32_of(16.0)]
+    assert [gm.split_beat(d, gm.COLS, 32) for _, d in south] == [[x] * gm.COLS for x in sums]
     with pytest.raises(ValueError):
         gm.south_stream(walk, west[:2], memory)
 
@@ -395,7 +410,8 @@ def load_case(name):
         pytest.fail(f"missing vector case {folder}")
     files = {p.stem: read_hex(p) for p in folder.glob("*.hex")}
     widths = {"cfg": 8, "asg": 8, "oprow": 32, "opcol": 32, "west_row": 33, "west_col": 33,
-              "south_row": 129, "south_col": 129, "addr_row": 10, "addr_col": 10,
+              "south_row": gen_cases.SOUTH_DIGITS, "south_col": gen_cases.SOUTH_DIGITS,
+              "addr_row": 10, "addr_col": 10,
               "blocks_row": 8, "blocks_col": 8}
     assert sorted(files) == sorted(widths)
     for stem, width in widths.items():
@@ -408,7 +424,7 @@ def test_case_is_consistent(name):
     data = load_case(name)
     cfg = data["cfg"]
     assert len(cfg) == 11
-    assert len(data["oprow"]) == 1024 and len(data["opcol"]) == 4096
+    assert len(data["oprow"]) == gm.EXPERTS * gm.COLS and len(data["opcol"]) == gm.MAX_BLOCKS * gm.COLS
     assert cfg[0] == len(data["asg"])
     opbase = {"row": cfg[3] | cfg[4] << 32, "col": cfg[5] | cfg[6] << 32}
 
@@ -434,19 +450,19 @@ def test_case_is_consistent(name):
 
         south = data[f"south_{walk_name}"]
         assert len(south) == len(west)
-        assert [s >> 512 for s in south] == [last for last, _ in west]
+        assert [s >> gm.SOUTH_BITS for s in south] == [last for last, _ in west]
 
         # recompute with the independent reference, all of the small cases and a sample of the workload
         rng = random.Random(name)
         token = 0
         for block, tokens in zip(walk, west_blocks):
             index = getattr(block.entry, index_field)
-            operand = [data[region][index * 16 + c] for c in range(16)]
+            operand = data[region][index * gm.COLS:(index + 1) * gm.COLS]
             for act in tokens:
                 if name != "workload" or rng.random() < 0.05:
                     acts = gm.split_beat(act, 8, 16)
-                    expect = [ref_column(acts, gm.split_beat(operand[c], 8, 16)) for c in range(16)]
-                    assert gm.split_beat(south[token], 16, 32) == expect, (walk_name, token)
+                    expect = [ref_column(acts, gm.split_beat(beat, 8, 16)) for beat in operand]
+                    assert gm.split_beat(south[token], gm.COLS, 32) == expect, (walk_name, token)
                 token += 1
 
 
@@ -464,6 +480,12 @@ def test_case_intent():
     errors = load_case("errors")
     assert len(errors["asg"]) == 300 and errors["cfg"][1:3] == [256, 3]
     assert errors["asg"][-1] >> 31 == 1 and all(w >> 31 == 0 for w in errors["asg"][:-1])
+
+    # column addresses wrap past 2**40 inside a block in mixed, and carry into bit 32 in errors
+    addresses = mixed["addr_col"]
+    per_block = [addresses[i:i + gm.COLS] for i in range(0, len(addresses), gm.COLS)]
+    assert any(block != sorted(block) for block in per_block)
+    assert {a >> 32 for a in errors["addr_col"]} == {0, 1}
 
     # every word after the 256th kept one is in order, so it drops for overflow alone
     kept, last_kept = 0, -1
