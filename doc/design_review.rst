@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
+A second pass later looked at the configuration handshakes and resets.
+Every finding below has a fix in the plan or the specification and a test or run that shows it.
+The test names are the bench runs in ``tb/README.rst`` and the project's checks in ``scripts/``.
+
+First pass
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A registered ``west_act_ready`` lets one more beat in after ``east_act_ready`` falls, so three fixed forward registers would have to hold four beats. A bank-release count started at the west pin would free a bank that a beat still waiting in the engine reads.
+     - serious
+     - West input FIFO with a registered ready. A beat enters the array and the forward path together, only with its weights loaded and an east credit. The east FIFO covers the credit loop. No stall after array entry, and bank release is counted from array entry.
+     - Bench run ``random`` (random ``east_act_ready``, 60-cycle stalls at block starts, west bubbles), with the east stream checked beat for beat and every south beat checked against the model.
+   * - R2
+     - A reset of one domain alone cleared only its half of a toggle handshake, so the fabric could see a second "done" after a core reset, the core could repeat a write after a fabric reset, and a core held in reset blocked the AHB bus.
+     - serious
+     - Configuration registers live in the fabric domain, so AHB never waits for the core. Only a start handshake and a status snapshot cross. STATUS shows the core in reset and a start is then answered with ERROR. The fabric-side handshake flops are cleared by the core reset as seen in the fabric, never by the fabric reset (see S3).
+     - Bench runs ``core_reset`` and ``fabric_reset``: each reset alone in mid-walk, then an access in the first cycle after it ends.
+   * - R3
+     - With a two-flop release of ``fabric_rst_n`` inside the engine, a write in the first cycle after reset would be answered OKAY while the slave was still in reset, and lost.
+     - serious
+     - ``fabric_rst_n`` is asserted and released synchronously to ``fabric_clk`` like HRESETn and is timed as an AHB input with the 1.0 ns budget. It has no synchronizer.
+     - Bench run ``fabric_reset``: a write in the first fabric cycle after release, then a read-back.
+   * - R4
+     - A timing view written with the SDC's driving cell on the clock port adds about 25 ps to every arc, beyond the 10 ps allowed against routed timing, and shows the top hold 23 ps too kindly.
+     - serious
+     - Views are written one corner per session from a copy of the SDC without ``set_driving_cell``.
+     - The model-against-routed check on every boundary arc, at most 10 ps.
+   * - R5
+     - Tile-to-tile paths are flop, 12 um wire, flop. At FF about 26 ps of hold margin remains, and the derate on the unshared clock path takes 13.5 ps, leaving about 7 ps for skew between adjacent tiles.
+     - serious
+     - All 16 tile clock pins sit on one balanced level of the engine tree, at most 20 ps apart at every corner. The tile's own port budgets carry minimum input delays that cover that skew and the derate, so each tile adds its own input hold delay.
+     - Flat hold at FF on every tile-to-tile path, from the flat timing script.
+   * - R6
+     - ``op_rsp`` has no ready and no tag, so returns of requests issued before a core reset can arrive during or after it and load as weights.
+     - minor
+     - Returns are dropped in reset or with nothing outstanding. The integration notes require a core reset to last at least the longest operand latency plus 16 cycles.
+     - Bench run ``reset_outstanding``: a core reset with 16 requests outstanding at 40 cycles of latency, then a build and a walk checked against the model.
+   * - R7
+     - With an edge register on ``wt_*`` the operand path has five registers, the limit itself, and the bank frees 20 to 21 cycles after a block enters, not 18.
+     - minor
+     - The PE weight register is the capture flop of ``wt_*``, so the path has four registers and one spare. The constants are derived from the RTL's parameters in ``doc/pipeline.rst``.
+     - RTL assertions on the return-to-weight depth of tile rows 0 and 3 and on weight writes into a bank that a beat in flight reads, active in every bench run. Bench runs ``latency_max`` and ``reset_outstanding`` at 40 cycles.
+   * - R8
+     - At 1.6 W/mm2 with point sources at a 50 um bump pitch, the engine grid alone read 2.7% of drop.
+     - minor
+     - The 3% limit is split into 0.5% for the tile and 2.5% for the engine. Bumps are modelled as 16 um pads on a 50 um grid for each rail.
+     - The ``ir`` check of sign-off at both levels.
+   * - R9
+     - Stage N (add, leading-zero count, normalize, round) estimates about 1,020 ps at SS in LVT against about 1,060 ps available.
+     - minor
+     - Leading-zero anticipation in parallel with the add and a compound adder for rounding, with a third sum stage as the fallback.
+     - Placed and post-tree setup slack of the tile at SS, with SLVT at most 28% of cells.
+
+Second pass
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The core captured the configuration when the start toggle arrived, two to three core cycles after the start write. A base write in the next AHB access (2 ns later) changed the job that was just started.
+     - serious
+     - At the start write the configuration is copied into fabric-side holding registers that stay unchanged until the core acknowledges. A second start before that is answered with ERROR.
+     - Bench run ``ahb``: a base write right after a start, with every operand address checked against the model.
+   * - S2
+     - A STATUS read right after a start returned the previous job's DONE, because the new snapshot needs two crossings.
+     - serious
+     - An accepted start sets BUSY and clears DONE in the fabric at once. A snapshot changes them only if it carries the start toggle that the fabric last sent, so it was taken after the core took that start.
+     - Bench run ``ahb``: STATUS read in the access after a start.
+   * - S3
+     - A fabric reset alone cleared the fabric end of the start toggle. The core saw a toggle change and started an unrequested job with cleared configuration.
+     - serious
+     - The fabric reset leaves the start and snapshot handshakes and the held configuration alone. Only the core reset, as seen in the fabric, clears them. It lasts long enough for both ends to settle.
+     - Bench run ``fabric_reset`` after an odd number of starts: no job starts, and the running one completes.
+   * - S4
+     - In a row of engines, an engine that is reset alone takes the rest of an old block from its western neighbour after the reset, and every later block of the next walk then uses the wrong operand.
+     - serious
+     - The specification and the integration notes require a core reset to cover every engine of a row and their stream sources, none released before all are in reset.
+     - Bench run ``core_reset`` resets the west source with the engine. A test with two engines in a row is in the test plan and not built yet.

@@ -1,0 +1,186 @@
+Erythrite-GEMM specification
+============================
+
+Erythrite-GEMM is the block-sparse expert GEMM engine of a training accelerator.
+A dropless mixture-of-experts layer turns token-to-expert routing into a block-sparse matrix, and the engine builds the compressed-row description of that matrix from an assignment stream and multiplies only its nonzero blocks.
+The chip arrays 1,024 engines in abutted rows, so every activation beat that enters an engine on the west side leaves it on the east side for the next engine.
+This page is the plan of the engine: its structure, pipeline, floorplan, clocking and power, with the sizes and margins derived from the requirements.
+The ports, registers and results are specified in ``doc/interface.rst``, the pipeline constants in ``doc/pipeline.rst``, and what the chip team needs in ``doc/integration.rst``.
+
+Levels
+------
+
+The engine is hardened in two levels.
+
+=================  =====================================================  =============  ==========================
+Level              Contents                                               Planned cells  Metal
+=================  =====================================================  =============  ==========================
+``gemm_tile``      2 x 5 processing elements (PEs), hardened once         28,000         M1 to M6
+``gemm_engine``    control, 16 tiles as macros, two 256 x 32 SRAMs        17,000 own     M1 to M9, signals to M7
+=================  =====================================================  =============  ==========================
+
+``PE_COLS`` (C), the number of PE columns in a tile, is 5.
+The array therefore has 8 rows and 20 columns, the south bus is 640 bits, a block's operand is 20 beats, and the peak rate is 160 MACs per cycle.
+We planned C = 4, but the first synthesis of the tile counted 13,491 cells at C = 4, about half the planned 28,000, so we took C = 5, the largest allowed (``runs/2026-12-21_tile_trial_synthesis.rst``).
+The tile stays well under the planned size, because the PE is smaller than estimated, and nothing was added to make up the difference.
+
+How a job runs
+--------------
+
+A job is started from the AHB-Lite configuration port and runs in up to four phases.
+
+1. Intake. Each assignment word names a token block and an expert. The intake counts the blocks of each of the 64 experts and writes every kept word, in arrival order, to the transpose SRAM. Words arrive in nondecreasing token-block order, so the arrival order is already the column-ordered list.
+2. Prefix scan. An exclusive scan of the 64 counts gives each expert's first row slot.
+3. Scatter. The builder reads the transpose SRAM in order, writes each block's descriptor to the descriptor SRAM at its expert's next slot, and writes that slot back into the transpose entry. This back-pointer is the transpose index of the weight-gradient pass.
+4. Walk. The walker reads one of the two lists into a 16-entry prefetch queue, requests each block's 16 operand beats from the shared operand memory, and loads them into one of the two weight banks of the array while the previous block streams.
+
+A built list can be walked any number of times, in either order.
+For example, with top-2 routing of token block 0 to experts 3 and 1 and token block 1 to experts 1 and 2, the arrival list is (0,3), (0,1), (1,1), (1,2), the row pointers are 0 for experts 0 and 1, 2 for expert 2 and 3 for expert 3, and the row-ordered list is (0,1), (1,1), (1,2), (0,3).
+The row walk fetches expert weights (``OPBASE_ROW + expert * 256``), and the column walk fetches per-block operands by row slot (``OPBASE_COL + slot * 256``), so the column walk of the example fetches slots 3, 0, 1, 2.
+
+The array
+---------
+
+Each PE is weight-stationary and holds two 16-bit BF16 weights, one for each bank.
+A west beat carries one token, eight BF16 activations, one for each array row.
+The activation of row r meets the 20 weights of row r, and the partial sums flow south from row 0 to row 7, so each south beat holds one token's 20 column sums.
+
+A PE has three stages.
+Stage M forms the exact product of two BF16 values (a 16-bit significand and a 10-bit exponent).
+Stage A compares the product's exponent with the incoming sum's, swaps, and aligns the smaller operand with a sticky bit.
+Stage N adds, normalizes and rounds once to nearest even into the FP32 sum register.
+The product is formed one cycle ahead of the sum it joins, so the partial sum advances one PE row every two cycles.
+
+Every tile input except the weights is captured by a register at the tile's edge, and every tile output comes from a register.
+This adds one cycle per tile row to the partial-sum chain and one cycle per tile column to the activation path.
+Row r of the array (tile row i = r / 2, k = r mod 2) therefore sees its activation 5i + 2k cycles after row 0, that is 0, 2, 5, 7, 10, 12, 15 and 17 cycles.
+``act_skew`` adds these delays on the west side, and ``psum_egress`` delays tile column j by 3 - j cycles on the south side.
+
+Weights are double-buffered.
+Every beat carries its block's bank bit, and the M stage of every PE reads the bank that the beat carries.
+The walker loads block k + 1 into the bank that block k - 1 used, and only once the last beat of block k - 1 has passed its last weight read, in row 7 of the last column.
+The bank release is counted from the cycle the beat entered the array, since a beat never stalls after that.
+
+Throughput
+----------
+
+With back-to-back blocks of T tokens, block k + 1's bank frees a fixed number of cycles F after block k's first beat enters the array, and block k + 1 needs it T cycles after that beat.
+The reload takes the 20 operand beats, the operand latency L, and the four register stages from the ``op_rsp`` pins to the weight registers.
+No stall occurs while T >= 20 + L + F + 4, which is 86 tokens at L = 40 with F = 22 (the exact figure is derived in ``doc/pipeline.rst``).
+The sustained workload uses 128-token blocks and operand latencies of 8 to 40 cycles, so its steady state has no stalls.
+Fill and drain cost about 90 cycles a walk, so a walk of 40 blocks (5,120 tokens) stays near 98% of the 160 MACs per cycle.
+The testbench's two sustained runs, one for each walk order, print ``FIGURE mac_utilization_pct``, which is 100 x MACs done / (160 x cycles from the walk's first operand request to its last south beat).
+
+Arithmetic
+----------
+
+The arithmetic rules are given once, in ``doc/interface.rst``.
+Two choices there are worth a note.
+Flushing is decided after rounding, on the rounded magnitude with an unbounded exponent, so a sum that rounds up to 2^-126 is kept.
+NaN results are always the canonical quiet NaN, so the model and the RTL need not agree on payloads.
+
+Clocks and resets
+-----------------
+
+=================  =======================  ============  =================================================
+Clock              Period (func / shift)    Uncertainty   Registers
+=================  =======================  ============  =================================================
+``core_clk``       1.25 ns / 10 ns          38 ps setup   array, control, SRAMs, operand and stream ports
+``fabric_clk``     2.0 ns / 10 ns           60 ps setup   AHB-Lite slave, configuration, fabric end of the CDC bridge
+=================  =======================  ============  =================================================
+
+Hold uncertainty is 8 ps on both clocks, and OCV is 5% on cells and nets (10% on the SRAMs, which have only a typical view).
+The two clocks are asynchronous.
+They meet only in ``cdc_bridge`` and the reset synchronizers: a start request (toggle), its acknowledge, a status snapshot request and acknowledge with held data, and the core reset carried into the fabric.
+
+``core_rst_n`` is asserted asynchronously and released through ``reset_sync``.
+Every other core register has a synchronous reset or none, because the kit's scan flops have no asynchronous reset.
+``fabric_rst_n`` is asserted and released synchronously to ``fabric_clk``, like HRESETn.
+
+In the ``func`` mode ``scan_en`` is 0.
+In the ``shift`` mode it is 1, both clocks run at 100 MHz, and both resets are released.
+
+Timing budgets
+--------------
+
+The budgets outside the block are the requirements'.
+What is left inside the block at 1.25 ns is:
+
+=========================  ============  ===========  ==========================================
+Interface                  Outside       Inside       First or last register
+=========================  ============  ===========  ==========================================
+operand request, return    815 ps        435 ps       pin flops in the north strip, under the pins
+assignment stream          625 ps        625 ps       ``asg_intake`` input and ready flops
+west in, east out          500 ps        750 ps       west FIFO, east FIFO output register
+south out                  560 ps        690 ps       south flops in the south strip
+AHB-Lite (2.0 ns)          1.0 ns        1.0 ns       slave registers in the north-east corner
+=========================  ============  ===========  ==========================================
+
+Inside the tile, the edge registers take their inputs from a neighbour tile or from a channel register across a 12 um channel.
+The tile's own budgets give 0.40 ns to the outside on each side of a tile-to-tile path, so that the driving tile, the channel and the receiving tile fit in 1.25 ns.
+Their minimum input delays are negative, because the skew between adjacent tiles' clock pins (at most 20 ps) and the 5% derate on their unshared clock path eat the hold margin of a short path, so each tile adds its own hold delay on its inputs.
+
+West pins to east pins take three cycles (west, centre and east registers), which the requirements allow.
+The operand return takes four registers to a PE's weight register (pin flop, distributor, tile-row register in the channel, weight register), with a fifth allowed for a repeater register if the floorplan needs one.
+
+Floorplan
+---------
+
+The tile is near-square at 58% utilization.
+At the planned size (about 1,700 scan flops at 0.36 um2 and 26,000 other cells at 0.09 um2, about 2,950 um2 of cells) the core is about 5,100 um2, about 72 um on a side.
+Its west and east pins are on M4 and its north and south pins on M5, with every output at the offset of its input partner, so neighbouring tiles connect with straight wires across a channel.
+
+The engine is drawn with north up.
+The 16 tiles sit in the middle in a 4 x 4 grid, all in R0, with 12 um channels.
+
+=================  ============  =================================================================
+Region             Size          Contents
+=================  ============  =================================================================
+north strip        about 48 um   operand port flops under the ``op_*`` pins, weight distributor, intake, builder, walker and both SRAMs on the west half, AHB slave and CDC bridge in the north-east corner
+west strip         about 8 um    ``act_ingress`` and ``act_skew``, each row's delay line at its tile row's height
+south strip        about 10 um   ``psum_egress``, each column's flops under its tile column
+east strip         about 5 um    the east FIFO and its output register
+channels           12 um         tile-row weight registers, tile reset registers, clock buffers
+=================  ============  =================================================================
+
+With 72 um tiles the outline is about 8 + 4 x 72 + 3 x 12 + 5 = 337 um wide and 48 + 4 x 72 + 3 x 12 + 10 = 382 um tall.
+The final figures come from the placed tile and are recorded in ``runs/``.
+
+The 131-bit forward path runs along the middle horizontal channel on M4 and M6, so the west and east activation pins sit at its height.
+The four weight slices go down on M7 over the tiles and enter horizontal channel i to reach tile row i.
+Partial sums cross the horizontal channels straight down on M5, and row activations cross the vertical channels on M4.
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the north edge.
+One balanced tree reaches the 16 tile clock pins, all on one level and at most 20 ps apart at every corner, and leaf trees serve the strips.
+Horizontal branches run in the horizontal channels on M4 and M6, vertical ones on M7 or in the vertical channels, and buffers sit only in channels and strips.
+The engine's own registers are balanced against the tiles' internal latency, and the SRAM clock pins hang on the register tree.
+The budget is about 250 ps for the engine tree and 200 ps inside a tile, against the limit of 595 ps of insertion delay at SS and 100 ps of skew, both measured flat from the port to every register.
+``fabric_clk`` has a small tree of its own in the north-east corner.
+
+Power
+-----
+
+The tile grid has M1 rails and M5 and M6 straps, and the tile's power pins are its M6 straps.
+The engine adds M1 rails in its strips and channels and an M8 and M9 mesh, which reaches the tiles' M6 straps through via stacks that take M7 only where they land.
+The engine is fed from the chip's bumps: for each rail, a 50 um grid of 16 um pads, each modelled as feed points on the M9 straps under it.
+The 3% static drop limit is shared between the levels, 0.5% inside a tile and 2.5% in the engine grid, because the engine grid carries the whole engine's current from the bumps while a tile's grid is short.
+Each SRAM is counted at 1.5 mW.
+
+Cells and threshold voltages
+----------------------------
+
+LVT is the base flavour.
+SLVT is used only where the slack needs it, at most 28% of the cells at each level.
+
+Scan
+----
+
+Scan is mux-D with the kit's SDFH and SDFL cells.
+A chain never mixes clocks and never passes through a reset synchronizer.
+Each tile has two chains.
+The engine has eight core chains and one fabric chain.
+Core chain 2j + c runs down tile column j through chain c of each of its four tiles, and then through a share of the engine's own core registers.
+Clock gates take ``scan_en`` as their test enable.
