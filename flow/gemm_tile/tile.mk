@@ -1,0 +1,150 @@
+# gemm_tile from RTL to GDS and views
+
+TILE_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+TILE_ROOT := $(abspath $(dir $(TILE_MK))/../..)
+include $(TILE_ROOT)/tools/tools.mk
+
+TILE_FLOW_DIR := $(TILE_ROOT)/flow/gemm_tile
+TILE_COMMON_DIR := $(TILE_ROOT)/flow/common
+TILE_CONFIG := $(TILE_FLOW_DIR)/config.mk
+TILE_SDC := $(TILE_ROOT)/constraints/gemm_tile.sdc
+TILE_SDC_HELPER := $(TILE_ROOT)/constraints/signoff_sdc.tcl
+TILE_BUILD ?= $(TILE_ROOT)/build/gemm_tile
+TILE_SYNTH := $(TILE_BUILD)/synth
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/gemm_tile/base
+
+# Sources, from the design description where there is one
+TILE_DESIGN := $(TILE_ROOT)/designs/gemm_tile.json
+ifneq ($(wildcard $(TILE_DESIGN)),)
+TILE_RTL ?= $(addprefix $(TILE_ROOT)/,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN)))
+else
+TILE_RTL ?= $(addprefix $(TILE_ROOT)/rtl/,gemm_pkg.sv clock_gate.sv leading_zeros.sv lza.sv pe.sv gemm_tile.sv)
+endif
+
+# Kit views for synthesis: the slow corner, LVT and SLVT
+TILE_KIT := $(FLOW_HOME)/platforms/asap7
+TILE_LIBS := $(filter-out %_FAKE.lib,\
+	$(foreach vt,LVT SLVT,$(sort $(wildcard $(TILE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
+TILE_LEFS := $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(TILE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(TILE_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Cells kept out
+# The platform's list, flops without a scan twin (DFFHQx4 above all), latches, and SLVT flops.
+# The flow's platform file overwrites DONT_USE_CELLS, so it goes on make's command line.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* \
+	DFF*_ASAP7_75t_SL
+TILE_SYNTH_MORE ?= leak_price=0.04
+
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \
+	'DONT_USE_CELLS=$(TILE_DONT_USE)'
+TILE_RUN = $(TILE_ORFS) run RUN_SCRIPT
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds \
+	tile-views tile-image tile-check tile-equiv tile-all FORCE
+
+tile-all: tile-gds tile-views tile-image
+
+FORCE:
+
+# Synthesis
+$(TILE_STAMPS)/synth.in: FORCE
+	@$(PYTHON) $(TILE_COMMON_DIR)/stage_inputs.py $@ \
+		--files $(TILE_RTL) $(TOOLS_DIR)/synth.tcl $(TILE_SDC) $(TILE_SDC_HELPER) $(TILE_LIBS) \
+		--words "$(shell $(SYNTH) --version)" "dont_use=$(TILE_DONT_USE)" "$(TILE_SYNTH_MORE)"
+
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.in
+	mkdir -p $(TILE_SYNTH) $(TILE_RESULTS)
+	printf '%s\n' $(TILE_RTL) > $(TILE_SYNTH)/files.f
+	$(call synthesize,gemm_tile,$(TILE_SYNTH)/files.f,$(TILE_SDC),$(TILE_SYNTH),$(TILE_LIBS),$(TILE_LEFS),$(TILE_DONT_USE),$(TILE_SYNTH_MORE)) \
+		> $(TILE_SYNTH)/synth.log 2>&1 || (tail -20 $(TILE_SYNTH)/synth.log; exit 1)
+	cp $(TILE_SYNTH)/gemm_tile.v $(TILE_RESULTS)/1_2_yosys.v
+	echo 'source $(TILE_SDC)' > $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth
+	touch $@
+
+tile-synth: $(TILE_STAMPS)/synth.done
+
+# Layout stages
+# Each restarts from the database that the one before saved, and runs again only when the
+# digest of its own inputs (variables of its stage, hooks, that database) has changed.
+# $(1) name, $(2) stage before, $(3) the flow's stage for its variables, $(4) further inputs,
+# $(5) the flow's targets
+define tile_stage
+$(TILE_STAMPS)/$(1).in: $(TILE_STAMPS)/$(2).done FORCE
+	@$(TILE_ORFS) -f $(TILE_COMMON_DIR)/stage_inputs.mk stage-inputs STAGE=$(3) RECORD=$$@ INPUTS="$(4)"
+
+$(TILE_STAMPS)/$(1).done: $(TILE_STAMPS)/$(1).in
+	$(TILE_ORFS) $(5)
+	$(PYTHON) $(TILE_FLOW_DIR)/status.py $(TILE_BUILD) $(1)
+	touch $$@
+
+tile-$(1): $(TILE_STAMPS)/$(1).done
+endef
+
+$(eval $(call tile_stage,floorplan,synth,floorplan,\
+	$(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc $(TILE_COMMON_DIR)/scan_lib.tcl,do-floorplan))
+$(eval $(call tile_stage,place,floorplan,place,\
+	$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_COMMON_DIR)/scan_lib.tcl \
+	$(TILE_COMMON_DIR)/check_floorplan.tcl,do-place))
+$(eval $(call tile_stage,cts,place,cts,\
+	$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC_HELPER),do-cts))
+$(eval $(call tile_stage,grt,cts,grt,\
+	$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc,do-5_1_grt))
+$(eval $(call tile_stage,route,grt,route,\
+	$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call tile_stage,final,route,final,\
+	$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,do-finish))
+
+# GDS, merged by KLayout
+$(TILE_STAMPS)/gds.in: $(TILE_STAMPS)/final.done FORCE
+	@$(PYTHON) $(TILE_COMMON_DIR)/stage_inputs.py $@ --files $(TILE_RESULTS)/6_final.def
+
+$(TILE_STAMPS)/gds.done: $(TILE_STAMPS)/gds.in
+	$(TILE_ORFS) do-gds
+	touch $@
+
+tile-gds: $(TILE_STAMPS)/gds.done
+
+# Views: the LEF, then one Liberty per corner, each in a session of its own
+$(TILE_STAMPS)/views.in: $(TILE_STAMPS)/gds.done FORCE
+	@$(PYTHON) $(TILE_COMMON_DIR)/stage_inputs.py $@ \
+		--files $(TILE_RESULTS)/6_final.odb $(TILE_SDC) $(TILE_SDC_HELPER) $(TILE_FLOW_DIR)/views.tcl
+
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.in
+	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW=lef
+	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW=slow SDC_WITHOUT_DRIVERS=1
+	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW=fast SDC_WITHOUT_DRIVERS=1
+	touch $@
+
+tile-views: $(TILE_STAMPS)/views.done
+
+# Picture of the layout, drawn by OpenROAD from the DEF
+$(TILE_BUILD)/tile.png: $(TILE_STAMPS)/gds.done $(TILE_FLOW_DIR)/image.tcl
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
+		RUN_SCRIPT=$(TILE_FLOW_DIR)/image.tcl RUN_LOG_NAME_STEM=image IMAGE=$@
+
+tile-image: $(TILE_BUILD)/tile.png
+
+# Equivalence with the RTL, of the synthesized netlist and of the final one
+# The final netlist is compared in functional use (scan_en at 0), and a copy of it leaves out the
+# scan outputs, which the RTL ties low.
+$(TILE_BUILD)/equiv_synth.log: $(TILE_STAMPS)/synth.done
+	$(call write_equiv_job,$(TILE_BUILD)/equiv_synth.yaml,synth/reference.v,synth/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,synth/stages)
+	$(call prove,$(TILE_BUILD)/equiv_synth.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
+	mv $@.part $@
+
+$(TILE_BUILD)/equiv_final.log: $(TILE_STAMPS)/final.done
+	mkdir -p $(TILE_BUILD)/final
+	$(call reference,gemm_tile,$(TILE_LIBS),$(TILE_BUILD)/final/reference.v,$(TILE_RTL),scan_out)
+	$(PYTHON) $(TILE_COMMON_DIR)/drop_outputs.py $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final/gemm_tile.v scan_out
+	$(call write_equiv_job,$(TILE_BUILD)/equiv_final.yaml,final/reference.v,final/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,,scan_en=0)
+	$(call prove,$(TILE_BUILD)/equiv_final.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
+	mv $@.part $@
+
+tile-equiv: $(TILE_BUILD)/equiv_synth.log $(TILE_BUILD)/equiv_final.log
+
+# Floorplan and scan targets, on the latest placed database or CHECK_DB
+tile-check:
+	$(TILE_RUN)=$(TILE_COMMON_DIR)/check_floorplan.tcl RUN_LOG_NAME_STEM=check \
+		CHECK_DB=$(or $(CHECK_DB),$(TILE_RESULTS)/3_place.odb)
