@@ -1,0 +1,46 @@
+include = ["signoff/gemm_engine.limits.toml", "signoff/gemm_engine.bumps.toml"]
+design = "designs/gemm_engine.json"
+patience = 4
+
+[files]
+synth = "build/gemm_engine/synth/gemm_engine.v"
+def = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.def"
+gds = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gemm_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemm_engine.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "gemm_tile"
+lef = "build/gemm_tile/results/asap7/gemm_tile/base/gemm_tile.lef"
+gds = "build/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
+lib = { slow = "build/gemm_tile/results/asap7/gemm_tile/base/gemm_tile_slow.lib", fast = "build/gemm_tile/results/asap7/gemm_tile/base/gemm_tile_fast.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.u_request_sync.*", "u_cdc_bridge.u_ack_sync.*"]
+reason = "start and snapshot request and acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the reset synchronizer"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the engine's own flops join the chains after the first global placement"
