@@ -6,6 +6,10 @@ synth = "build/gemm_tile/synth/gemm_tile.v"
 def = "build/gemm_tile/results/asap7/gemm_tile/base/6_final.def"
 gds = "build/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
 
+# The testbench holds the engine around the tile, with its two SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+
 # Modes
 [[mode]]
 name = "func"
