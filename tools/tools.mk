@@ -30,6 +30,16 @@ synthesize = $(SYNTH) --run-record $(4)/run.json $(TOOLS_DIR)/synth.tcl \
 	signoff_home=$(SIGNOFF_HOME) "libs=$(strip $(5))" "lefs=$(strip $(6))" \
 	"dont_use=$(strip $(7))" $(8)
 
+# The same with black boxes, modules kept as instances with their ports alone
+# $(call synthesize_boxed,TOP,FILE_LIST,SDC,OUT_DIR,LIBS,LEFS,DONT_USE,MORE,BOXES,BOX_SOURCES)
+# MORE is a Tcl list here, such as {macro_libs=A B}. The boxes' sources are read ahead of the
+# script, which adds the rest of the design to the same read.
+synthesize_boxed = $(SYNTH) --run-record $(4)/run.json \
+	-e "read_rtl $(addprefix -blackbox ,$(9)) $(10)" \
+	"set argv {top=$(1) files=$(2) sdc=$(3) out=$(4) threads=$(THREADS) signoff_home=$(SIGNOFF_HOME) \
+	{libs=$(strip $(5))} {lefs=$(strip $(6))} {dont_use=$(strip $(7))} $(8)}" \
+	"source $(TOOLS_DIR)/synth.tcl"
+
 # Layout: the stock flow, run by the router
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
