@@ -22,9 +22,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "gemm_tile"
-lef = "build/gemm_tile/results/asap7/gemm_tile/base/gemm_tile.lef"
-gds = "build/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
-lib = { slow = "build/gemm_tile/results/asap7/gemm_tile/base/gemm_tile_slow.lib", fast = "build/gemm_tile/results/asap7/gemm_tile/base/gemm_tile_fast.lib" }
+lef = "build/gemm_tile/views/gemm_tile.lef"
+gds = "build/gemm_tile/views/gemm_tile.gds"
+lib = { slow = "build/gemm_tile/views/gemm_tile_slow.lib", typical = "build/gemm_tile/views/gemm_tile_typical.lib", fast = "build/gemm_tile/views/gemm_tile_fast.lib" }
 
 # Crossings
 [[crossing]]

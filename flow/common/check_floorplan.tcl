@@ -1,6 +1,6 @@
 # A placed tile against its floorplan, pin plan and scan targets, stopping the run on any miss
 
-source $::env(TILE_COMMON)/scan_lib.tcl
+source $::env(FLOW_COMMON)/scan_lib.tcl
 
 if {[info exists ::env(CHECK_DB)] && [ord::get_db_block] eq "NULL"} {
     read_db $::env(CHECK_DB)

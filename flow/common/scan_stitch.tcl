@@ -1,6 +1,6 @@
 # Scan chains by location: scan_in[i], SI to QN from flop to flop, scan_out[i]
 
-source $::env(TILE_COMMON)/scan_lib.tcl
+source $::env(FLOW_COMMON)/scan_lib.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,6 @@
 # Plain flops become their scan twins, SE on scan_en and SI open until the stitch
 
-source $::env(TILE_COMMON)/scan_lib.tcl
+source $::env(FLOW_COMMON)/scan_lib.tcl
 
 set block [ord::get_db_block]
 set port [$block findBTerm scan_en]

@@ -25,11 +25,11 @@ export CORNER = WC
 # Macros
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-TILE_VIEWS ?= $(TILE_BUILD)/results/asap7/gemm_tile/base
+TILE_VIEWS ?= $(TILE_BUILD)/views
 TILE_LEF = $(TILE_VIEWS)/gemm_tile.lef
 TILE_SLOW_LIB = $(TILE_VIEWS)/gemm_tile_slow.lib
 TILE_FAST_LIB = $(TILE_VIEWS)/gemm_tile_fast.lib
-TILE_GDS = $(TILE_VIEWS)/6_final.gds
+TILE_GDS = $(TILE_VIEWS)/gemm_tile.gds
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_GDS = $(TILE_GDS)
 
@@ -52,8 +52,8 @@ export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/parasitics.tcl
 
 # Scan
 # Synchronizer flops stay plain and off the chains.
-export TILE_COMMON = $(PROJECT_ROOT)/flow/common
-export POST_FLOORPLAN_TCL = $(TILE_COMMON)/scan_swap.tcl
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export SCAN_KEEP_PLAIN = *.metastable* *.stable*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/scan_chains.tcl
 

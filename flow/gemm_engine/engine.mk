@@ -5,105 +5,133 @@ PROJECT_ROOT ?= $(abspath $(ENGINE_FLOW)/../..)
 include $(PROJECT_ROOT)/tools/tools.mk
 
 ENGINE_BUILD ?= $(PROJECT_ROOT)/build/gemm_engine
+override ENGINE_BUILD := $(abspath $(ENGINE_BUILD))
 TILE_BUILD ?= $(PROJECT_ROOT)/build/gemm_tile
-TILE_VIEWS ?= $(TILE_BUILD)/results/asap7/gemm_tile/base
+TILE_VIEWS ?= $(abspath $(TILE_BUILD))/views
+FLOW_COMMON ?= $(PROJECT_ROOT)/flow/common
 ENGINE_SYNTH = $(ENGINE_BUILD)/synth
+ENGINE_BOXED = $(ENGINE_BUILD)/synth_boxed
+ENGINE_STAMPS = $(ENGINE_BUILD)/stamps
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/gemm_engine/base
 ENGINE_VIEWS = $(ENGINE_BUILD)/views
 ENGINE_SDC = $(PROJECT_ROOT)/constraints/gemm_engine.sdc
+ENGINE_SDC_HELPER = $(PROJECT_ROOT)/constraints/signoff_sdc.tcl
 
 # Tile views
-# A copy is taken, so that a tile run in progress cannot change them under a running stage.
-ENGINE_TILE = $(ENGINE_BUILD)/tile_views
-ENGINE_TILE_FILES = $(addprefix $(ENGINE_TILE)/,gemm_tile.lef gemm_tile_slow.lib gemm_tile_fast.lib 6_final.gds)
-
-$(ENGINE_TILE)/%: $(TILE_VIEWS)/%
-	mkdir -p $(ENGINE_TILE)
-	cp $< $@
+# The tile publishes them whole into its views folder, never mid-run, so they are read in place.
+ENGINE_TILE_LEF = $(TILE_VIEWS)/gemm_tile.lef
+ENGINE_TILE_FILES = $(ENGINE_TILE_LEF) $(addprefix $(TILE_VIEWS)/gemm_tile,_slow.lib _fast.lib .gds)
 
 # Synthesis inputs
 # The sources are the design description's. The tile is a black box here, known by its LEF
 # and Liberty, so its RTL stays out.
 ENGINE_KIT = $(FLOW_HOME)/platforms/asap7
 ENGINE_DESIGN = $(PROJECT_ROOT)/designs/gemm_engine.json
-ENGINE_RTL ?= $(filter-out %/gemm_tile.sv,$(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
-	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN))))
+ENGINE_SOURCES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
+	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN)))
+ENGINE_RTL ?= $(filter-out %/gemm_tile.sv,$(ENGINE_SOURCES))
+ENGINE_TILE_RTL = $(filter %/gemm_tile.sv,$(ENGINE_SOURCES))
 ENGINE_SYNTH_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(ENGINE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
-ENGINE_MACRO_LIBS = $(ENGINE_KIT)/lib/NLDM/fakeram7_256x32.lib $(ENGINE_TILE)/gemm_tile_slow.lib
-ENGINE_SYNTH_LEFS = $(ENGINE_KIT)/lef/asap7_tech_1x_201209.lef \
+ENGINE_SRAM_LIB = $(ENGINE_KIT)/lib/NLDM/fakeram7_256x32.lib
+ENGINE_MACRO_LIBS = $(ENGINE_SRAM_LIB) $(TILE_VIEWS)/gemm_tile_slow.lib
+ENGINE_KIT_LEFS = $(ENGINE_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(ENGINE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(ENGINE_KIT)/lef/fakeram7_256x32.lef $(ENGINE_TILE)/gemm_tile.lef
+	$(ENGINE_KIT)/lef/fakeram7_256x32.lef
+ENGINE_SYNTH_LEFS = $(ENGINE_KIT_LEFS) $(ENGINE_TILE_LEF)
 # Flops without a scan twin, latches and SLVT flops stay out. The flow's platform file
 # overwrites DONT_USE_CELLS, so it goes on make's command line.
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx* \
 	DFF*_ASAP7_75t_SL
 
 # Layout flow
-# Synthesis runs outside the flow, so the flow's own synthesis targets are marked as made.
 ENGINE_LAYOUT = $(ORFS) DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk WORK_HOME=$(ENGINE_BUILD) \
-	PROJECT_ROOT=$(PROJECT_ROOT) TILE_VIEWS=$(ENGINE_TILE) 'DONT_USE_CELLS=$(ENGINE_DONT_USE)' \
-	-o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
+	PROJECT_ROOT=$(PROJECT_ROOT) TILE_VIEWS=$(TILE_VIEWS) 'DONT_USE_CELLS=$(ENGINE_DONT_USE)'
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-views
+.PHONY: engine-synth engine-synth-boxed engine-floorplan engine-place engine-cts engine-grt \
+	engine-route engine-final engine-views FORCE
 
-# Synthesis
-engine-synth: $(ENGINE_SYNTH)/gemm_engine.v
+FORCE:
 
-$(ENGINE_SYNTH)/gemm_engine.v: $(ENGINE_RTL) $(ENGINE_DESIGN) $(ENGINE_SDC) $(ENGINE_MACRO_LIBS) \
-		$(ENGINE_TILE_FILES)
-	mkdir -p $(ENGINE_SYNTH)
+# Synthesis, handed over to the layout flow as its first database
+$(ENGINE_STAMPS)/synth.in: FORCE
+	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
+		--files $(ENGINE_RTL) $(TOOLS_DIR)/synth.tcl $(ENGINE_SDC) $(ENGINE_SDC_HELPER) $(ENGINE_SYNTH_LIBS) \
+		$(ENGINE_MACRO_LIBS) $(ENGINE_SYNTH_LEFS) \
+		--words "$(shell $(SYNTH) --version)" "dont_use=$(ENGINE_DONT_USE)"
+
+$(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.in
+	mkdir -p $(ENGINE_SYNTH) $(ENGINE_RESULTS)
 	printf '%s\n' $(ENGINE_RTL) > $(ENGINE_SYNTH)/files.f
-	$(call synthesize,gemm_engine,$(ENGINE_SYNTH)/files.f,$(ENGINE_SDC),$(ENGINE_SYNTH),$(ENGINE_SYNTH_LIBS),$(ENGINE_SYNTH_LEFS),$(ENGINE_DONT_USE),"macro_libs=$(ENGINE_MACRO_LIBS)")
-
-# Hand-over to the layout flow
-# A new netlist or SDC drops the flow's first database, so every later stage is made again.
-$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_SYNTH)/gemm_engine.v
-	mkdir -p $(ENGINE_RESULTS)
-	rm -f $(ENGINE_RESULTS)/1_synth.odb
-	cp $< $@
-
-$(ENGINE_RESULTS)/1_2_yosys.sdc: $(ENGINE_SDC)
-	mkdir -p $(ENGINE_RESULTS) $(ENGINE_SYNTH)
-	rm -f $(ENGINE_RESULTS)/1_synth.odb
+	$(call synthesize,gemm_engine,$(ENGINE_SYNTH)/files.f,$(ENGINE_SDC),$(ENGINE_SYNTH),$(ENGINE_SYNTH_LIBS),$(ENGINE_SYNTH_LEFS),$(ENGINE_DONT_USE),"macro_libs=$(ENGINE_MACRO_LIBS)") \
+		> $(ENGINE_SYNTH)/synth.log 2>&1 || (tail -20 $(ENGINE_SYNTH)/synth.log; exit 1)
+	cp $(ENGINE_SYNTH)/gemm_engine.v $(ENGINE_RESULTS)/1_2_yosys.v
 	echo 'source $(ENGINE_SDC)' > $(ENGINE_SYNTH)/flow.sdc
-	cp $(ENGINE_SYNTH)/flow.sdc $@
+	cp $(ENGINE_SYNTH)/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(ENGINE_LAYOUT) do-1_synth
+	touch $@
 
-ENGINE_HANDOVER = $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_2_yosys.sdc
+engine-synth: $(ENGINE_STAMPS)/synth.done
 
-# Layout stages, each from the last saved database
-# The flow does not know our hooks, so a stage whose hooks changed loses its database first.
-engine_stale = for hook in $(2); do \
-	if [ $$hook -nt $(ENGINE_RESULTS)/$(1) ]; then rm -f $(ENGINE_RESULTS)/$(1); fi; done
+# Synthesis with the tile as a black box of its RTL ports, for checks that run before the tile
+# has views
+$(ENGINE_STAMPS)/synth_boxed.in: FORCE
+	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
+		--files $(ENGINE_SOURCES) $(TOOLS_DIR)/synth.tcl $(ENGINE_SDC) $(ENGINE_SDC_HELPER) $(ENGINE_SYNTH_LIBS) \
+		$(ENGINE_SRAM_LIB) $(ENGINE_KIT_LEFS) \
+		--words "$(shell $(SYNTH) --version)" "dont_use=$(ENGINE_DONT_USE)"
 
-ENGINE_FLOORPLAN_HOOKS = $(addprefix $(ENGINE_FLOW)/,config.mk plan.tcl floorplan.tcl macros.tcl \
-	pins.tcl pdn.tcl parasitics.tcl) $(PROJECT_ROOT)/flow/common/scan_swap.tcl
-ENGINE_PLACE_HOOKS = $(ENGINE_FLOW)/scan_chains.tcl $(PROJECT_ROOT)/flow/common/scan_lib.tcl
-ENGINE_CTS_HOOKS = $(addprefix $(ENGINE_FLOW)/,pre_cts.tcl post_cts.tcl clock_balance.tcl)
-ENGINE_FINAL_HOOKS = $(ENGINE_FLOW)/final_report.tcl
+$(ENGINE_STAMPS)/synth_boxed.done: $(ENGINE_STAMPS)/synth_boxed.in
+	mkdir -p $(ENGINE_BOXED)
+	printf '%s\n' $(ENGINE_RTL) > $(ENGINE_BOXED)/files.f
+	$(call synthesize_boxed,gemm_engine,$(ENGINE_BOXED)/files.f,$(ENGINE_SDC),$(ENGINE_BOXED),$(ENGINE_SYNTH_LIBS),$(ENGINE_KIT_LEFS),$(ENGINE_DONT_USE),{macro_libs=$(ENGINE_SRAM_LIB)},gemm_tile,$(ENGINE_TILE_RTL)) \
+		> $(ENGINE_BOXED)/synth.log 2>&1 || (tail -20 $(ENGINE_BOXED)/synth.log; exit 1)
+	touch $@
 
-engine-floorplan: $(ENGINE_HANDOVER)
-	$(call engine_stale,2_1_floorplan.odb,$(ENGINE_FLOORPLAN_HOOKS))
-	$(ENGINE_LAYOUT) floorplan
+engine-synth-boxed: $(ENGINE_STAMPS)/synth_boxed.done
 
-engine-place: engine-floorplan
-	$(call engine_stale,3_1_place_gp_skip_io.odb,$(ENGINE_PLACE_HOOKS))
-	$(ENGINE_LAYOUT) place
+# Layout stages
+# Each restarts from the database that the one before saved, and runs again only when the
+# digest of its own inputs (variables of its stage, hooks, that database) has changed.
+# $(1) name, $(2) stage before, $(3) the flow's stage for its variables, $(4) further inputs,
+# $(5) the flow's targets
+define engine_stage
+$(ENGINE_STAMPS)/$(1).in: $(ENGINE_STAMPS)/$(2).done FORCE
+	@$(ENGINE_LAYOUT) -f $(FLOW_COMMON)/stage_inputs.mk stage-inputs STAGE=$(3) RECORD=$$@ INPUTS="$(4)"
 
-engine-cts: engine-place
-	$(call engine_stale,4_1_cts.odb,$(ENGINE_CTS_HOOKS))
-	$(ENGINE_LAYOUT) cts
+$(ENGINE_STAMPS)/$(1).done: $(ENGINE_STAMPS)/$(1).in
+	$(ENGINE_LAYOUT) $(5)
+	touch $$@
 
-engine-route: engine-cts
-	$(ENGINE_LAYOUT) route
+engine-$(1): $(ENGINE_STAMPS)/$(1).done
+endef
 
-engine-final: engine-route
-	$(call engine_stale,6_1_fill.odb,$(ENGINE_FINAL_HOOKS))
-	$(ENGINE_LAYOUT) finish
+# Hooks that other hooks source, which the stage's variables do not name
+ENGINE_PLAN = $(ENGINE_FLOW)/plan.tcl
+ENGINE_SCAN_LIB = $(FLOW_COMMON)/scan_lib.tcl
+
+$(eval $(call engine_stage,floorplan,synth,floorplan,\
+	$(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc $(ENGINE_PLAN) $(ENGINE_SCAN_LIB),do-floorplan))
+$(eval $(call engine_stage,place,floorplan,place,\
+	$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE_SCAN_LIB),do-place))
+$(eval $(call engine_stage,cts,place,cts,\
+	$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_PLAN) $(ENGINE_FLOW)/clock_balance.tcl \
+	$(ENGINE_SDC_HELPER),do-cts))
+$(eval $(call engine_stage,grt,cts,grt,\
+	$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc,do-5_1_grt))
+$(eval $(call engine_stage,route,grt,route,\
+	$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call engine_stage,final,route,final,\
+	$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc,do-finish do-gds))
 
 # Hand-off views
 # Each Liberty view is written in a session with one corner loaded, from the SDC without its
 # driving cell, so that the clock port's driver is not counted into every arc.
-engine-views: engine-final
+$(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
+	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
+		--files $(addprefix $(ENGINE_RESULTS)/6_final.,odb gds v spef sdc) $(ENGINE_SDC) $(ENGINE_SDC_HELPER) \
+		$(ENGINE_FLOW)/views.tcl $(ENGINE_TILE_FILES)
+
+$(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/views.in
 	mkdir -p $(ENGINE_VIEWS)
 	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
 		ENGINE_VIEW=abstract ENGINE_VIEWS=$(ENGINE_VIEWS)
@@ -115,6 +143,15 @@ engine-views: engine-final
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/gemm_engine.v
 	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_VIEWS)/gemm_engine.spef
 	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_VIEWS)/gemm_engine.sdc
+	touch $@
+
+engine-views: $(ENGINE_STAMPS)/views.done
+
+# Constraints, legal placement, macros and supply pins of the placed engine, or of CHECK_DB
+.PHONY: engine-check-placed
+engine-check-placed: $(if $(CHECK_DB),,$(ENGINE_STAMPS)/place.done)
+	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(FLOW_COMMON)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+		CHECK_DB=$(or $(CHECK_DB),$(ENGINE_RESULTS)/3_place.odb) CHECK_SDC=$(or $(CHECK_SDC),$(ENGINE_SDC))
 
 # Layout picture of a stage (ENGINE_STAGE=3_place by default)
 ENGINE_STAGE ?= 3_place
@@ -134,7 +171,7 @@ engine-status:
 # Abutment and channel checks on the routed DEF
 .PHONY: engine-check
 engine-check: engine-final
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE)/gemm_tile.lef
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE_LEF)
 
 # Bump feed points for sign-off's drop analysis, from the routed grid
 .PHONY: engine-bumps

@@ -4,7 +4,7 @@
 # is appended to chain k between the last tile and scan_out[k], south to north. The fabric_clk
 # flops form chain 8 on their own.
 
-source $::env(TILE_COMMON)/scan_lib.tcl
+source $::env(FLOW_COMMON)/scan_lib.tcl
 
 set block [ord::get_db_block]
 set core_chains 8

@@ -3,7 +3,7 @@
 TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
 export TILE_FLOW
-export TILE_COMMON = $(PROJECT_ROOT)/flow/common
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 
 export PLATFORM = asap7
 export DESIGN_NAME = gemm_tile
@@ -17,6 +17,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# The typical corner serves the typical view alone, so it stays out of CORNERS.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # Synthesis, which runs before the flow
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gemm_tile.sdc
 export TILE_SDC = $(SDC_FILE)
@@ -26,7 +29,7 @@ export ADDER_MAP_FILE =
 export TILE_UTILIZATION = 58
 export TILE_CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(TILE_COMMON)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export IO_CONSTRAINTS = $(TILE_FLOW)/pins.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -38,8 +41,8 @@ export SCAN_KEEP_PLAIN =
 export SCAN_CHAINS = 2
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_COMMON)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(TILE_COMMON)/check_floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_floorplan.tcl
 export PLACE_DENSITY = 0.64
 
 # Clock tree and repair

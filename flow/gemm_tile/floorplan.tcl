@@ -1,6 +1,6 @@
 # Near-square core sized from the netlist and its scan flops
 
-source $::env(TILE_COMMON)/scan_lib.tcl
+source $::env(FLOW_COMMON)/scan_lib.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

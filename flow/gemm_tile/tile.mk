@@ -5,14 +5,16 @@ TILE_ROOT := $(abspath $(dir $(TILE_MK))/../..)
 include $(TILE_ROOT)/tools/tools.mk
 
 TILE_FLOW_DIR := $(TILE_ROOT)/flow/gemm_tile
-TILE_COMMON_DIR := $(TILE_ROOT)/flow/common
+FLOW_COMMON := $(TILE_ROOT)/flow/common
 TILE_CONFIG := $(TILE_FLOW_DIR)/config.mk
 TILE_SDC := $(TILE_ROOT)/constraints/gemm_tile.sdc
 TILE_SDC_HELPER := $(TILE_ROOT)/constraints/signoff_sdc.tcl
 TILE_BUILD ?= $(TILE_ROOT)/build/gemm_tile
+override TILE_BUILD := $(abspath $(TILE_BUILD))
 TILE_SYNTH := $(TILE_BUILD)/synth
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_RESULTS := $(TILE_BUILD)/results/asap7/gemm_tile/base
+TILE_VIEWS := $(TILE_BUILD)/views
 
 # Sources, from the design description where there is one
 TILE_DESIGN := $(TILE_ROOT)/designs/gemm_tile.json
@@ -41,7 +43,7 @@ TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VA
 TILE_RUN = $(TILE_ORFS) run RUN_SCRIPT
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds \
-	tile-views tile-image tile-check tile-equiv tile-all FORCE
+	tile-views tile-image tile-check tile-check-placed tile-placed tile-equiv tile-equiv-place tile-all FORCE
 
 tile-all: tile-gds tile-views tile-image
 
@@ -49,7 +51,7 @@ FORCE:
 
 # Synthesis
 $(TILE_STAMPS)/synth.in: FORCE
-	@$(PYTHON) $(TILE_COMMON_DIR)/stage_inputs.py $@ \
+	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
 		--files $(TILE_RTL) $(TOOLS_DIR)/synth.tcl $(TILE_SDC) $(TILE_SDC_HELPER) $(TILE_LIBS) \
 		--words "$(shell $(SYNTH) --version)" "dont_use=$(TILE_DONT_USE)" "$(TILE_SYNTH_MORE)"
 
@@ -72,7 +74,7 @@ tile-synth: $(TILE_STAMPS)/synth.done
 # $(5) the flow's targets
 define tile_stage
 $(TILE_STAMPS)/$(1).in: $(TILE_STAMPS)/$(2).done FORCE
-	@$(TILE_ORFS) -f $(TILE_COMMON_DIR)/stage_inputs.mk stage-inputs STAGE=$(3) RECORD=$$@ INPUTS="$(4)"
+	@$(TILE_ORFS) -f $(FLOW_COMMON)/stage_inputs.mk stage-inputs STAGE=$(3) RECORD=$$@ INPUTS="$(4)"
 
 $(TILE_STAMPS)/$(1).done: $(TILE_STAMPS)/$(1).in
 	$(TILE_ORFS) $(5)
@@ -83,10 +85,10 @@ tile-$(1): $(TILE_STAMPS)/$(1).done
 endef
 
 $(eval $(call tile_stage,floorplan,synth,floorplan,\
-	$(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc $(TILE_COMMON_DIR)/scan_lib.tcl,do-floorplan))
+	$(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc $(FLOW_COMMON)/scan_lib.tcl,do-floorplan))
 $(eval $(call tile_stage,place,floorplan,place,\
-	$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_COMMON_DIR)/scan_lib.tcl \
-	$(TILE_COMMON_DIR)/check_floorplan.tcl,do-place))
+	$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(FLOW_COMMON)/scan_lib.tcl \
+	$(FLOW_COMMON)/check_floorplan.tcl,do-place))
 $(eval $(call tile_stage,cts,place,cts,\
 	$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC_HELPER),do-cts))
 $(eval $(call tile_stage,grt,cts,grt,\
@@ -98,7 +100,7 @@ $(eval $(call tile_stage,final,route,final,\
 
 # GDS, merged by KLayout
 $(TILE_STAMPS)/gds.in: $(TILE_STAMPS)/final.done FORCE
-	@$(PYTHON) $(TILE_COMMON_DIR)/stage_inputs.py $@ --files $(TILE_RESULTS)/6_final.def
+	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ --files $(TILE_RESULTS)/6_final.def
 
 $(TILE_STAMPS)/gds.done: $(TILE_STAMPS)/gds.in
 	$(TILE_ORFS) do-gds
@@ -107,14 +109,24 @@ $(TILE_STAMPS)/gds.done: $(TILE_STAMPS)/gds.in
 tile-gds: $(TILE_STAMPS)/gds.done
 
 # Views: the LEF, then one Liberty per corner, each in a session of its own
+# They go into TILE_VIEWS with the GDS, netlist and SPEF once all are written, so that the engine
+# and its sign-off never see a set that is half old and half new.
 $(TILE_STAMPS)/views.in: $(TILE_STAMPS)/gds.done FORCE
-	@$(PYTHON) $(TILE_COMMON_DIR)/stage_inputs.py $@ \
-		--files $(TILE_RESULTS)/6_final.odb $(TILE_SDC) $(TILE_SDC_HELPER) $(TILE_FLOW_DIR)/views.tcl
+	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
+		--files $(addprefix $(TILE_RESULTS)/6_final.,odb gds v spef) $(TILE_SDC) $(TILE_SDC_HELPER) \
+		$(TILE_FLOW_DIR)/views.tcl
 
 $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.in
 	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_lef VIEW=lef
 	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW=slow SDC_WITHOUT_DRIVERS=1
+	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW=typical SDC_WITHOUT_DRIVERS=1
 	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW=fast SDC_WITHOUT_DRIVERS=1
+	rm -rf $(TILE_VIEWS).part
+	mkdir -p $(TILE_VIEWS).part
+	cp $(addprefix $(TILE_RESULTS)/gemm_tile,.lef _slow.lib _typical.lib _fast.lib) $(TILE_VIEWS).part
+	for kind in gds v spef; do cp $(TILE_RESULTS)/6_final.$$kind $(TILE_VIEWS).part/gemm_tile.$$kind; done
+	rm -rf $(TILE_VIEWS)
+	mv $(TILE_VIEWS).part $(TILE_VIEWS)
 	touch $@
 
 tile-views: $(TILE_STAMPS)/views.done
@@ -126,25 +138,53 @@ $(TILE_BUILD)/tile.png: $(TILE_STAMPS)/gds.done $(TILE_FLOW_DIR)/image.tcl
 
 tile-image: $(TILE_BUILD)/tile.png
 
-# Equivalence with the RTL, of the synthesized netlist and of the final one
-# The final netlist is compared in functional use (scan_en at 0), and a copy of it leaves out the
-# scan outputs, which the RTL ties low.
+# Placed DEF and netlist, for the early sign-off and the equivalence check
+$(TILE_RESULTS)/3_place.def $(TILE_RESULTS)/3_place.v &: $(TILE_STAMPS)/place.done $(FLOW_COMMON)/write_placed.tcl
+	$(TILE_RUN)=$(FLOW_COMMON)/write_placed.tcl RUN_LOG_NAME_STEM=write_placed
+
+tile-placed: $(TILE_RESULTS)/3_place.def $(TILE_RESULTS)/3_place.v
+
+# Equivalence with the RTL
+# The synthesized netlist is compared as it is. The placed and the final netlists are compared in
+# functional use (scan_en at 0), and both they and the reference leave out the scan outputs,
+# which the RTL ties low.
 $(TILE_BUILD)/equiv_synth.log: $(TILE_STAMPS)/synth.done
 	$(call write_equiv_job,$(TILE_BUILD)/equiv_synth.yaml,synth/reference.v,synth/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,synth/stages)
 	$(call prove,$(TILE_BUILD)/equiv_synth.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
 	mv $@.part $@
 
-$(TILE_BUILD)/equiv_final.log: $(TILE_STAMPS)/final.done
+$(TILE_BUILD)/stitched/reference.v: $(TILE_STAMPS)/synth.done
+	mkdir -p $(@D)
+	$(call reference,gemm_tile,$(TILE_LIBS),$@,$(TILE_RTL),scan_out)
+
+$(TILE_BUILD)/equiv_place.log: $(TILE_RESULTS)/3_place.v $(TILE_BUILD)/stitched/reference.v
+	mkdir -p $(TILE_BUILD)/place
+	$(PYTHON) $(FLOW_COMMON)/drop_outputs.py $< $(TILE_BUILD)/place/gemm_tile.v scan_out
+	$(call write_equiv_job,$(TILE_BUILD)/equiv_place.yaml,stitched/reference.v,place/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,,scan_en=0)
+	$(call prove,$(TILE_BUILD)/equiv_place.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
+	mv $@.part $@
+
+$(TILE_BUILD)/equiv_final.log: $(TILE_STAMPS)/final.done $(TILE_BUILD)/stitched/reference.v
 	mkdir -p $(TILE_BUILD)/final
-	$(call reference,gemm_tile,$(TILE_LIBS),$(TILE_BUILD)/final/reference.v,$(TILE_RTL),scan_out)
-	$(PYTHON) $(TILE_COMMON_DIR)/drop_outputs.py $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final/gemm_tile.v scan_out
-	$(call write_equiv_job,$(TILE_BUILD)/equiv_final.yaml,final/reference.v,final/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,,scan_en=0)
+	$(PYTHON) $(FLOW_COMMON)/drop_outputs.py $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final/gemm_tile.v scan_out
+	$(call write_equiv_job,$(TILE_BUILD)/equiv_final.yaml,stitched/reference.v,final/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,,scan_en=0)
 	$(call prove,$(TILE_BUILD)/equiv_final.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
 	mv $@.part $@
 
 tile-equiv: $(TILE_BUILD)/equiv_synth.log $(TILE_BUILD)/equiv_final.log
+tile-equiv-place: $(TILE_BUILD)/equiv_place.log
 
-# Floorplan and scan targets, on the latest placed database or CHECK_DB
+# Checks of a placed tile, on its own placement or on CHECK_DB
+# Both read the database alone, so a given CHECK_DB needs no placement first.
+TILE_CHECK_DB = $(or $(CHECK_DB),$(TILE_RESULTS)/3_place.odb)
+
+tile-check tile-check-placed: $(if $(CHECK_DB),,$(TILE_STAMPS)/place.done)
+
+# Floorplan, pins and scan chains
 tile-check:
-	$(TILE_RUN)=$(TILE_COMMON_DIR)/check_floorplan.tcl RUN_LOG_NAME_STEM=check \
-		CHECK_DB=$(or $(CHECK_DB),$(TILE_RESULTS)/3_place.odb)
+	$(TILE_RUN)=$(FLOW_COMMON)/check_floorplan.tcl RUN_LOG_NAME_STEM=check CHECK_DB=$(TILE_CHECK_DB)
+
+# Constraints (CHECK_SDC, the tile's own by default), legal placement and supply pins
+tile-check-placed:
+	$(TILE_RUN)=$(FLOW_COMMON)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed CHECK_DB=$(TILE_CHECK_DB) \
+		CHECK_SDC=$(or $(CHECK_SDC),$(TILE_SDC))

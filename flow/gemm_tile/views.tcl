@@ -1,4 +1,4 @@
-# One view of the finished tile (VIEW = lef, slow or fast), each in a session of its own
+# One view of the finished tile (VIEW = lef, slow, typical or fast), each in a session of its own
 # With both corners loaded, the fast model would get the slow clock-to-output and hide hold at the top.
 
 set view $::env(VIEW)

@@ -1,0 +1,79 @@
+# Erythrite-GEMM: tests, layout, sign-off and hand-off
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON ?= python3
+
+include tools/tools.mk
+include tools/bench.mk
+include flow/gemm_tile/tile.mk
+include flow/gemm_engine/engine.mk
+-include tools/checks.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help ci model-test cases unit signoff-function signoff-early signoff-early-tile \
+	signoff-early-engine ci-tile-flow ci-equivalence signoff signoff-tile signoff-engine own-checks handoff
+
+help:
+	@echo "make ci          the checks of every landing (about 4 minutes)"
+	@echo "make signoff     both levels from RTL to GDS, then sign-off and the project's own checks"
+	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order"
+
+# Reference model and vectors
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# PE, tile and wrapper unit benches
+unit:
+	$(MAKE) -C tests/unit all
+
+# Sign-off groups that need only the sources
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff-ci
+
+signoff-function:
+	$(SIGNOFF) run signoff/gemm_tile.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/gemm_tile
+	$(SIGNOFF) run signoff/gemm_engine.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/gemm_engine
+
+# The tile's flow through detailed placement, then its constraints, placement, supply pins,
+# floorplan and scan chains
+ci-tile-flow: tile-check-placed tile-check
+
+# Equivalence of the placed tile netlist with the RTL
+ci-equivalence: tile-equiv-place
+
+# Constraints and taps of each level before routing
+# The engine is synthesized with the tile as a black box, because the tile is not routed here.
+signoff-early: signoff-early-tile signoff-early-engine
+
+signoff-early-tile: tile-placed
+	$(SIGNOFF) run signoff/gemm_tile.toml -j $(THREADS) --early $(TILE_RESULTS)/3_place.def \
+		--out $(SIGNOFF_OUT)/gemm_tile.early
+
+signoff-early-engine: engine-synth-boxed
+	$(SIGNOFF) run signoff/gemm_engine.toml -j $(THREADS) --early $(ENGINE_BOXED)/gemm_engine.v \
+		--out $(SIGNOFF_OUT)/gemm_engine.early
+
+# Every step in turn, with its time
+CI_STEPS := model-test signoff-function ci-tile-flow ci-equivalence signoff-early
+
+ci:
+	@for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step \
+			|| { echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+		echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
+
+# Whole sign-off, tile first
+signoff-tile: tile-all
+	$(SIGNOFF) run signoff/gemm_tile.toml
+
+signoff-engine: signoff-tile engine-views
+	$(SIGNOFF) run signoff/gemm_engine.toml
+
+signoff: signoff-engine own-checks
+
+handoff: engine-views
