@@ -1,0 +1,161 @@
+# Checks of our own beside sign-off, run from the project's root (make -f tools/checks.mk check-all)
+
+PYTHON ?= python3
+CHECKS_OUT ?= build/checks
+
+# Timer
+# The router's own timer is far faster on the flat engine, but it read the worst setup slack
+# 110 ps lower than OpenSTA on the same inputs, so the checks stay on OpenSTA.
+CHECKS_TIMER ?= sta -no_init -exit
+
+# Simulator, or CHECKS_SIM=icarus for Icarus Verilog, which runs the netlists but can't compile
+# the RTL
+CHECKS_SIM ?= poppy
+ifeq ($(CHECKS_SIM),icarus)
+checks_simulate = iverilog -g2012 -gsupported-assertions -o $(2)/sim.vvp -s $(3) -c $(1) && vvp -n $(2)/sim.vvp
+else
+checks_simulate = poppy sim -f $(1) --top $(3) --seed 1 --threads 4 -nospecify
+endif
+
+# Inputs
+CHECKS_TILE_DIR ?= build/gemm_tile/results/asap7/gemm_tile/base
+CHECKS_ENGINE_DIR ?= build/gemm_engine/results/asap7/gemm_engine/base
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_DIR)/6_final.v
+CHECKS_TILE_SPEF_slow ?= $(CHECKS_TILE_DIR)/6_final.spef
+CHECKS_TILE_SPEF_fast ?= $(CHECKS_TILE_DIR)/6_final.spef
+CHECKS_TILE_LIB_slow ?= $(CHECKS_TILE_DIR)/gemm_tile_slow.lib
+CHECKS_TILE_LIB_fast ?= $(CHECKS_TILE_DIR)/gemm_tile_fast.lib
+CHECKS_ENGINE_NETLIST ?= $(CHECKS_ENGINE_DIR)/6_final.v
+CHECKS_ENGINE_SPEF_slow ?= $(CHECKS_ENGINE_DIR)/6_final.spef
+CHECKS_ENGINE_SPEF_fast ?= $(CHECKS_ENGINE_DIR)/6_final.spef
+CHECKS_ENGINE_LIB_slow ?= build/gemm_engine/views/gemm_engine_slow.lib
+CHECKS_ENGINE_LIB_fast ?= build/gemm_engine/views/gemm_engine_fast.lib
+CHECKS_ENGINE_SYNTH ?= build/gemm_engine/synth/gemm_engine.v
+CHECKS_VT_TILE ?= $(CHECKS_TILE_NETLIST)
+CHECKS_VT_ENGINE ?= $(CHECKS_ENGINE_NETLIST)
+CHECKS_TILE_SDC ?= constraints/gemm_tile.sdc
+CHECKS_ENGINE_SDC ?= constraints/gemm_engine.sdc
+CHECKS_SRAM_MODEL ?= tb/models/fakeram7_256x32.sv
+CHECKS_ICG_MODEL ?= tb/models/ICGx1_ASAP7_75t_L.sv
+CHECKS_ENGINE_RTL ?= rtl/gemm_pkg.sv rtl/engine_pkg.sv \
+	$(filter-out rtl/gemm_pkg.sv rtl/engine_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Kit views at SS for slow and FF for fast
+# The SRAM has only its typical view, which stands in both corners.
+CHECKS_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_VTS ?= LVT SLVT
+CHECKS_CORNER_slow := SS
+CHECKS_CORNER_fast := FF
+checks_kit_libs = $(foreach vt,$(CHECKS_VTS),$(addprefix $(CHECKS_KIT_LIB)/asap7sc7p5t_, \
+	AO_$(vt)_$(CHECKS_CORNER_$(1))_nldm_211120.lib.gz INVBUF_$(vt)_$(CHECKS_CORNER_$(1))_nldm_220122.lib.gz \
+	OA_$(vt)_$(CHECKS_CORNER_$(1))_nldm_211120.lib.gz SIMPLE_$(vt)_$(CHECKS_CORNER_$(1))_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(CHECKS_CORNER_$(1))_nldm_220123.lib))
+CHECKS_SRAM_LIB ?= $(CHECKS_KIT_LIB)/fakeram7_256x32.lib
+
+# $(call checks_run,LOG,NAME,COMMAND): the check's verdict lines, and its status
+checks_run = mkdir -p $(dir $(1)); ( $(3) ) > $(1) 2>&1; status=$$?; \
+	grep -h '^$(2)' $(1) || echo "$(2): FAIL, no verdict; see $(1)"; \
+	[ $$status -eq 0 ] && grep -q '^$(2).*: PASS' $(1)
+
+.PHONY: own-checks check-all check-flat-timing check-clock-latency check-vt check-models check-scan \
+	check-xprop
+
+own-checks check-all: check-vt check-scan check-xprop check-models check-clock-latency check-flat-timing
+
+# Flat timing, one session a mode and corner
+CHECKS_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-timing-$(mode)-$(corner)))
+.PHONY: $(CHECKS_FLAT_RUNS)
+check-flat-timing: $(CHECKS_FLAT_RUNS)
+
+checks_flat_env = TOP=gemm_engine TILE_NETLIST=$(CHECKS_TILE_NETLIST) ENGINE_NETLIST=$(CHECKS_ENGINE_NETLIST) \
+	TILE_SPEF=$(CHECKS_TILE_SPEF_$(1)) ENGINE_SPEF=$(CHECKS_ENGINE_SPEF_$(1)) SDC=$(CHECKS_ENGINE_SDC) \
+	LIBS="$(call checks_kit_libs,$(1)) $(CHECKS_SRAM_LIB)"
+
+define checks_flat_run
+check-flat-timing-$(1)-$(2):
+	@$$(call checks_run,$$(CHECKS_OUT)/flat/$(1)_$(2).log,flat_timing,\
+		$$(call checks_flat_env,$(2)) MODE=$(1) CORNER=$(2) OUT_DIR=$$(CHECKS_OUT)/flat \
+		TILE_HOLD=$(if $(filter fast,$(2)),1,0) $$(CHECKS_TIMER) scripts/flat_timing.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call checks_flat_run,$(mode),$(corner)))))
+
+# Clock insertion delay and skew
+.PHONY: check-clock-latency-slow check-clock-latency-fast
+check-clock-latency: check-clock-latency-slow check-clock-latency-fast
+
+define checks_latency_run
+check-clock-latency-$(1):
+	@$$(call checks_run,$$(CHECKS_OUT)/latency/$(1).log,clock_latency,\
+		$$(call checks_flat_env,$(1)) CORNER=$(1) OUT_DIR=$$(CHECKS_OUT)/latency \
+		$$(CHECKS_TIMER) scripts/clock_latency.tcl)
+endef
+$(foreach corner,slow fast,$(eval $(call checks_latency_run,$(corner))))
+
+# SLVT share, from netlists or DEF
+check-vt:
+	@$(call checks_run,$(CHECKS_OUT)/vt/vt.log,vt_share,\
+		$(PYTHON) scripts/vt_share.py --tile $(CHECKS_VT_TILE) --engine $(CHECKS_VT_ENGINE))
+
+# Views against the routed levels
+CHECKS_MODEL_RUNS := $(foreach level,tile engine,$(foreach corner,slow fast,check-models-$(level)-$(corner)))
+.PHONY: $(CHECKS_MODEL_RUNS)
+check-models: $(CHECKS_MODEL_RUNS)
+
+checks_model_env_tile = TOP=gemm_tile LEVEL=tile SDC=$(CHECKS_TILE_SDC) NETLIST=$(CHECKS_TILE_NETLIST) \
+	SPEF=$(CHECKS_TILE_SPEF_$(1)) LIMIT_PS=10
+checks_model_env_engine = TOP=gemm_engine LEVEL=engine SDC=$(CHECKS_ENGINE_SDC) NETLIST=$(CHECKS_ENGINE_NETLIST) \
+	SPEF=$(CHECKS_ENGINE_SPEF_$(1)) LIMIT_PS=10
+checks_macros_tile =
+checks_macros_engine = $(CHECKS_SRAM_LIB) $(CHECKS_TILE_LIB_$(1))
+checks_view_tile = $(CHECKS_TILE_LIB_$(1))
+checks_view_engine = $(CHECKS_ENGINE_LIB_$(1))
+
+define checks_model_run
+check-models-$(1)-$(2):
+	@$$(call checks_run,$$(CHECKS_OUT)/models/$(1)_$(2).log,model_vs_routed,\
+		$$(call checks_model_env_$(1),$(2)) CORNER=$(2) RESULTS=$$(CHECKS_OUT)/models/$(1)_$(2).routed \
+		ROLE=routed LIBS="$$(call checks_kit_libs,$(2)) $$(call checks_macros_$(1),$(2))" \
+		$$(CHECKS_TIMER) scripts/model_vs_routed.tcl && \
+		$$(call checks_model_env_$(1),$(2)) CORNER=$(2) RESULTS=$$(CHECKS_OUT)/models/$(1)_$(2).routed \
+		ROLE=model LIBS="$$(call checks_kit_libs,$(2)) $$(call checks_macros_$(1),$(2)) $$(call checks_view_$(1),$(2))" \
+		$$(CHECKS_TIMER) scripts/model_vs_routed.tcl)
+endef
+$(foreach level,tile engine,$(foreach corner,slow fast,$(eval $(call checks_model_run,$(level),$(corner)))))
+
+# Scan shift through every chain
+.PHONY: check-scan-tile check-scan-engine
+check-scan: check-scan-tile check-scan-engine
+
+check-scan-tile:
+	@$(call checks_run,$(CHECKS_OUT)/scan/tile.log,scan_shift,\
+		$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_TILE_NETLIST) --chains 2 \
+			--listing $(CHECKS_TILE_DIR) --hold scan_en=1 --out $(CHECKS_OUT)/scan/tile && \
+		$(call checks_simulate,$(CHECKS_OUT)/scan/tile/files.f,$(CHECKS_OUT)/scan/tile,scan_shift_tb))
+
+check-scan-engine:
+	@$(call checks_run,$(CHECKS_OUT)/scan/engine.log,scan_shift,\
+		$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_ENGINE_NETLIST) --chains 9 \
+			--listing $(CHECKS_ENGINE_DIR) --tile-netlist $(CHECKS_TILE_NETLIST) --tile-columns \
+			$(foreach chain,0 1 2 3 4 5 6 7,--clock $(chain)=core_clk) --clock 8=fabric_clk \
+			--macro-model fakeram7_256x32=$(CHECKS_SRAM_MODEL) \
+			--hold scan_en=1 --hold core_rst_n=1 --hold fabric_rst_n=1 --out $(CHECKS_OUT)/scan/engine && \
+		$(call checks_simulate,$(CHECKS_OUT)/scan/engine/files.f,$(CHECKS_OUT)/scan/engine,scan_shift_tb))
+
+# Control outputs known after reset, on the RTL and on the synthesized netlist
+.PHONY: check-xprop-rtl check-xprop-netlist
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	@mkdir -p $(CHECKS_OUT)/xprop/rtl
+	@printf '%s\n' $(CHECKS_ENGINE_RTL) $(CHECKS_SRAM_MODEL) $(CHECKS_ICG_MODEL) scripts/xcheck_tb.sv \
+		> $(CHECKS_OUT)/xprop/rtl/files.f
+	@$(call checks_run,$(CHECKS_OUT)/xprop/rtl.log,xcheck,\
+		$(call checks_simulate,$(CHECKS_OUT)/xprop/rtl/files.f,$(CHECKS_OUT)/xprop/rtl,xcheck_tb))
+
+check-xprop-netlist:
+	@$(call checks_run,$(CHECKS_OUT)/xprop/netlist.log,xcheck,\
+		$(PYTHON) scripts/scan_shift.py --models-only --netlist $(CHECKS_ENGINE_SYNTH) --chains 9 \
+			--tile-netlist $(CHECKS_TILE_NETLIST) --macro-model fakeram7_256x32=$(CHECKS_SRAM_MODEL) \
+			--out $(CHECKS_OUT)/xprop/netlist && \
+		echo $(abspath scripts/xcheck_tb.sv) >> $(CHECKS_OUT)/xprop/netlist/files.f && \
+		$(call checks_simulate,$(CHECKS_OUT)/xprop/netlist/files.f,$(CHECKS_OUT)/xprop/netlist,xcheck_tb))
