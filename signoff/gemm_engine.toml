@@ -26,6 +26,12 @@ lef = "build/gemm_tile/views/gemm_tile.lef"
 gds = "build/gemm_tile/views/gemm_tile.gds"
 lib = { slow = "build/gemm_tile/views/gemm_tile_slow.lib", typical = "build/gemm_tile/views/gemm_tile_typical.lib", fast = "build/gemm_tile/views/gemm_tile_fast.lib" }
 
+# Inputs read by design only in part
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "asg_data[22]", "asg_data[23]", "asg_data[24]", "asg_data[25]", "asg_data[26]", "asg_data[27]", "asg_data[28]", "asg_data[29]", "asg_data[30]"]
+reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and bits 30:22 of an assignment word are reserved and ignored"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
