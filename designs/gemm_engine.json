@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
       "+test=workload_row",
       "+test=workload_col",

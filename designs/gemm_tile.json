@@ -59,7 +59,8 @@
       "+test=latency_max",
       "+test=core_reset",
       "+test=small"
-    ]
+    ],
+    "seconds": 15
   },
   "spec": "doc/interface.rst",
   "model": "model/gemm_model.py",

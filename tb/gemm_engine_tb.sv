@@ -482,8 +482,8 @@ module gemm_engine_tb;
         finish_run();
       end
       if ($realtime > deadline) begin
-        fail($sformatf("job not done after %0t (STATUS %h, %0d/%0d south beats, %0d requests)",
-                       limit, status, south_received, south_expected, requests));
+        fail($sformatf("job not done after %0t (STATUS %h, %0d/%0d south beats, %0d requests, %0d west beats)",
+                       limit, status, south_received, south_expected, requests, west_sent));
         finish_run();
       end
     end
@@ -678,8 +678,10 @@ module gemm_engine_tb;
       default: fail({"unknown test ", test});
     endcase
 
-    // Every run ends idle, with the last job's STATUS
+    // Every run ends idle, with the last job's STATUS and its west stream taken
     if (errors == 0) begin
+      if (!west_finished)
+        fail($sformatf("west stream not taken in full (%0d beats)", west_sent));
       expect_read(REG_ID, ENGINE_ID);
       read_status(status);
       check_status(status);
@@ -688,7 +690,9 @@ module gemm_engine_tb;
   end
 
   initial begin
-    if (!$value$plusargs("watchdog_ns=%f", watchdog)) watchdog = 60000;
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "";
+    if (!$value$plusargs("watchdog_ns=%f", watchdog)) watchdog = name == "errors" ? 120000 : 60000;
     #(watchdog);
     fail($sformatf("watchdog: run still going at %0t", $realtime));
     finish_run();
@@ -701,6 +705,8 @@ module gemm_engine_tb;
   endtask
 
   task automatic play_west(int length, logic [3:0] orders);
+    west_flush = 1;
+    repeat (2) @(posedge core_clk);
     west_plan_order = orders;
     west_plan_length = length;
     west_flush = 0;
@@ -770,6 +776,12 @@ module gemm_engine_tb;
     play_west(2, {2'b00, 1'(ORDER_ROW), 1'(ORDER_COL)});
     run_job(BUILD);
     run_job(WALK | ORDER, 40000);
+    run_job(WALK, 40000);
+    drain_east();
+
+    make_skewed_case();
+    play_west(2, {2'b00, 1'(ORDER_ROW), 1'(ORDER_COL)});
+    run_job(BUILD | WALK | ORDER, 40000);
     run_job(WALK, 40000);
     drain_east();
   endtask

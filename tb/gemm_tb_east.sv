@@ -66,6 +66,9 @@ module gemm_tb_east
   end
 
   always @(posedge tick) begin
+    logic alone;
+    logic behind;
+
     if (!rst_n) begin
       if (checking && west_act_ready)
         fail("west_act_ready is raised during core reset");
@@ -99,8 +102,10 @@ module gemm_tb_east
 
             // A beat of a block under way that met an empty engine, or that follows one out by
             // at most two cycles, must take exactly three cycles when the east side has not stalled.
-            if (queue[0].lone && ready_low_cycle < queue[0].accepted - 4 || !queue[0].first && previous_index == queue[0].index - 1
-                && previous_seen <= queue[0].accepted + 2 && ready_low_cycle < previous_seen) begin
+            alone = queue[0].lone && ready_low_cycle < queue[0].accepted - 4;
+            behind = !queue[0].first && previous_index == queue[0].index - 1
+                     && previous_seen <= queue[0].accepted + 2 && ready_low_cycle < previous_seen;
+            if (alone || behind) begin
               exact_checks++;
               if (cycle != queue[0].accepted + 3)
                 fail($sformatf("east beat %0d out %0d cycles after its west transfer, expected 3",

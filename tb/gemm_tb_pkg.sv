@@ -29,7 +29,6 @@ package gemm_tb_pkg;
   localparam int CFG_BASE_COL_HI = 6;
   localparam int CFG_BEATS_ROW = 7;
   localparam int CFG_BEATS_COL = 8;
-  localparam int CFG_LARGEST = 9;
   localparam int CFG_WALK_BLOCKS = 10;
 
   logic [31:0] cfg [0:15];
@@ -47,7 +46,6 @@ package gemm_tb_pkg;
 
   int errors;
   int error_prints;
-  string case_name;
   string cases_root = "tests/cases";
 
   function automatic void fail(string message);
@@ -76,7 +74,6 @@ package gemm_tb_pkg;
     string dir;
     string files [12];
     dir = {cases_root, "/", name};
-    case_name = name;
     files = '{"cfg", "asg", "oprow", "opcol", "west_row", "west_col",
               "south_row", "south_col", "addr_row", "addr_col", "blocks_row", "blocks_col"};
     foreach (files[i])
@@ -112,6 +109,27 @@ package gemm_tb_pkg;
       fail({"vector case ", name, " is shorter than its cfg.hex says"});
       return 0;
     end
+    // the blocks files against the streams and addresses
+    for (int order = ORDER_ROW; order <= ORDER_COL; order++) begin
+      int tokens;
+      logic [31:0] block;
+      logic [39:0] base;
+      tokens = 0;
+      for (int k = 0; k < cfg[CFG_BLOCKS]; k++) begin
+        block = order == ORDER_ROW ? blocks_row[k] : blocks_col[k];
+        base = base_of(order) + 40'(Stride * (order == ORDER_ROW ? block[31:24] : block[23:16]));
+        tokens += block[7:0];
+        if (request_addr(order, Columns * k) !== base) begin
+          fail($sformatf("vector case %s: block %0d of walk order %0d has no matching address", name, k, order));
+          return 0;
+        end
+      end
+      if (tokens != beats_of(order)) begin
+        fail($sformatf("vector case %s: blocks file of walk order %0d counts %0d tokens", name, order, tokens));
+        return 0;
+      end
+    end
+
     note($sformatf("case %s: %0d words, %0d blocks, %0d/%0d west beats", name, cfg[CFG_WORDS],
                    cfg[CFG_BLOCKS], cfg[CFG_BEATS_ROW], cfg[CFG_BEATS_COL]));
     return 1;
@@ -166,6 +184,65 @@ package gemm_tb_pkg;
     for (int c = 0; c < Columns; c++)
       moved[32*c +: 32] = beat[32*((c + Columns - rotate) % Columns) +: 32];
     return moved;
+  endfunction
+
+  // Skewed list, made here rather than by the model. Three experts take 160, 40 and 33 of 256
+  // words, so that per-expert counts pass 32 and 128. With every weight +0.0 and finite
+  // activations every sum is +0.0, so the south beats and both walks follow from the list alone.
+  function automatic void make_skewed_case();
+    int experts [MaxBlocks];
+    int counts [Experts];
+    int first [Experts];
+    int fill [Experts];
+    int slot [MaxBlocks];
+    int k;
+    int j;
+    int swap;
+    logic [127:0] data;
+
+    for (int e = 0; e < Experts; e++) counts[e] = 0;
+    for (k = 0; k < 160; k++) experts[k] = 63;
+    for (; k < 200; k++) experts[k] = 45;
+    for (; k < 233; k++) experts[k] = 0;
+    for (; k < MaxBlocks; k++) experts[k] = 1 + $urandom_range(43);
+    for (k = MaxBlocks - 1; k > 0; k--) begin
+      j = $urandom_range(k);
+      swap = experts[k];
+      experts[k] = experts[j];
+      experts[j] = swap;
+    end
+
+    for (k = 0; k < MaxBlocks; k++) begin
+      asg[k] = {k == MaxBlocks - 1, 9'd0, 6'(experts[k]), 16'(k / 2)};
+      counts[experts[k]]++;
+    end
+    first[0] = 0;
+    for (int e = 1; e < Experts; e++) first[e] = first[e-1] + counts[e-1];
+    for (int e = 0; e < Experts; e++) fill[e] = first[e];
+    for (k = 0; k < MaxBlocks; k++) slot[k] = fill[experts[k]]++;
+
+    // Column walk in arrival order, row walk in slot order
+    for (k = 0; k < MaxBlocks; k++) begin
+      for (int c = 0; c < Columns; c++) begin
+        addr_col[Columns * k + c] = base_of(ORDER_COL) + 40'(Stride * slot[k] + 16 * c);
+        addr_row[Columns * slot[k] + c] = base_of(ORDER_ROW) + 40'(Stride * experts[k] + 16 * c);
+      end
+      for (int r = 0; r < 8; r++) data[16*r +: 16] = {1'($urandom_range(1)), 8'(1 + $urandom_range(253)), 7'($urandom_range(127))};
+      west_col[k] = {1'b1, data};
+      west_row[slot[k]] = {1'b1, data};
+      south_col[k] = {1'b1, {SouthBits{1'b0}}};
+      south_row[k] = {1'b1, {SouthBits{1'b0}}};
+    end
+    for (k = 0; k < RowLines; k++) oprow[k] = '0;
+    for (k = 0; k < ColLines; k++) opcol[k] = '0;
+
+    cfg[CFG_WORDS] = MaxBlocks;
+    cfg[CFG_BLOCKS] = MaxBlocks;
+    cfg[CFG_ERRORS] = 0;
+    cfg[CFG_BEATS_ROW] = MaxBlocks;
+    cfg[CFG_BEATS_COL] = MaxBlocks;
+    cfg[CFG_WALK_BLOCKS] = MaxBlocks;
+    note("skewed list of 256 words made, with 160, 40 and 33 words on experts 63, 45 and 0");
   endfunction
 
 endpackage
