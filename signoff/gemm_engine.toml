@@ -35,14 +35,32 @@ reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and bits 30:2
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_bridge.u_request_sync.*", "u_cdc_bridge.u_ack_sync.*"]
-reason = "start and snapshot request and acknowledge toggles"
+from = ["u_cdc_bridge.start_request_q", "u_cdc_bridge.start_ack_q", "u_cdc_bridge.snapshot_request_q", "u_cdc_bridge.snapshot_ack_q"]
+reason = "start and snapshot request and acknowledge toggles, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stages[1]"]
+modes = ["func"]
+reason = "the core's synchronized reset, carried into the fabric domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_build_q", "u_cdc_bridge.held_walk_q", "u_cdc_bridge.held_order_q", "u_cdc_bridge.held_opbase_q"]
+to = ["u_cdc_bridge.cfg_build", "u_cdc_bridge.cfg_walk", "u_cdc_bridge.cfg_order", "u_cdc_bridge.cfg_opbase"]
+reason = "configuration held in the fabric from the start write until the core acknowledges, captured when the synchronized start toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.status_hold_q"]
+to = ["u_cdc_bridge.snapshot_q"]
+reason = "status word held in the core until the fabric has the acknowledge, captured when the synchronized acknowledge toggle changes"
 
 # Scan
 [[inserted]]

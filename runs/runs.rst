@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each run that decided something, newest last.
+Setup WNS is at SS and hold at FF, both with 5% OCV.
+At placement and after the clock tree the figures are the flow's estimates, and after routing they come from extracted parasitics.
+Area is the level's own standard-cell area without fill and taps, and the die area follows in brackets.
+The records beside this file give the paths, the diagnosis and the fix of each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 8 6 8 6 6 14 14
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile
+     - b1ee457
+     - synthesis, C = 4
+     - +4 (est.)
+     -
+     -
+     -
+     -
+     - 13,491 cells
+     - ``2026-12-21_tile_trial_synthesis.rst``
+   * - tile
+     - 3d3e540
+     - placement
+     - +77.6
+     - 0
+     - -16.5
+     -
+     -
+     - 15,156 cells
+     - ``2026-12-21_tile_layout.rst``
+   * - tile
+     - 3d3e540
+     - final
+     - +52.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,168 (3,548)
+     - ``2026-12-21_tile_layout.rst``
+   * - tile
+     - 0617504
+     - sign-off
+     - +65.0
+     - 0
+     - +9.6
+     -
+     - clean
+     - 2,168 (3,548)
+     - ``2026-12-21_tile_signoff.rst``
+   * - engine
+     - 76c53cb
+     - placement
+     - +185.7
+     - 0
+     - -3.7
+     -
+     -
+     - 3,506
+     - ``2026-12-21_engine_first_layout.rst``
+   * - engine
+     - 76c53cb
+     - clock tree
+     - +61.6
+     - 0
+     - +10.0
+     -
+     -
+     - 3,693
+     - ``2026-12-21_engine_first_layout.rst``
+   * - engine
+     - 76c53cb
+     - final
+     - +95.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,999 (96,037)
+     - ``2026-12-21_engine_first_layout.rst``
