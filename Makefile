@@ -7,7 +7,8 @@ include tools/tools.mk
 include tools/bench.mk
 include flow/gemm_tile/tile.mk
 include flow/gemm_engine/engine.mk
--include tools/checks.mk
+include tools/checks.mk
+include tools/chain.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test cases unit signoff-function signoff-early signoff-early-tile \

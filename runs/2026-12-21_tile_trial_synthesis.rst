@@ -8,15 +8,15 @@ The tile came to 13,491 cells, of which 1,448 are registers and 41 are clock gat
 One PE is 1,657 cells.
 The plan's estimate assumed more logic per PE than the leading-zero anticipator and compound adder need.
 
-=========================  ===========  ============
-Figure                     PE_COLS = 4  Plan
-=========================  ===========  ============
-cells                      13,491       28,000
-registers                  1,448        about 1,700
-clock gates                41
-slack at 1,250 ps          +4 ps        (estimate)
-shortest period reached    999-1,015 ps
-=========================  ===========  ============
+=======================  ============  ===========
+Figure                   PE_COLS = 4   Plan
+=======================  ============  ===========
+cells                    13,491        28,000
+registers                1,448         about 1,700
+clock gates              41
+slack at 1,250 ps        +4 ps         (estimate)
+shortest period reached  999-1,015 ps
+=======================  ============  ===========
 
 Stage N limits the period: align register, 28-bit add with leading-zero anticipation, normalize, round, exponent select, sum register, 928 ps of arrival against 930 ps required at the shortest period.
 Stages A and M are within a few picoseconds of it, so at 1,250 ps there is about 19% of margin and the third sum stage is not needed.

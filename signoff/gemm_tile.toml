@@ -33,3 +33,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement"
+
+# The tile at its own ports, where the valid pipeline's extra loads show on psum_out
+[[extra_bench]]
+top = "gemm_tile_tb"
+files = ["tests/tile/gemm_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
