@@ -15,14 +15,14 @@ Bit ``16r+15:16r`` of a 128-bit activation or operand beat belongs to array row 
 
 Assignment word (``asg_data``):
 
-======  ===============  ============================================
-Bits    Field            Meaning
-======  ===============  ============================================
-31      ``LAST``         last word of the stream
-30:22   reserved         ignored
-21:16   ``EXPERT``       local expert, 0 to 63
-15:0    ``TOKEN_BLOCK``  token-block index
-======  ===============  ============================================
+=====  ===============  =======================
+Bits   Field            Meaning
+=====  ===============  =======================
+31     ``LAST``         last word of the stream
+30:22  reserved         ignored
+21:16  ``EXPERT``       local expert, 0 to 63
+15:0   ``TOKEN_BLOCK``  token-block index
+=====  ===============  =======================
 
 Arithmetic
 ----------
@@ -68,12 +68,12 @@ Walk
 
 A ``WALK`` job processes the list in the order that ``ORDER`` selects:
 
-=========  ====================  ==========================================
-``ORDER``  Block k of the walk   Operand base of block k
-=========  ====================  ==========================================
-0 (row)    slot k                ``OPBASE_ROW + expert * 512``
-1 (column) arrival k             ``OPBASE_COL + slot * 512``
-=========  ====================  ==========================================
+==========  ===================  =============================
+``ORDER``   Block k of the walk  Operand base of block k
+==========  ===================  =============================
+0 (row)     slot k               ``OPBASE_ROW + expert * 512``
+1 (column)  arrival k            ``OPBASE_COL + slot * 512``
+==========  ===================  =============================
 
 For each block the engine requests 4C = 20 operand beats, beat c at byte address ``base + 16 * c`` (a 40-bit sum, modulo 2^40), in the order c = 0 to 19.
 The block stride (512 bytes) is 16 x 4C rounded up to a power of two.
@@ -98,40 +98,40 @@ All signals are active high unless named ``_n``.
 Valid/ready pairs transfer at a rising clock edge at which both are 1.
 Once raised, an engine output valid stays raised, with its data unchanged, until the transfer.
 
-=========================  ===  =====  ==========  =================================================
-Port                       Dir  Width  Clock       Meaning
-=========================  ===  =====  ==========  =================================================
-``core_clk``               in   1                  core clock, 800 MHz
-``core_rst_n``             in   1      async       core reset, asserted asynchronously
-``fabric_clk``             in   1                  configuration clock, 500 MHz, asynchronous to core
-``fabric_rst_n``           in   1      fabric      configuration reset, synchronous like HRESETn
-``west_act_valid``         in   1      core        west beat valid
-``west_act_last``          in   1      core        last token of a block
-``west_act_data``          in   128    core        eight BF16 activations
-``west_act_ready``         out  1      core        from a register
-``east_act_valid``         out  1      core        east beat valid
-``east_act_last``          out  1      core
-``east_act_data``          out  128    core
-``east_act_ready``         in   1      core
-``south_psum_valid``       out  1      core        one beat per token, no back-pressure
-``south_psum_last``        out  1      core
-``south_psum_data``        out  640    core        twenty FP32 sums (32 x 4C bits)
-``op_req_valid``           out  1      core        operand request
-``op_req_addr``            out  40     core        byte address, 16-byte aligned
-``op_req_ready``           in   1      core
-``op_rsp_valid``           in   1      core        one return beat, in request order, no back-pressure
-``op_rsp_data``            in   128    core
-``asg_valid``              in   1      core        assignment word valid
-``asg_data``               in   32     core
-``asg_ready``              out  1      core
-``ahb_hsel`` ...           in          fabric      AHB-Lite slave inputs (HSEL, HADDR[11:0], HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
-``ahb_hreadyout``          out  1      fabric
-``ahb_hresp``              out  1      fabric      0 OKAY, 1 ERROR
-``ahb_hrdata``             out  32     fabric
-``scan_en``                in   1      both        scan shift enable, 0 in functional use
-``scan_in``                in   9      both        chains 0 to 7 on ``core_clk``, chain 8 on ``fabric_clk``
-``scan_out``               out  9      both
-=========================  ===  =====  ==========  =================================================
+====================  ===  =====  ======  ================================================================================
+Port                  Dir  Width  Clock   Meaning
+====================  ===  =====  ======  ================================================================================
+``core_clk``          in   1              core clock, 800 MHz
+``core_rst_n``        in   1      async   core reset, asserted asynchronously
+``fabric_clk``        in   1              configuration clock, 500 MHz, asynchronous to core
+``fabric_rst_n``      in   1      fabric  configuration reset, synchronous like HRESETn
+``west_act_valid``    in   1      core    west beat valid
+``west_act_last``     in   1      core    last token of a block
+``west_act_data``     in   128    core    eight BF16 activations
+``west_act_ready``    out  1      core    from a register
+``east_act_valid``    out  1      core    east beat valid
+``east_act_last``     out  1      core
+``east_act_data``     out  128    core
+``east_act_ready``    in   1      core
+``south_psum_valid``  out  1      core    one beat per token, no back-pressure
+``south_psum_last``   out  1      core
+``south_psum_data``   out  640    core    twenty FP32 sums (32 x 4C bits)
+``op_req_valid``      out  1      core    operand request
+``op_req_addr``       out  40     core    byte address, 16-byte aligned
+``op_req_ready``      in   1      core
+``op_rsp_valid``      in   1      core    one return beat, in request order, no back-pressure
+``op_rsp_data``       in   128    core
+``asg_valid``         in   1      core    assignment word valid
+``asg_data``          in   32     core
+``asg_ready``         out  1      core
+``ahb_hsel`` ...      in          fabric  AHB-Lite slave inputs (HSEL, HADDR[11:0], HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
+``ahb_hreadyout``     out  1      fabric
+``ahb_hresp``         out  1      fabric  0 OKAY, 1 ERROR
+``ahb_hrdata``        out  32     fabric
+``scan_en``           in   1      both    scan shift enable, 0 in functional use
+``scan_in``           in   9      both    chains 0 to 7 on ``core_clk``, chain 8 on ``fabric_clk``
+``scan_out``          out  9      both
+====================  ===  =====  ======  ================================================================================
 
 The operand memory answers every accepted request with exactly one ``op_rsp_valid`` beat, in request order, any number of cycles later (1 or more).
 The engine never has more than 20 (4C) requests outstanding.
@@ -143,17 +143,17 @@ Configuration registers
 The slave decodes ``ahb_haddr[11:0]``.
 Only 32-bit accesses (``HSIZE`` = 2) to word addresses are supported.
 
-=======  ================  ======  ==========================================================
-Offset   Name              Access  Contents
-=======  ================  ======  ==========================================================
-0x000    ``ID``            RO      0x45524701
-0x004    ``CTRL``          RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start
-0x008    ``STATUS``        RO      see below
-0x010    ``OPBASE_ROW_LO``  RW     operand base for the row-order walk, bits 31:0
-0x014    ``OPBASE_ROW_HI``  RW     bits 39:32 in bits 7:0
-0x018    ``OPBASE_COL_LO``  RW     operand base for the column-order walk, bits 31:0
-0x01C    ``OPBASE_COL_HI``  RW     bits 39:32 in bits 7:0
-=======  ================  ======  ==========================================================
+======  =================  ======  ===================================================================================================================
+Offset  Name               Access  Contents
+======  =================  ======  ===================================================================================================================
+0x000   ``ID``             RO      0x45524701
+0x004   ``CTRL``           RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start
+0x008   ``STATUS``         RO      see below
+0x010   ``OPBASE_ROW_LO``  RW      operand base for the row-order walk, bits 31:0
+0x014   ``OPBASE_ROW_HI``  RW      bits 39:32 in bits 7:0
+0x018   ``OPBASE_COL_LO``  RW      operand base for the column-order walk, bits 31:0
+0x01C   ``OPBASE_COL_HI``  RW      bits 39:32 in bits 7:0
+======  =================  ======  ===================================================================================================================
 
 Other offsets read as 0 and ignore writes.
 Writes to RO registers are ignored with an OKAY response.
@@ -161,18 +161,18 @@ A write to ``CTRL`` with ``START`` clear changes nothing.
 
 ``STATUS`` fields:
 
-=====  ================  ===========================================================
-Bits   Field             Meaning
-=====  ================  ===========================================================
-0      ``BUSY``          a started job has not finished
-1      ``DONE``          the last started job has finished
-2      ``CORE_RESET``    the core is in reset, as seen in the fabric domain
-3      ``LIST_VALID``    a built list is held
-4      ``ERR_ORDER``     the last build dropped a word out of order
-5      ``ERR_OVERFLOW``  the last build dropped a word beyond 256
-6      ``ERR_NO_LIST``   the last walk found no valid list
-16:8   ``BLOCKS``        entries in the list
-=====  ================  ===========================================================
+====  ================  ==================================================
+Bits  Field             Meaning
+====  ================  ==================================================
+0     ``BUSY``          a started job has not finished
+1     ``DONE``          the last started job has finished
+2     ``CORE_RESET``    the core is in reset, as seen in the fabric domain
+3     ``LIST_VALID``    a built list is held
+4     ``ERR_ORDER``     the last build dropped a word out of order
+5     ``ERR_OVERFLOW``  the last build dropped a word beyond 256
+6     ``ERR_NO_LIST``   the last walk found no valid list
+16:8  ``BLOCKS``        entries in the list
+====  ================  ==================================================
 
 A job is started by a write to ``CTRL`` with ``START`` set and ``BUILD`` or ``WALK`` or both (a build followed by a walk).
 The start takes ``BUILD``, ``WALK``, ``ORDER`` and both operand bases as they are at that write.
@@ -184,7 +184,7 @@ Timing of an access:
 * A write to ``CTRL`` has one wait state and then completes with OKAY, or with the two-cycle ERROR response.
 * An access with ``HSIZE`` other than 2 gets the two-cycle ERROR response and changes nothing.
 
-A start gets the ERROR response, and changes nothing, when ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` reads 1, or when neither ``BUILD`` nor ``WALK`` is set.
+A start gets the ERROR response, and changes nothing, when ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` reads 1, when neither ``BUILD`` nor ``WALK`` is set, or after a fabric reset until ``STATUS`` shows the core again (see Resets).
 An accepted start sets ``BUSY`` and clears ``DONE`` at once, so a ``STATUS`` read in the next access returns ``BUSY`` = 1.
 ``BUSY``, ``DONE`` and the other snapshot fields then change only from a snapshot that the core took after it took that start.
 ``DONE`` stays set until the next accepted start.
@@ -211,6 +211,7 @@ It does not touch a start already taken, nor the configuration captured with it,
 Within 40 fabric cycles after ``fabric_rst_n`` rises, ``STATUS`` shows the core again.
 During the reset the slave answers OKAY with no wait state and ignores transfers.
 A transfer whose address phase is at the first ``fabric_clk`` edge after ``fabric_rst_n`` rises is carried out normally.
+From the fabric reset until the first status snapshot taken after it has been applied, when ``STATUS`` shows the core again, a start is answered with ERROR, since the blank ``BUSY`` cannot show a job that is still running.
 
 Ports of ``gemm_tile``
 ----------------------
@@ -218,26 +219,49 @@ Ports of ``gemm_tile``
 The tile holds 2 x C PEs.
 Every input but the weight inputs is captured by a register at the tile's edge, and every output comes from a register.
 
-==================  ===  ======  =====  ====================================================
-Port                Dir  Width   Edge   Meaning
-==================  ===  ======  =====  ====================================================
-``core_clk``        in   1       north  clock
-``tile_rst``        in   1       north  synchronous reset, active high
-``scan_en``         in   1       north  scan shift enable and clock-gate test enable
-``scan_in``         in   2       north  two scan chains
-``scan_out``        out  2       south
-``psum_in``         in   160     north  local column c's sum at bits ``32c+31:32c`` (32C bits)
-``psum_out``        out  160     south
-``wt_data``         in   32      north  row k's weight at bits ``16k+15:16k``
-``wt_we``           in   5       north  write enable of local column c (C bits)
-``wt_bank``         in   1       north  bank written
-``act_in_valid``    in   2       west   one bit per row
-``act_in_bank``     in   2       west   weight bank that the row's beat uses
-``act_in_data``     in   32      west   row k's activation at bits ``16k+15:16k``
-``act_out_valid``   out  2       east   ``act_in_*`` one cycle later
-``act_out_bank``    out  2       east
-``act_out_data``    out  32      east
-==================  ===  ======  =====  ====================================================
+=================  ===  =====  =====  ======================================================
+Port               Dir  Width  Edge   Meaning
+=================  ===  =====  =====  ======================================================
+``core_clk``       in   1      north  clock
+``tile_rst``       in   1      north  synchronous reset, active high
+``scan_en``        in   1      north  scan shift enable and clock-gate test enable
+``scan_in``        in   2      north  two scan chains
+``scan_out``       out  2      south
+``psum_in``        in   160    north  local column c's sum at bits ``32c+31:32c`` (32C bits)
+``psum_out``       out  160    south
+``wt_data``        in   32     north  row k's weight at bits ``16k+15:16k``
+``wt_we``          in   5      north  write enable of local column c (C bits)
+``wt_bank``        in   1      north  bank written
+``act_in_valid``   in   2      west   one bit per row
+``act_in_bank``    in   2      west   weight bank that the row's beat uses
+``act_in_data``    in   32     west   row k's activation at bits ``16k+15:16k``
+``act_out_valid``  out  2      east   ``act_in_*`` one cycle later
+``act_out_bank``   out  2      east
+``act_out_data``   out  32     east
+=================  ===  =====  =====  ======================================================
 
 A weight write with ``wt_we[c]`` set at edge t loads ``wt_data`` into bank ``wt_bank`` of both PEs of local column c at that edge.
 An activation captured at edge t is multiplied in all C PEs of its row with the weight of the bank that it carries.
+It reads the bank as it stands after edge t, so a write at edge t + 1 or later no longer reaches it.
+
+A token of the tile is one activation for each row and one sum for each column.
+We number a cycle by the rising edge that starts it, so an input in cycle p is captured at edge p + 1.
+With ``SUM_STAGES`` = 2 the tile works to this schedule:
+
+==============================  =====  =======================================
+Signal                          Cycle  Constant in ``gemm_pkg``
+==============================  =====  =======================================
+row 0 activation on ``act_in``  p
+sums on ``psum_in``             p + 1  ``PSUM_IN_DELAY`` = 1
+row 1 activation on ``act_in``  p + 2  ``ROW_SKEW`` = ``SUM_STAGES``
+sums on ``psum_out``            p + 6  ``PSUM_LATENCY`` = 2 ``SUM_STAGES`` + 2
+==============================  =====  =======================================
+
+``psum_out`` changes only at edge p + 6 of a token, when the token's sums arrive, and holds its value in every other cycle, through idle gaps and ``tile_rst`` alike.
+A row 0 beat with no row 1 beat two cycles later therefore leaves ``psum_out`` unchanged.
+A row 1 beat alone in cycle q changes ``psum_out`` at edge q + 4, to sums that are not defined, because no row 0 sum was formed for it.
+``act_out_*`` repeats ``act_in_*`` one cycle later in every cycle, except for the ``tile_rst`` rule below.
+
+``tile_rst`` high at edge t clears ``act_out_valid`` and drops every row beat captured at edge t, t - 1 or t - 2.
+A token that loses its row 1 beat leaves ``psum_out`` unchanged, and a token that keeps only its row 1 beat acts as a row 1 beat alone.
+The weight banks, ``act_out_bank`` and ``act_out_data`` are not reset.

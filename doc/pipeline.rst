@@ -23,7 +23,7 @@ Constant                 Derivation                                          Val
 ``LAST_WEIGHT_READ``     ``15 + 2 + 3 + 1`` (tile rows, PE row, columns, M)  21     last M stage of a beat, after array entry
 ``BANK_FREE_DELAY``      ``LAST_WEIGHT_READ``                                21     array entry of a block's last beat to bank free
 ``WEIGHT_PIN_DELAY``     distributor and tile-row registers                  2      ``op_rsp`` pin register to the tile's ``wt_*`` pins
-``WEIGHT_PIN_LIMIT``     ``WEIGHT_PIN_DELAY + 1``                            3      bound in the return-depth assertion
+``WEIGHT_PIN_LIMIT``     ``WEIGHT_PIN_DELAY + 2`` (pin register, one spare)  4      ``op_rsp`` pins to the tile's ``wt_we`` pins, bound in the return-depth assertion
 ``BLOCK_BEATS``          ``ARRAY_COLS`` = 4C                                 20     operand beats per block, requests outstanding
 ``BLOCK_SHIFT``          ``ceil(log2(16 * BLOCK_BEATS))``                    9      block stride of 512 bytes
 ``QUEUE_DEPTH``          fixed                                               16     descriptor prefetch queue
@@ -65,6 +65,10 @@ Say the kept return is in the pin register in cycle x.
 The distributor register splits it into four tile-row slices with a one-hot column write enable in cycle x + 1, and the tile-row registers in the horizontal channels drive the ``wt_*`` pins of all four tiles of their row in cycle x + 2.
 The PE weight register captures at the end of that cycle, which makes it the fourth register after the pins, one fewer than allowed.
 When the block's last column reaches the pins of tile row 0, the walker marks the bank ready, and the first beat of the block can enter from cycle x + 3.
+
+The return-depth assertion in ``gemm_engine`` checks the depth from the pins, so that a register added anywhere on the way counts, inside the operand port too.
+It takes a return presented at the ``op_rsp`` pins as kept while a request accepted at the ``op_req`` pins is still unanswered.
+A return kept in cycle t (so x = t + 1) must raise a write enable at the pins of tile rows 0 and 3 by cycle t + ``WEIGHT_PIN_LIMIT`` = t + 4, and the RTL does it in cycle t + 3.
 
 The return counter numbers kept returns 0 to 19 within a block, and the bank flips after every 20, starting from bank 0 at each walk.
 The walker never has more than 20 requests issued and unanswered, so the bank of a return is always the bank of the block that the walker is loading.
@@ -144,11 +148,12 @@ Configuration crossing
 
 A start crosses as a toggle of the fabric's request bit, with its configuration held in fabric registers until the core answers.
 The core takes a start only while it is idle, and captures the held configuration in the same cycle as it toggles its acknowledge.
-A start written while the core still runs a job therefore waits in the bridge and runs after it.
-This can happen only after a fabric reset, which blanks ``STATUS.BUSY`` until the next snapshot.
+A fabric reset blanks ``STATUS.BUSY`` while the core may still run a job, so the slave refuses every start from the reset until the first snapshot after it has been applied.
+Without that rule a start written in this window would wait in the bridge and run after the job.
 
 The fabric requests a status snapshot again as soon as the previous one has arrived.
 One round trip takes the request through two core registers, one core cycle to hold the word, and the acknowledge through two fabric registers, about six fabric cycles in all, so ``STATUS`` follows the core within three round trips (about 20 fabric cycles) even when a start discards one word.
 The held word carries the core's start acknowledge, and the fabric applies it only when that matches its own request bit and no start has been accepted since the word was requested.
-The second rule matters after a fabric reset, because two starts within one round trip would bring the one-bit toggle back to the value of a word taken before either of them.
+The second rule protects the one-bit toggle, which two starts within one round trip would bring back to the value of a word taken before either of them.
+The refusal after a fabric reset already keeps starts that far apart, so the rule is a second guard.
 

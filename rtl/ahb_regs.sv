@@ -70,6 +70,7 @@ module ahb_regs
   logic [ADDR_WIDTH-1:0] opbase_row_d;
   logic [ADDR_WIDTH-1:0] opbase_col_d;
 
+  logic                  status_shown_q;
   logic                  busy_q;
   logic                  done_q;
   logic                  list_valid_q;
@@ -93,7 +94,7 @@ module ahb_regs
 
   // CTRL data phase
   assign start_write = (state_q == CTRL_WAIT) && ahb_hwdata[0];
-  assign start_refused = busy || core_in_reset || !(ahb_hwdata[1] || ahb_hwdata[2]);
+  assign start_refused = busy || !status_shown_q || core_in_reset || !(ahb_hwdata[1] || ahb_hwdata[2]);
   assign start_accept = start_write && !start_refused;
 
   assign start_request = start_accept && fabric_rst_n;
@@ -175,6 +176,16 @@ module ahb_regs
   end
 
   // Status display
+  // A fabric reset blanks BUSY while the core may still run a job, so starts
+  // are refused until the first snapshot after the reset has been applied.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      status_shown_q <= 1'b0;
+    end else if (status_update) begin
+      status_shown_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n || core_in_reset) begin
       busy_q <= 1'b0;

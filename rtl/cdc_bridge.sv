@@ -126,9 +126,10 @@ module cdc_bridge
   end
 
   // Snapshot age
-  // A fabric reset blanks BUSY, so a second start can follow the first within
-  // one snapshot round trip and bring the one-bit start toggle back to an old
-  // value. A word requested before a start is therefore never applied.
+  // Two starts within one snapshot round trip would bring the one-bit start
+  // toggle back to an old value, so a word requested before a start is never
+  // applied. The slave already keeps starts that far apart, after a fabric
+  // reset too, so this is a second guard.
   logic start_since_request_q;
   logic snapshot_stale_q;
 

@@ -70,10 +70,11 @@ package engine_pkg;
   localparam int DRAIN_WIDTH = ceil_log2(SOUTH_LATENCY + 1);
 
   // The operand return passes the distributor and tile-row registers on its
-  // way to the tile pins. The PE weight register adds one more, and one
-  // repeater stage may still be added, so WEIGHT_PIN_LIMIT bounds the check.
+  // way from the op_rsp pin register to the tile pins. Counted from the op_rsp
+  // pins, with one repeater stage to spare, the write enables must arrive
+  // within WEIGHT_PIN_LIMIT stages, so the PE weight register is the fifth.
   localparam int WEIGHT_PIN_DELAY = 2;
-  localparam int WEIGHT_PIN_LIMIT = WEIGHT_PIN_DELAY + 1;
+  localparam int WEIGHT_PIN_LIMIT = WEIGHT_PIN_DELAY + 2;
 
   // West input buffer and east credit loop
   // The credit loop is pop, centre, east transfer, then the return stages.

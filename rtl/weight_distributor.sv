@@ -74,41 +74,6 @@ module weight_distributor
   assign loaded_valid = row_we_q[0][ARRAY_COLS-1];
   assign loaded_bank = row_bank_q[0];
 
-  // Return-to-pin depth check
-  // Every kept return must reach the pins of tile rows 0 and 3 within
-  // WEIGHT_PIN_LIMIT cycles, so that the weight register is at most the
-  // fifth register after the op_rsp pins.
-  logic [ARRAY_COLS-1:0] expect_q [WEIGHT_PIN_LIMIT];
-  logic [ARRAY_COLS-1:0] seen_top_q [WEIGHT_PIN_LIMIT];
-  logic [ARRAY_COLS-1:0] seen_bottom_q [WEIGHT_PIN_LIMIT];
-  logic [ARRAY_COLS-1:0] missed_top;
-  logic [ARRAY_COLS-1:0] missed_bottom;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < WEIGHT_PIN_LIMIT; s++) begin
-        expect_q[s] <= '0;
-        seen_top_q[s] <= '0;
-        seen_bottom_q[s] <= '0;
-      end
-    end else begin
-      expect_q[0] <= return_we;
-      seen_top_q[0] <= '0;
-      seen_bottom_q[0] <= '0;
-      for (int s = 1; s < WEIGHT_PIN_LIMIT; s++) begin
-        expect_q[s] <= expect_q[s-1];
-        seen_top_q[s] <= seen_top_q[s-1] | (expect_q[s-1] & row_we_q[0]);
-        seen_bottom_q[s] <= seen_bottom_q[s-1] | (expect_q[s-1] & row_we_q[TILE_ROWS-1]);
-      end
-    end
-  end
-
-  assign missed_top = expect_q[WEIGHT_PIN_LIMIT-1] & ~(seen_top_q[WEIGHT_PIN_LIMIT-1] | row_we_q[0]);
-  assign missed_bottom = expect_q[WEIGHT_PIN_LIMIT-1] & ~(seen_bottom_q[WEIGHT_PIN_LIMIT-1] | row_we_q[TILE_ROWS-1]);
-
-  weight_depth_top: assert property (@(posedge core_clk) disable iff (!rst_n) missed_top == '0);
-  weight_depth_bottom: assert property (@(posedge core_clk) disable iff (!rst_n) missed_bottom == '0);
-
   // Bank hazard check
   // A beat entering in cycle p reads its bank up to cycle p + LAST_WEIGHT_READ,
   // so no write to that bank may reach any tile row's pins before then.

@@ -41,7 +41,7 @@ $(BUILD)/$(1)/sim: $(3) $(MODELS) $(TB)
 	  || { tail -20 $(BUILD)/$(1)/build.log; exit 1; }
 endef
 
-BROKEN := bank_free weight_depth east_credit west_ready
+BROKEN := bank_free weight_depth return_depth east_credit west_ready
 
 COPY = $(addprefix $(BUILD)/$(1)_src/,$(notdir $(RTL)))
 
@@ -116,6 +116,18 @@ $(BUILD)/weight_depth_src/stamp: $(RTL)
 	! cmp -s $(ROOT)/rtl/weight_distributor.sv $(dir $@)weight_distributor.sv
 	touch $@
 
+# Two more registers on the return inside the operand port
+$(BUILD)/return_depth_src/stamp: $(RTL)
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp $(RTL) $(dir $@)
+	sed -i -e 's/^  assign return_valid = keep;/  logic [1:0] late_valid_q; logic [COLUMN_WIDTH+BEAT_WIDTH:0] late_beat_q [2];\n  always_ff @(posedge core_clk) begin late_valid_q <= {late_valid_q[0], keep} \& {2{rst_n}}; late_beat_q[1] <= late_beat_q[0]; late_beat_q[0] <= {column_q, bank_q, rsp_data_q}; end\n  assign return_valid = late_valid_q[1];/' \
+	  -e 's/^  assign return_column = column_q;/  assign {return_column, return_bank, return_data} = late_beat_q[1];/' \
+	  -e '/^  assign return_bank = bank_q;/d' -e '/^  assign return_data = rsp_data_q;/d' \
+	  $(dir $@)operand_port.sv
+	! cmp -s $(ROOT)/rtl/operand_port.sv $(dir $@)operand_port.sv
+	touch $@
+
 # Two credits more than the east FIFO holds
 $(BUILD)/east_credit_src/stamp: $(RTL)
 	rm -rf $(dir $@)
@@ -137,6 +149,7 @@ $(BUILD)/west_ready_src/stamp: $(RTL)
 broken: $(addprefix $(BUILD)/,$(addsuffix /sim,$(BROKEN)))
 	$(call expect_assert,$(BUILD)/bank_free/sim +seed=3 +latency=1,$(BUILD)/bank_free/run.log,bank_not_in_use)
 	$(call expect_assert,$(BUILD)/weight_depth/sim +seed=1,$(BUILD)/weight_depth/run.log,weight_depth_top)
+	$(call expect_assert,$(BUILD)/return_depth/sim +seed=1,$(BUILD)/return_depth/run.log,weight_depth_top)
 	$(call expect_assert,$(BUILD)/east_credit/sim +seed=1 +east_stall=60,$(BUILD)/east_credit/run.log,east_no_overflow)
 	$(call expect_assert,$(BUILD)/west_ready/sim +seed=1 +west_gap=0 +east_stall=50,$(BUILD)/west_ready/run.log,west_no_overflow)
 

@@ -494,6 +494,7 @@ module engine_smoke_tb;
   logic [31:0] value;
   logic [31:0] status;
   int          walk_tokens;
+  time         reset_release;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -656,8 +657,8 @@ module engine_smoke_tb;
     queue_walk(1'b0, BASE_ROW, tokens);
     ahb_write(12'h004, 32'h7, 1'b0, 1);
 
-    // A start in the first cycle after a fabric reset sees a blank STATUS, so
-    // it is taken and waits in the bridge until the running job has finished.
+    // A start at the first edge after a fabric reset is refused, because the
+    // blank STATUS would hide the running job.
     #(DRIVE_DELAY);
     fabric_rst_n = 1'b0;
     ahb_hsel = 1'b1;
@@ -668,27 +669,40 @@ module engine_smoke_tb;
     @(posedge fabric_clk);
     #(DRIVE_DELAY);
     fabric_rst_n = 1'b1;
+    reset_release = $time;
     @(posedge fabric_clk);
     #(DRIVE_DELAY);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = 32'h5;
     @(negedge fabric_clk);
-    check(!ahb_hreadyout && !ahb_hresp, "wait state of a start in the first cycle after the fabric reset");
+    check(!ahb_hreadyout && !ahb_hresp, "wait state of a start right after the fabric reset");
     @(negedge fabric_clk);
-    check(ahb_hreadyout && !ahb_hresp, "start in the first cycle after the fabric reset");
-    queue_walk(1'b0, 40'h00_0000_0000, tokens);
-    @(posedge fabric_clk);
-    ahb_read(12'h008, value);
-    check(value[0] == 1'b1, $sformatf("STATUS %h after the queued start", value));
+    check(!ahb_hreadyout && ahb_hresp, "first ERROR cycle of a start right after the fabric reset");
+    @(negedge fabric_clk);
+    check(ahb_hreadyout && ahb_hresp, "second ERROR cycle of a start right after the fabric reset");
     ahb_read(12'h010, value);
     check(value == 32'd0, "OPBASE_ROW_LO cleared by the fabric reset");
+
+    // STATUS shows the job again within 40 fabric cycles
+    do begin
+      ahb_read(12'h008, status);
+    end while (!status[0] && $time - reset_release < 40 * 2 * FABRIC_HALF);
+    check(status[1:0] == 2'b01, $sformatf("STATUS %h after the fabric reset", status));
     foreach (words[i]) begin
       asg_queue.push_back(words[i]);
     end
     wait_done(status);
     check(status[16:8] == 9'd1 && status[3], $sformatf("STATUS %h after fabric reset", status));
     check_drained("fabric reset");
+
+    // Starts are taken again once STATUS is back
+    queue_walk(1'b0, 40'h00_0000_0000, tokens);
+    ahb_write(12'h004, 32'h5, 1'b0, 1);
+    wait_done(status);
+    check(status[16:8] == 9'd1 && status[3] && status[6:4] == 3'b000,
+          $sformatf("STATUS %h after a walk that followed the fabric reset", status));
+    check_drained("walk after fabric reset");
 
     // A full list: two words beyond 256 are dropped, and the last one still ends the intake
     ahb_write(12'h018, BASE_COL[31:0], 1'b0, 0);
