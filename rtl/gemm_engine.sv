@@ -58,7 +58,7 @@ module gemm_engine
   );
 
   // One reset register per tile, so the reset tree ends in a register next to each tile
-  logic tile_rst_q [TILE_ROWS][TILE_COLS];
+  logic [TILE_ROWS-1:0][TILE_COLS-1:0] tile_rst_q;
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < TILE_ROWS; i++) begin
@@ -361,6 +361,42 @@ module gemm_engine
     .loaded_valid (loaded_valid),
     .loaded_bank  (loaded_bank)
   );
+
+  // Return-to-pin depth check
+  // Kept returns are counted at the op_rsp pins, so that a register added
+  // anywhere on the way counts, the operand port included. A return kept in
+  // cycle t must write at the pins of tile rows 0 and 3 by t + WEIGHT_PIN_LIMIT.
+  logic                         rsp_kept;
+  logic [OUTSTANDING_WIDTH-1:0] rsp_owed_q;
+  logic [WEIGHT_PIN_LIMIT-2:0]  kept_recent_q;
+  logic [5:0]                   unwritten_q [2];
+  logic [1:0]                   outer_row_write;
+
+  assign rsp_kept = op_rsp_valid && (rsp_owed_q != 0);
+  assign outer_row_write[0] = (wt_we[0 +: ARRAY_COLS] != '0);
+  assign outer_row_write[1] = (wt_we[ARRAY_COLS*(TILE_ROWS-1) +: ARRAY_COLS] != '0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rsp_owed_q <= '0;
+      kept_recent_q <= '0;
+      unwritten_q[0] <= '0;
+      unwritten_q[1] <= '0;
+    end else begin
+      rsp_owed_q <= rsp_owed_q + OUTSTANDING_WIDTH'(op_req_valid && op_req_ready) - OUTSTANDING_WIDTH'(rsp_kept);
+      kept_recent_q <= (WEIGHT_PIN_LIMIT-1)'({kept_recent_q, rsp_kept});
+      for (int k = 0; k < 2; k++) begin
+        unwritten_q[k] <= unwritten_q[k] + 6'(rsp_kept) - 6'(outer_row_write[k]);
+      end
+    end
+  end
+
+  // Every return still unwritten after this cycle's write must have been kept
+  // in the last WEIGHT_PIN_LIMIT - 1 cycles.
+  weight_depth_top: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    unwritten_q[0] - 6'(outer_row_write[0]) <= 6'($countones(kept_recent_q)));
+  weight_depth_bottom: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    unwritten_q[1] - 6'(outer_row_write[1]) <= 6'($countones(kept_recent_q)));
 
   // Activations in and out
   act_ingress u_act_ingress (
