@@ -96,3 +96,8 @@ Second pass
      - serious
      - The specification and the integration notes require a core reset to cover every engine of a row and their stream sources, none released before all are in reset.
      - Bench run ``core_reset`` resets the west source with the engine. A test with two engines in a row is in the test plan and not built yet.
+   * - S5
+     - A fabric reset blanks STATUS, so BUSY read 0 while the core still ran a job. A start accepted then was queued behind that job, and the job's own completion never showed as DONE.
+     - minor
+     - The slave answers a start with ERROR from a fabric reset until the first snapshot after it has been applied.
+     - Smoke test of the engine, fabric reset during a walk. Bench run ``fabric_reset``.
