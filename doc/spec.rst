@@ -127,7 +127,8 @@ Floorplan
 ---------
 
 The tile is near-square at 58% utilization.
-At the planned size (about 1,700 scan flops at 0.36 um2 and 26,000 other cells at 0.09 um2, about 2,950 um2 of cells) the core is about 5,100 um2, about 72 um on a side.
+At the planned size (about 1,700 scan flops at 0.36 um2 and 26,000 other cells at 0.09 um2, about 2,950 um2 of cells) the core would be about 5,100 um2, about 72 um on a side.
+The tile as built has 14,453 cells at synthesis and 1,851 um2 of cells with its scan flops, so at 58% its core is 58.374 x 58.590 um and its die 59.454 x 59.670 um (3,548 um2).
 Its west and east pins are on M4 and its north and south pins on M5, with every output at the offset of its input partner, so neighbouring tiles connect with straight wires across a channel.
 
 The engine is drawn with north up.
@@ -143,8 +144,9 @@ east strip         about 5 um    the east FIFO and its output register
 channels           12 um         tile-row weight registers, tile reset registers, clock buffers
 =================  ============  =================================================================
 
-With 72 um tiles the outline is about 8 + 4 x 72 + 3 x 12 + 5 = 337 um wide and 48 + 4 x 72 + 3 x 12 + 10 = 382 um tall.
-The final figures come from the placed tile and are recorded in ``runs/``.
+With 72 um tiles the outline would be about 8 + 4 x 72 + 3 x 12 + 5 = 337 um wide and 48 + 4 x 72 + 3 x 12 + 10 = 382 um tall.
+With the tile as built it is 286.848 x 334.800 um (96,037 um2).
+The channels are 11.970 um across and 11.994 um down, the widest under 12 um that keep every tile origin on the 0.048 um pitch of the tiles' pins (``runs/2026-12-21_engine_first_layout.rst``).
 
 The 131-bit forward path runs along the middle horizontal channel on M4 and M6, so the west and east activation pins sit at its height.
 The four weight slices go down on M7 over the tiles and enter horizontal channel i to reach tile row i.
