@@ -125,20 +125,25 @@ $(eval $(call engine_stage,final,route,final,\
 
 # Hand-off views
 # Each Liberty view is written in a session with one corner loaded, from the SDC without its
-# driving cell, so that the clock port's driver is not counted into every arc.
+# driving cell, so that the clock port's driver is not counted into every arc. The router's own
+# timer settings for the views stand in the tools folder.
+ENGINE_VIEW_TIMING ?= $(TOOLS_DIR)/view_timing.tcl
+
 $(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
 	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
 		--files $(addprefix $(ENGINE_RESULTS)/6_final.,odb gds v spef sdc) $(ENGINE_SDC) $(ENGINE_SDC_HELPER) \
-		$(ENGINE_FLOW)/views.tcl $(ENGINE_TILE_FILES)
+		$(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_TIMING) $(ENGINE_TILE_FILES)
 
 $(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/views.in
 	mkdir -p $(ENGINE_VIEWS)
 	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
 		ENGINE_VIEW=abstract ENGINE_VIEWS=$(ENGINE_VIEWS)
 	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
-		ENGINE_VIEW=slow CORNERS=slow SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS)
+		ENGINE_VIEW=slow CORNERS=slow SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS) \
+		ENGINE_VIEW_TIMING=$(ENGINE_VIEW_TIMING)
 	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
-		ENGINE_VIEW=fast CORNERS=fast SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS)
+		ENGINE_VIEW=fast CORNERS=fast SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS) \
+		ENGINE_VIEW_TIMING=$(ENGINE_VIEW_TIMING)
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS)/gemm_engine.gds
 	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/gemm_engine.v
 	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_VIEWS)/gemm_engine.spef

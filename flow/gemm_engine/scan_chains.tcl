@@ -92,7 +92,9 @@ proc stitch {chain order from_input} {
         set net [$out_port getNet]
     }
 
-    # The port leaves its old net, and a tie cell that only held it low goes too.
+    # The port leaves its old net, and a tie cell that only held it low goes too. An old net
+    # that still joins the last tile to the slice keeps the port's name, which the written
+    # netlist would merge with the port, so it is renamed.
     set old [$out_port getNet]
     if {$old ne "NULL"} {
         $out_port disconnect
@@ -104,6 +106,8 @@ proc stitch {chain order from_input} {
         }
         if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
             odb::dbNet_destroy $old
+        } elseif {[$old getName] eq [$out_port getName]} {
+            $old rename "scan_tiles_$chain"
         }
     }
 
@@ -144,3 +148,11 @@ if {[llength $fabric]} {
     lappend report "chain $fabric_chain: [llength $fabric] fabric flops"
 }
 puts "scan_chains: [join $report {, }]"
+
+# Port names on their own nets only
+foreach port [$block getBTerms] {
+    set namesake [$block findNet [$port getName]]
+    if {$namesake ne "NULL" && $namesake ne [$port getNet]} {
+        error "scan_chains: net [$port getName] is not on the port of that name"
+    }
+}

@@ -52,10 +52,103 @@ if {$view eq "abstract"} {
 }
 
 # One corner's timing view
-# The model counts the clock's source latency, which the chip gives itself.
+# The model counts the clock's source latency, which the chip gives itself. The timer settings
+# make the router time gates as the flat timing does, one input at a time.
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view $views/gemm_engine_$view.lib
+source $::env(ENGINE_VIEW_TIMING)
+set library $views/gemm_engine_$view.lib
+write_timing_model -scene $view $library
+
+# Inputs under a bound
+# The model counts an input's setup from the clock's latency inside the engine, and from how
+# that latency grows with the clock's slew. core_rst_n and the inputs that cross into the other
+# clock are bounded by set_max_delay -ignore_clock_latency instead, as every set_max_delay of
+# the SDC is, so the model would grant them that latency (about 300 ps on core_rst_n). Their
+# setup tables are replaced by the bounded path's delay and check at zero slew, which then
+# follow the input's slew alone.
+
+# Worst bounded path into each clock
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set bounded {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    foreach edge {rise fall} {
+        foreach clock [all_clocks] {
+            foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay max] {
+                if {![$end is_path_delay]} {
+                    continue
+                }
+                set start [[lindex [$end points] 0] arrival]
+                set need [expr {([$end data_arrival_time] - $start + [$end margin]) * 1e12}]
+                set key [list $name [get_name $clock] $edge]
+                if {![dict exists $bounded $key] || $need > [dict get $bounded $key]} {
+                    dict set bounded $key $need
+                }
+            }
+        }
+    }
+}
+
+# Setup tables of the bounded inputs
+set handle [open $library]
+set text [read $handle]
+close $handle
+if {![string match {*time_unit : "1ps"*} $text]} {
+    error "views: $library is not in ps"
+}
+if {[string match {*variable_1 : constrained_pin_transition*} $text]} {
+    error "views: $library has check tables with the clock's slew across, not down"
+}
+set lines {}
+set pin ""
+set related ""
+set type ""
+set offset ""
+set shifted {}
+foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {(rise|fall)_constraint\(} $line -> edge]} {
+        set key [list $pin $related $edge]
+        set offset ""
+        if {$type eq "setup_rising" && [dict exists $bounded $key]} {
+            set offset first
+        }
+    } elseif {$offset ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        if {$offset eq "first"} {
+            set values [split $numbers ,]
+            set offset [expr {[dict get $bounded $key] - [lindex $values 0]}]
+            dict set shifted $key $offset
+            set row [join [lmap value $values { format %.2f [expr {$value + $offset}] }] ,]
+        }
+        set line "$head$row$tail"
+        if {[string first ")" $tail] >= 0} {
+            set offset ""
+        }
+    }
+    lappend lines $line
+}
+foreach key [dict keys $bounded] {
+    if {![dict exists $shifted $key]} {
+        error "views: $library has no setup table for [join $key { }]"
+    }
+    lassign $key name clock edge
+    puts [format "views: setup of %s (%s) to %s, %.1f ps over the model's at zero slew" $name $edge $clock \
+        [dict get $shifted $key]]
+}
+set handle [open $library w]
+puts -nonewline $handle [join $lines \n]
+close $handle
