@@ -75,6 +75,15 @@ signoff-tile: tile-all
 signoff-engine: signoff-tile engine-views
 	$(SIGNOFF) run signoff/gemm_engine.toml
 
-signoff: signoff-engine own-checks
+# Project checks that sign-off does not make: the project's own checks, the tile's floorplan
+# and scan targets, and the engine's pin offsets and channels
+project-checks: own-checks tile-check engine-check
+
+signoff: signoff-engine project-checks
+
+# The README's layout picture, drawn from the routed engine
+picture:
+	$(MAKE) engine-picture ENGINE_STAGE=6_final
+	convert $(ENGINE_BUILD)/engine.png -resize 480x480 -strip -colors 64 PNG8:doc/images/gemm_engine.png
 
 handoff: engine-views
