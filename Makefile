@@ -15,7 +15,7 @@ include tools/chain.mk
 	signoff-early-engine ci-tile-flow ci-equivalence signoff signoff-tile signoff-engine own-checks handoff
 
 help:
-	@echo "make ci          the checks of every landing (about 4 minutes)"
+	@echo "make ci          the checks of every landing"
 	@echo "make signoff     both levels from RTL to GDS, then sign-off and the project's own checks"
 	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order"
 
@@ -34,9 +34,16 @@ unit:
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff-ci
 
+# The two levels run side by side, on 7 cores each, because their mutants take most of the time.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 signoff-function:
-	$(SIGNOFF) run signoff/gemm_tile.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/gemm_tile
-	$(SIGNOFF) run signoff/gemm_engine.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/gemm_engine
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/gemm_tile.toml -j 7 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_tile \
+		> $(SIGNOFF_OUT).gemm_tile.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/gemm_engine.toml -j 7 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_engine; \
+	engine=$$?; wait $$tile; tile=$$?; cat $(SIGNOFF_OUT).gemm_tile.log; \
+	test $$engine -eq 0 -a $$tile -eq 0
 
 # The tile's flow through detailed placement, then its constraints, placement, supply pins,
 # floorplan and scan chains

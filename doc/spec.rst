@@ -150,6 +150,7 @@ The channels are 11.970 um across and 11.994 um down, the widest under 12 um tha
 
 The 131-bit forward path runs along the middle horizontal channel on M4 and M6, so the west and east activation pins sit at its height.
 The four weight slices go down on M7 over the tiles and enter horizontal channel i to reach tile row i.
+In the layout as built the router takes them down the middle vertical channel instead, which meets timing with margin, so we left it so.
 Partial sums cross the horizontal channels straight down on M5, and row activations cross the vertical channels on M4.
 
 Clock tree
