@@ -3,7 +3,7 @@ Engine power grid: stacks into the strips and channels
 
 Run: the engine's layout from the floorplan to GDS with the netlist of the first layout (``runs/2026-12-21_engine_first_layout.rst``) and the tile's published views, in a scratch build on 4 threads, once with the old grid and once with each new one.
 A layout took about a minute.
-Sign-off then ran ``--only power,ir`` (5 minutes) and ``--only grid,drc`` (DRC_MINUTES minutes) on the routed result, with the bump list from ``scripts/bump_sources.py``.
+Sign-off then ran ``--only power,ir`` (5 minutes) and ``--only grid,drc`` (40 minutes) on the routed result, with the bump list from ``scripts/bump_sources.py``, and later its placement, macro, routing and timing checks (9 minutes).
 
 Cause
 -----
@@ -18,7 +18,7 @@ Sign-off's drop check on the first layout read over 30% on both nets:
 The tiles' supply pins were within 7 mV of the bumps, but the drop grew along every strip and channel.
 Outside the tiles the grid had only 42 VDD and 44 VSS stacks from M6 to M9, all on the two M6 straps just north of tile rows 0 and 3.
 pdngen had left out the other 1,387 as obstructed, because each M6 strap lay within 1 um of an M8 strap of the other net, or under one of its own net, where the stack's V8 cuts would meet those of the M8 strap's own via.
-The cells of the strips and channels were therefore fed from those few stacks through the M5 and M6 straps and along rails up to 280 um long.
+The cells of the strips and channels were therefore fed from those two rows of stacks through long runs of the M5 and M6 straps and the rails.
 The flow's own drop in the final report (70.4% and 71.9%) came from the same gaps, not from its sources as the trial record supposed, and it now reads 1.1% and 1.2%.
 
 Fix
@@ -39,7 +39,7 @@ The first layout's full sign-off had also failed drc on the stacks' M7 pads:
 
 pdngen filled each 1.6 um crossing with four columns of V6 bars, which made the M7 pads 1.39 um wide.
 The stacks of both the engine and the tile grids now have two columns at most, and their pads are 0.628 um wide.
-That halves the cuts of each stack, and it raised the drop by 0.06 points on VDD and 0.02 on VSS in the estimates below.
+That halves the cuts of each stack, and it raised the drop by 0.04 points on VDD and 0.01 on VSS in the estimates below.
 The narrower pads also give back M7 tracks over the tiles, and global routing counted 1.8% more M7 capacity than before.
 
 We compared the grids first on the first layout's routed database with only its supply wiring rebuilt, using sign-off's own drop scripts and instance power.
@@ -74,7 +74,7 @@ drop VSS                    31.27% (219 mV)  2.13% (14.9 mV)
 power (TT, workload)        104.8 mW         104.6 mW
 stacks outside the tiles    42 / 44          652 / 662
 M7 pad of a stack           1.39 um          0.628 um
-drc, rules beyond stock     467 (M7.W.2)     DRC_RESULT
+drc, rules beyond stock     467 (M7.W.2)     none
 wire length                 227,113 um       227,202 um
 of it on M7                 13,780 um        12,655 um
 cells                       28,041           27,624
@@ -83,19 +83,19 @@ hold WNS, FF                +7.1 ps          +7.3 ps
 ==========================  ===============  ===============
 
 Global routing ended with no overflow, and the router's own check found no violation.
+Sign-off's grid, drc, placement, macro and routing checks passed, with 70,185 markers in the rules that stock blocks break too (76,352 before).
 The clock tree came out about 20 ps shorter than before (tile clock pins at 263.5 to 280.6 ps before balancing, against 285.9 to 304.7), and repair added 3,413 hold buffers where it had added 3,578.
-Sign-off's grid check passed.
+Sign-off's timing passed as well, with 97.0 ps of setup slack at SS and 4.4 ps of hold at FF, on a scan hop in the psum egress (88.2 and 9.0 ps on the first layout).
 
 Open
 ----
 
-The worst VSS places are in the west strip, where the activation skew lines draw 4.6 mW in 8 um, about 45 um from the nearest VSS pads at x = 50 um.
+The worst VSS places are in the west strip, where the activation skew lines draw 4.6 mW in the 8 um strip, about 45 um from the nearest VSS pads at x = 50 um.
 ``scripts/bump_sources.py`` takes the VSS pads from (50, 50) um on, so it leaves out those of the same lattice that are centred on the west and south edges, which would lie half over the strips.
 With them the estimate for VSS is 0.84%.
 Whether the chip's bump plan puts pads there, and in what phase to the engine, is not settled, so the bump list is unchanged.
 The lattice's phase against the engine's origin is an assumption in any case, because the engine's width is not a multiple of 50 um.
 
-The timing of the new layout was not signed off, and the figures above are the flow's.
-Sign-off's drc checks 198 of the die's 986 windows.
+Sign-off's drc checks 198 of the die's 986 windows, and it passed on a second draw (``--seed 2``) as well, so up to two fifths of the die have been checked.
 The engine's own build has not been remade with the new grid.
 Its bump list is the same, since the M9 straps did not move.

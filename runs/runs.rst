@@ -91,3 +91,43 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - 0
      - 3,999 (96,037)
      - ``2026-12-21_engine_first_layout.rst``
+   * - engine
+     - abdc6d0
+     - placement
+     - +181.4
+     - 0
+     - -3.0
+     -
+     -
+     - 3,515
+     - ``2026-12-21_engine_scan_nets_and_views.rst``
+   * - engine
+     - abdc6d0
+     - clock tree
+     - +109.1
+     - 0
+     - +10.1
+     -
+     -
+     - 3,692
+     - ``2026-12-21_engine_power_grid.rst``
+   * - engine
+     - abdc6d0
+     - final, new grid
+     - +120.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 4,011 (96,037)
+     - ``2026-12-21_engine_power_grid.rst``
+   * - tile
+     - f2c0970
+     - sign-off after RTL freeze
+     - +65.0
+     - 0
+     - +9.6
+     -
+     - clean
+     - 2,168 (3,548)
+     - ``2026-12-21_tile_signoff.rst``
