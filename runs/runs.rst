@@ -131,3 +131,13 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 2,168 (3,548)
      - ``2026-12-21_tile_signoff.rst``
+   * - engine
+     - f2c0970
+     - sign-off after RTL freeze
+     - +123.9
+     - 0
+     - +9.3
+     - 0
+     - clean
+     - 4,011 (96,037)
+     - ``2026-12-21_engine_signoff.rst``

@@ -1,18 +1,18 @@
 name,figure,value
 gemm_engine,bench_mac_utilization_pct,98.31
-gemm_engine,cell_area_um2,3999.25
+gemm_engine,cell_area_um2,4011.47
 gemm_engine,core_area_um2,95438.6
 gemm_engine,die_area_um2,96036.7
 gemm_engine,excepted_endpoints,264
 gemm_engine,exceptions,7
-gemm_engine,hold_slack_ns,0.009028
+gemm_engine,hold_slack_ns,0.009294
 gemm_engine,max_delays_ns,1.25
 gemm_engine,period_ns,1.25
-gemm_engine,power_mw,104.815
-gemm_engine,setup_slack_ns,0.088248
-gemm_engine,synth_cells,16177
-gemm_engine,timed_endpoints,31798
-gemm_engine,wire_length_um,227114
+gemm_engine,power_mw,104.736
+gemm_engine,setup_slack_ns,0.12394
+gemm_engine,synth_cells,16184
+gemm_engine,timed_endpoints,31802
+gemm_engine,wire_length_um,227309
 gemm_tile,bench_mac_utilization_pct,98.31
 gemm_tile,cell_area_um2,2167.91
 gemm_tile,core_area_um2,3420.13
