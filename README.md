@@ -54,7 +54,7 @@ What is open or weaker than planned:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing, about 4 minutes: the model's tests, sign-off's lock, design and testbench groups at both levels, the tile through placement with its constraint, macro, supply, floorplan and scan checks, equivalence of the placed tile with the RTL, and sign-off's early run at both levels |
+| `make ci` | the checks of every landing, about 12 minutes: the model's tests, sign-off's lock, design, testbench, coverage and mutant groups at both levels, the tile through placement with its constraint, macro, supply, floorplan and scan checks, equivalence of the placed tile with the RTL, and sign-off's early run at both levels |
 | `make signoff` | both levels from RTL to GDS, the whole sign-off at each level, and the project's own checks |
 | `make handoff` | the engine's GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order in `build/gemm_engine/views` |
 | `make -C tests/unit` | unit benches of the PE, the tile and the wrappers |
