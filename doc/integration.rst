@@ -7,7 +7,7 @@ The ports and registers are specified in ``doc/interface.rst``.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into ``build/handoff/``:
+``make handoff`` builds the views from a clean checkout into ``build/gemm_engine/views/``:
 
 ======================  ================================================================================
 View                    Contents
@@ -16,9 +16,9 @@ View                    Contents
 ``gemm_engine.lef``     the abstract, with pins, obstructions up to M9 and power pins
 ``gemm_engine_*.lib``   one timing view per corner (slow and fast), each written in a session of its own
 ``gemm_engine.v``       the routed netlist
-``gemm_engine_*.spef``  parasitics per corner
+``gemm_engine.spef``    parasitics (the kit has one set of RC rules for every corner)
 ``gemm_engine.sdc``     the constraints the views were written with
-``pin_order.txt``       edge, layer and offset of every pin
+``gemm_engine.pins``    edge, layer and offset of every pin
 ======================  ================================================================================
 
 The timing views were written from a copy of the SDC without ``set_driving_cell``, so an arc holds the engine's own delay only.
