@@ -12,17 +12,21 @@ Levels
 
 The engine is hardened in two levels.
 
-=================  =====================================================  =============  ==========================
-Level              Contents                                               Planned cells  Metal
-=================  =====================================================  =============  ==========================
-``gemm_tile``      2 x 5 processing elements (PEs), hardened once         28,000         M1 to M6
-``gemm_engine``    control, 16 tiles as macros, two 256 x 32 SRAMs        17,000 own     M1 to M9, signals to M7
-=================  =====================================================  =============  ==========================
+=================  ================================================  ==================  =======================  ==========================
+Level              Contents                                          First estimate      Corrected plan           Metal
+=================  ================================================  ==================  =======================  ==========================
+``gemm_tile``      2 x 5 processing elements (PEs), hardened once    28,000              14,500 at synthesis,     M1 to M6
+                                                                                         16,500 placed
+``gemm_engine``    control, 16 tiles as macros, two 256 x 32 SRAMs   17,000 own,         28,000 own placed,       M1 to M9, signals to M7
+                                                                     465,000 in all      292,000 in all placed
+=================  ================================================  ==================  =======================  ==========================
 
 ``PE_COLS`` (C), the number of PE columns in a tile, is 5.
 The array therefore has 8 rows and 20 columns, the south bus is 640 bits, a block's operand is 20 beats, and the peak rate is 160 MACs per cycle.
 We planned C = 4, but the first synthesis of the tile counted 13,491 cells at C = 4, about half the planned 28,000, so we took C = 5, the largest allowed (``runs/2026-12-21_tile_trial_synthesis.rst``).
-The tile stays well under the planned size, because the PE is smaller than estimated, and nothing was added to make up the difference.
+The first estimate took a PE at about 3,500 cells, and the PE came out at about 1,650.
+The planned size is therefore corrected from the first synthesis at C = 5: 14,453 cells a tile at synthesis and about 16,500 placed, and about 292,000 placed cells in the whole engine, most of the engine's own growth after synthesis being hold and clock buffers.
+Nothing was added to reach the first estimate of 465,000.
 
 How a job runs
 --------------

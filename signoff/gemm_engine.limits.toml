@@ -96,3 +96,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_min_mac_utilization_pct"
 min = 90.0
+
+# Outline of 16 tiles with channels under 12 um: 286.848 x 334.800 um
+[[goal]]
+figure = "die_area_um2"
+max = 96037.0

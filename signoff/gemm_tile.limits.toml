@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 28,000 cells of a tile with four PE columns.
-cells = 56000
+# Twice the 14,453 cells of the tile's first synthesis with five PE columns.
+cells = 30000
 
 # The tile's share of the 3% static drop; the engine grid has the rest.
 [limits]
@@ -25,3 +25,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline at 58% utilization: 59.454 x 59.670 um
+[[goal]]
+figure = "die_area_um2"
+max = 3548.0
