@@ -17,6 +17,7 @@ include tools/chain.mk
 help:
 	@echo "make ci          the checks of every landing"
 	@echo "make signoff     both levels from RTL to GDS, then sign-off and the project's own checks"
+	@echo "                 (RELEASE=1 for the release bars)"
 	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order"
 
 # Reference model and vectors
@@ -76,11 +77,16 @@ ci:
 	done
 
 # Whole sign-off, tile first
+# RELEASE=1 applies the release bars, at which only each level's own testbench counts and
+# nothing may stand open.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release)
+
 signoff-tile: tile-all
-	$(SIGNOFF) run signoff/gemm_tile.toml
+	$(SIGNOFF) run signoff/gemm_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
 
 signoff-engine: signoff-tile engine-views
-	$(SIGNOFF) run signoff/gemm_engine.toml
+	$(SIGNOFF) run signoff/gemm_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
 
 # Project checks that sign-off does not make: the project's own checks, the tile's floorplan
 # and scan targets, and the engine's pin offsets and channels
