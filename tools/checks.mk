@@ -23,13 +23,17 @@ CHECKS_ENGINE_DIR ?= build/gemm_engine/results/asap7/gemm_engine/base
 CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_DIR)/6_final.v
 CHECKS_TILE_SPEF_slow ?= $(CHECKS_TILE_DIR)/6_final.spef
 CHECKS_TILE_SPEF_fast ?= $(CHECKS_TILE_DIR)/6_final.spef
+CHECKS_TILE_SPEF_typical ?= $(CHECKS_TILE_DIR)/6_final.spef
 CHECKS_TILE_LIB_slow ?= $(CHECKS_TILE_DIR)/gemm_tile_slow.lib
 CHECKS_TILE_LIB_fast ?= $(CHECKS_TILE_DIR)/gemm_tile_fast.lib
+CHECKS_TILE_LIB_typical ?= $(CHECKS_TILE_DIR)/gemm_tile_typical.lib
 CHECKS_ENGINE_NETLIST ?= $(CHECKS_ENGINE_DIR)/6_final.v
 CHECKS_ENGINE_SPEF_slow ?= $(CHECKS_ENGINE_DIR)/6_final.spef
 CHECKS_ENGINE_SPEF_fast ?= $(CHECKS_ENGINE_DIR)/6_final.spef
+CHECKS_ENGINE_SPEF_typical ?= $(CHECKS_ENGINE_DIR)/6_final.spef
 CHECKS_ENGINE_LIB_slow ?= build/gemm_engine/views/gemm_engine_slow.lib
 CHECKS_ENGINE_LIB_fast ?= build/gemm_engine/views/gemm_engine_fast.lib
+CHECKS_ENGINE_LIB_typical ?= build/gemm_engine/views/gemm_engine_typical.lib
 CHECKS_ENGINE_SYNTH ?= build/gemm_engine/synth/gemm_engine.v
 CHECKS_VT_TILE ?= $(CHECKS_TILE_NETLIST)
 CHECKS_VT_ENGINE ?= $(CHECKS_ENGINE_NETLIST)
@@ -40,12 +44,13 @@ CHECKS_ICG_MODEL ?= tb/models/ICGx1_ASAP7_75t_L.sv
 CHECKS_ENGINE_RTL ?= rtl/gemm_pkg.sv rtl/engine_pkg.sv \
 	$(filter-out rtl/gemm_pkg.sv rtl/engine_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Kit views at SS for slow and FF for fast
-# The SRAM has only its typical view, which stands in both corners.
+# Kit views at SS for slow, TT for typical and FF for fast
+# The SRAM has only its typical view, which stands in every corner.
 CHECKS_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_VTS ?= LVT SLVT
 CHECKS_CORNER_slow := SS
 CHECKS_CORNER_fast := FF
+CHECKS_CORNER_typical := TT
 checks_kit_libs = $(foreach vt,$(CHECKS_VTS),$(addprefix $(CHECKS_KIT_LIB)/asap7sc7p5t_, \
 	AO_$(vt)_$(CHECKS_CORNER_$(1))_nldm_211120.lib.gz INVBUF_$(vt)_$(CHECKS_CORNER_$(1))_nldm_220122.lib.gz \
 	OA_$(vt)_$(CHECKS_CORNER_$(1))_nldm_211120.lib.gz SIMPLE_$(vt)_$(CHECKS_CORNER_$(1))_nldm_211120.lib.gz \
@@ -96,8 +101,9 @@ check-vt:
 	@$(call checks_run,$(CHECKS_OUT)/vt/vt.log,vt_share,\
 		$(PYTHON) scripts/vt_share.py --tile $(CHECKS_VT_TILE) --engine $(CHECKS_VT_ENGINE))
 
-# Views against the routed levels
-CHECKS_MODEL_RUNS := $(foreach level,tile engine,$(foreach corner,slow fast,check-models-$(level)-$(corner)))
+# Views against the routed levels, at every corner that has a view
+CHECKS_MODEL_CORNERS := slow typical fast
+CHECKS_MODEL_RUNS := $(foreach level,tile engine,$(foreach corner,$(CHECKS_MODEL_CORNERS),check-models-$(level)-$(corner)))
 .PHONY: $(CHECKS_MODEL_RUNS)
 check-models: $(CHECKS_MODEL_RUNS)
 
@@ -120,7 +126,14 @@ check-models-$(1)-$(2):
 		ROLE=model LIBS="$$(call checks_kit_libs,$(2)) $$(call checks_macros_$(1),$(2)) $$(call checks_view_$(1),$(2))" \
 		$$(CHECKS_TIMER) scripts/model_vs_routed.tcl)
 endef
-$(foreach level,tile engine,$(foreach corner,slow fast,$(eval $(call checks_model_run,$(level),$(corner)))))
+$(foreach level,tile engine,$(foreach corner,$(CHECKS_MODEL_CORNERS),$(eval $(call checks_model_run,$(level),$(corner)))))
+
+# Inputs of the model and clock checks from two folders of hand-off views:
+# $(call checks_view_inputs,TILE_VIEWS,ENGINE_VIEWS)
+checks_view_inputs = CHECKS_TILE_NETLIST=$(1)/gemm_tile.v CHECKS_ENGINE_NETLIST=$(2)/gemm_engine.v \
+	$(foreach corner,$(CHECKS_MODEL_CORNERS),CHECKS_TILE_SPEF_$(corner)=$(1)/gemm_tile.spef \
+	CHECKS_ENGINE_SPEF_$(corner)=$(2)/gemm_engine.spef CHECKS_TILE_LIB_$(corner)=$(1)/gemm_tile_$(corner).lib \
+	CHECKS_ENGINE_LIB_$(corner)=$(2)/gemm_engine_$(corner).lib)
 
 # Scan shift through every chain
 .PHONY: check-scan-tile check-scan-engine
