@@ -12,13 +12,14 @@ include tools/chain.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test cases unit signoff-function signoff-early signoff-early-tile \
-	signoff-early-engine ci-tile-flow ci-equivalence signoff signoff-tile signoff-engine own-checks handoff
+	signoff-early-engine ci-tile-flow ci-equivalence signoff signoff-tile signoff-engine own-checks handoff \
+	handoff-check
 
 help:
 	@echo "make ci          the checks of every landing"
 	@echo "make signoff     both levels from RTL to GDS, then sign-off and the project's own checks"
 	@echo "                 (RELEASE=1 for the release bars)"
-	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order"
+	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order, then their checks"
 
 # Reference model and vectors
 model-test:
@@ -99,4 +100,15 @@ picture:
 	$(MAKE) engine-picture ENGINE_STAGE=6_final
 	convert $(ENGINE_BUILD)/engine.png -resize 480x480 -strip -colors 64 PNG8:doc/images/gemm_engine.png
 
-handoff: engine-views
+# The tile's views first, because the engine is built from them, and then the checks of the
+# engine's views on the same build
+handoff: tile-views
+	$(MAKE) --no-print-directory engine-views
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS) $(ENGINE_VIEW_FILES) --design gemm_engine
+	$(PYTHON) scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE_LEF) \
+		--pins $(ENGINE_VIEWS)/gemm_engine.pins --lef $(ENGINE_VIEWS)/gemm_engine.lef
+	$(MAKE) --no-print-directory -k check-models check-clock-latency \
+		$(call checks_view_inputs,$(TILE_VIEWS),$(ENGINE_VIEWS))

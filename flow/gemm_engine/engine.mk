@@ -126,28 +126,48 @@ $(eval $(call engine_stage,final,route,final,\
 # Hand-off views
 # Each Liberty view is written in a session with one corner loaded, from the SDC without its
 # driving cell, so that the clock port's driver is not counted into every arc. The router's own
-# timer settings for the views stand in the tools folder.
+# timer settings for the views stand in the tools folder. The views are built in a folder of
+# their own and replace the old set whole, as the tile's do.
+ENGINE_VERSION = 1.0
 ENGINE_VIEW_TIMING ?= $(TOOLS_DIR)/view_timing.tcl
+ENGINE_MANIFEST = $(ENGINE_FLOW)/manifest.py
+ENGINE_VIEW_FILES = $(addprefix gemm_engine,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \
+	_func.sdc _shift.sdc .pins)
+
+# The typical corner serves the views alone. The session reads the platform's TT list, and the
+# digest the same files.
+ENGINE_TYPICAL_KIT_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(ENGINE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+ENGINE_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(ENGINE_SRAM_LIB) $(TILE_VIEWS)/gemm_tile_typical.lib
+ENGINE_ALL_CORNERS = CORNERS='slow typical fast' 'TYPICAL_LIB_FILES=$(ENGINE_TYPICAL_LIBS)'
 
 $(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
 	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
-		--files $(addprefix $(ENGINE_RESULTS)/6_final.,odb gds v spef sdc) $(ENGINE_SDC) $(ENGINE_SDC_HELPER) \
-		$(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_TIMING) $(ENGINE_TILE_FILES)
+		--files $(addprefix $(ENGINE_RESULTS)/6_final.,odb gds v spef) $(ENGINE_SDC) $(ENGINE_SDC_HELPER) \
+		$(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_TIMING) $(ENGINE_MANIFEST) $(ENGINE_TILE_FILES) \
+		$(TILE_VIEWS)/gemm_tile_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) \
+		--words "version=$(ENGINE_VERSION)" "views=$(ENGINE_VIEW_FILES)"
 
 $(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/views.in
-	mkdir -p $(ENGINE_VIEWS)
+	rm -rf $(ENGINE_VIEWS).part
+	mkdir -p $(ENGINE_VIEWS).part
 	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
-		ENGINE_VIEW=abstract ENGINE_VIEWS=$(ENGINE_VIEWS)
-	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_slow \
-		ENGINE_VIEW=slow CORNERS=slow SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS) \
-		ENGINE_VIEW_TIMING=$(ENGINE_VIEW_TIMING)
-	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_fast \
-		ENGINE_VIEW=fast CORNERS=fast SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS) \
-		ENGINE_VIEW_TIMING=$(ENGINE_VIEW_TIMING)
-	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_VIEWS)/gemm_engine.gds
-	cp $(ENGINE_RESULTS)/6_final.v $(ENGINE_VIEWS)/gemm_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(ENGINE_VIEWS)/gemm_engine.spef
-	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_VIEWS)/gemm_engine.sdc
+		ENGINE_VIEW=abstract ENGINE_VIEWS=$(ENGINE_VIEWS).part
+	for mode in func shift; do \
+		$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
+			ENGINE_VIEW=$$mode $(ENGINE_ALL_CORNERS) ENGINE_VIEWS=$(ENGINE_VIEWS).part || exit 1; \
+	done
+	for corner in slow typical fast; do \
+		$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			ENGINE_VIEW=$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$(ENGINE_TYPICAL_LIBS)' \
+			SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS).part \
+			ENGINE_VIEW_TIMING=$(ENGINE_VIEW_TIMING) || exit 1; \
+	done
+	for kind in gds v spef; do cp $(ENGINE_RESULTS)/6_final.$$kind $(ENGINE_VIEWS).part/gemm_engine.$$kind; done
+	$(PYTHON) $(ENGINE_MANIFEST) write $(ENGINE_VIEWS).part $(ENGINE_VIEW_FILES) --design gemm_engine \
+		--version $(ENGINE_VERSION) --root $(PROJECT_ROOT)
+	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS).part $(ENGINE_VIEW_FILES) --design gemm_engine
+	rm -rf $(ENGINE_VIEWS)
+	mv $(ENGINE_VIEWS).part $(ENGINE_VIEWS)
 	touch $@
 
 engine-views: $(ENGINE_STAMPS)/views.done

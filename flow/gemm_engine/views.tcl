@@ -1,4 +1,4 @@
-# Hand-off views of the routed engine: abstract and pin order, or one corner's Liberty
+# Hand-off views of the routed engine: abstract and pin order, one mode's SDC, or one corner's Liberty
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -10,44 +10,60 @@ set view $::env(ENGINE_VIEW)
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $views/gemm_engine.lef
 
+    # Pin order
+    # The offset is the middle of the pin along its edge, from the die's lower left corner, and
+    # the width is its extent along that edge.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    set order [open $views/gemm_engine.pins w]
-    puts $order [format "%-24s %-6s %-5s %-5s %10s" pin dir edge layer offset_um]
     set rows {}
     foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INOUT"} {
+            continue
+        }
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
+                set across [expr {[$box xMax] - [$box xMin]}]
+                set upright [expr {[$box yMax] - [$box yMin]}]
                 if {[$box yMax] >= [$die yMax]} {
-                    set edge north
-                    set offset $x
+                    lassign [list north $x $across] edge offset width
                 } elseif {[$box yMin] <= [$die yMin]} {
-                    set edge south
-                    set offset $x
+                    lassign [list south $x $across] edge offset width
                 } elseif {[$box xMin] <= [$die xMin]} {
-                    set edge west
-                    set offset $y
+                    lassign [list west $y $upright] edge offset width
+                } elseif {[$box xMax] >= [$die xMax]} {
+                    lassign [list east $y $upright] edge offset width
                 } else {
-                    set edge east
-                    set offset $y
+                    error "views: pin [$bterm getName] is on no edge of the die"
                 }
                 lappend rows [list $edge $offset [$bterm getName] [string tolower [$bterm getIoType]] \
-                    [[$box getTechLayer] getName]]
+                    [[$box getTechLayer] getName] $width]
             }
         }
     }
-    foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
-        lassign $row edge offset name direction layer
-        if {$direction eq "inout"} {
-            continue
-        }
-        puts $order [format "%-24s %-6s %-5s %-5s %10.3f" $name $direction $edge $layer \
-            [expr {double($offset) / $dbu}]]
+    set order [open $views/gemm_engine.pins w]
+    puts $order [format "%-24s %-6s %-5s %-5s %10s %9s" pin dir edge layer offset_um width_um]
+    foreach row [lsort -index 0 [lsort -index 1 -real $rows]] {
+        lassign $row edge offset name direction layer width
+        puts $order [format "%-24s %-6s %-5s %-5s %10.3f %9.3f" $name $direction $edge $layer \
+            [expr {$offset / $dbu}] [expr {double($width) / $dbu}]]
     }
     close $order
+    exit
+}
+
+# One mode's constraints, as sign-off reads them
+# Sign-off holds scan_en by case analysis in each mode and leaves out the flow's multicycle
+# paths from it. The session loads every corner of the views, so that the reference pin of
+# the port budgets sits at the mean clock arrival at each of them.
+if {$view in {func shift}} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set ::clock_tree_built 1
+    set ::SIGNOFF_MODE $view
+    source $::env(ENGINE_SDC)
+    write_sdc $views/gemm_engine_$view.sdc
     exit
 }
 
@@ -61,7 +77,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 source $::env(ENGINE_VIEW_TIMING)
 set library $views/gemm_engine_$view.lib
-write_timing_model -scene $view $library
+write_timing_model -scene $view -library_name gemm_engine_$view $library
 
 # Inputs under a bound
 # The model counts an input's setup from the clock's latency inside the engine, and from how
