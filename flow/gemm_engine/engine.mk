@@ -48,7 +48,7 @@ ENGINE_LAYOUT = $(ORFS) DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk WORK_HOME=$(ENGIN
 	PROJECT_ROOT=$(PROJECT_ROOT) TILE_VIEWS=$(TILE_VIEWS) 'DONT_USE_CELLS=$(ENGINE_DONT_USE)'
 
 .PHONY: engine-synth engine-synth-boxed engine-floorplan engine-place engine-cts engine-grt \
-	engine-route engine-final engine-views FORCE
+	engine-route engine-eco engine-final engine-views FORCE
 
 FORCE:
 
@@ -119,8 +119,12 @@ $(eval $(call engine_stage,cts,place,cts,\
 $(eval $(call engine_stage,grt,cts,grt,\
 	$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc,do-5_1_grt))
 $(eval $(call engine_stage,route,grt,route,\
-	$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call engine_stage,final,route,final,\
+	$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell))
+$(eval $(call engine_stage,eco,route,route,\
+	$(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(FLOW_COMMON)/eco.tcl $(ENGINE_SDC) \
+	$(ENGINE_SDC_HELPER),run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(ENGINE_SDC) \
+	do-5_route.sdc))
+$(eval $(call engine_stage,final,eco,final,\
 	$(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_route.sdc,do-finish do-gds))
 
 # Hand-off views

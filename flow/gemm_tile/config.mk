@@ -54,3 +54,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Post-route ECO
+# Hold under 6 ps counts as failing, because flat timing of the engine reads it up to 6 ps worse.
+export ECO_HOLD_MARGIN = 6

@@ -42,7 +42,7 @@ TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VA
 	'DONT_USE_CELLS=$(TILE_DONT_USE)'
 TILE_RUN = $(TILE_ORFS) run RUN_SCRIPT
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds \
 	tile-views tile-image tile-check tile-check-placed tile-placed tile-equiv tile-equiv-place tile-all FORCE
 
 tile-all: tile-gds tile-views tile-image
@@ -94,9 +94,23 @@ $(eval $(call tile_stage,cts,place,cts,\
 $(eval $(call tile_stage,grt,cts,grt,\
 	$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc,do-5_1_grt))
 $(eval $(call tile_stage,route,grt,route,\
-	$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call tile_stage,final,route,final,\
+	$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell))
+$(eval $(call tile_stage,final,eco,final,\
 	$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc,do-finish))
+
+# Post-route ECO, which hands the final stage its 5_route.odb
+TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_1_grt.sdc $(FLOW_COMMON)/eco.tcl \
+	$(TILE_SDC) $(TILE_SDC_HELPER)
+
+$(TILE_STAMPS)/eco.in: $(TILE_STAMPS)/route.done FORCE
+	@$(TILE_ORFS) -f $(FLOW_COMMON)/stage_inputs.mk stage-inputs STAGE=route RECORD=$@ INPUTS="$(TILE_ECO_INPUTS)"
+
+$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.in
+	$(TILE_RUN)=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(TILE_SDC)
+	$(TILE_ORFS) do-5_route.sdc
+	touch $@
+
+tile-eco: $(TILE_STAMPS)/eco.done
 
 # GDS, merged by KLayout
 $(TILE_STAMPS)/gds.in: $(TILE_STAMPS)/final.done FORCE
