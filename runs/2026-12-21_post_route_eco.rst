@@ -12,6 +12,7 @@ Current tile and engine
 -----------------------
 
 We ran the stage through make on copies of the signed-off builds (``build/eco/gemm_tile`` and ``build/eco/gemm_engine``, 4 threads, commit 73a61e6).
+The tile's route stage was taken as built (``-o``), because that build has been placed again since it was routed and its stamps no longer lead to the routed database.
 Neither had anything to fix:
 
 .. code-block:: text
@@ -91,4 +92,4 @@ Open and unchecked
 * The retry on ``DRT-1231`` (every signal net routed again from its guides) never ran, since the router did not stop on any of these databases.
 * Setup, slew, capacitance and fanout repair were not exercised, because no database had such a violation.
 * Only sign-off's slack and electrical groups ran on the repaired variant. Its drc, lvs, antenna and routing checks and the equivalence check of the repaired netlist were not run.
-* The full rebuild from a clean checkout (``make signoff``) was not run here. The stage ran through make on copies of both levels, on the tile with its route stage taken as built (``-o``), because that build has been placed again since it was routed and its stamps no longer lead to the routed database.
+* Sign-off itself (``make signoff``) was not run from a clean checkout. A clone at commit 8794580 did rebuild both layouts with ``make tile-views engine-final THREADS=4`` in 3 minutes, with nothing to fix at either level, and its ``6_final.odb`` and ``.def`` equal those of ``build/gemm_tile`` and ``build/gemm_engine``.
