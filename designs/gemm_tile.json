@@ -22,45 +22,23 @@
     "sync": true
   },
   "bench": {
-    "top": "gemm_engine_tb",
+    "top": "gemm_tile_tb",
     "files": [
-      "rtl/engine_pkg.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sram_256x32.sv",
-      "rtl/asg_intake.sv",
-      "rtl/csr_builder.sv",
-      "rtl/block_walker.sv",
-      "rtl/operand_port.sv",
-      "rtl/weight_distributor.sv",
-      "rtl/act_ingress.sv",
-      "rtl/act_skew.sv",
-      "rtl/psum_egress.sv",
-      "rtl/ahb_regs.sv",
-      "rtl/cdc_bridge.sv",
-      "rtl/job_ctrl.sv",
-      "rtl/gemm_engine.sv",
-      "tb/gemm_tb_pkg.sv",
-      "tb/gemm_tb_opmem.sv",
-      "tb/gemm_tb_west.sv",
-      "tb/gemm_tb_asg.sv",
-      "tb/gemm_tb_south.sv",
-      "tb/gemm_tb_east.sv",
-      "tb/gemm_engine_tb.sv"
+      "tests/tile/gemm_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_tile_0_0",
     "plusargs": [
-      "+test=workload_row",
+      "+test=workload",
+      "+test=arith",
+      "+test=reset",
       "+test=random +seed=1",
-      "+test=latency_max",
-      "+test=core_reset",
-      "+test=small"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
-    "seconds": 15
+    "seconds": 2
   },
   "spec": "doc/interface.rst",
   "model": "model/gemm_model.py",

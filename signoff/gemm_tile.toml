@@ -6,7 +6,7 @@ synth = "build/gemm_tile/synth/gemm_tile.v"
 def = "build/gemm_tile/results/asap7/gemm_tile/base/6_final.def"
 gds = "build/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
 
-# The testbench holds the engine around the tile, with its two SRAMs
+# The engine testbench, an extra bench here, holds the two SRAMs around the tile
 [[macro]]
 name = "fakeram7_256x32"
 
@@ -34,8 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement"
 
-# The tile at its own ports, where the valid pipeline's extra loads show on psum_out
+# The engine testbench, which tests the tile where it stands in the engine
 [[extra_bench]]
-top = "gemm_tile_tb"
-files = ["tests/tile/gemm_tile_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+top = "gemm_engine_tb"
+files = ["rtl/engine_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/sram_256x32.sv",
+         "rtl/asg_intake.sv", "rtl/csr_builder.sv", "rtl/block_walker.sv", "rtl/operand_port.sv",
+         "rtl/weight_distributor.sv", "rtl/act_ingress.sv", "rtl/act_skew.sv", "rtl/psum_egress.sv",
+         "rtl/ahb_regs.sv", "rtl/cdc_bridge.sv", "rtl/job_ctrl.sv", "rtl/gemm_engine.sv",
+         "tb/gemm_tb_pkg.sv", "tb/gemm_tb_opmem.sv", "tb/gemm_tb_west.sv", "tb/gemm_tb_asg.sv",
+         "tb/gemm_tb_south.sv", "tb/gemm_tb_east.sv", "tb/gemm_engine_tb.sv"]
+plusargs = ["+test=workload_row", "+test=random +seed=1", "+test=latency_max", "+test=core_reset", "+test=small"]
