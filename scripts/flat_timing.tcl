@@ -26,6 +26,34 @@ if {[catch {
     if {$hold < 0} { lappend failures "hold" }
     set figures [format "setup %.1f ps, hold %.1f ps" $setup $hold]
 
+    # Each clock on its own
+    # A path counts for the clock that captures it, so a crossing counts for the clock it enters.
+    # Between them the clocks must hold the design's worst paths, or some end was left out.
+    set clock_slacks {}
+    set clock_lines {}
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set line "$label $clock:"
+        foreach {delay check} {max setup min hold} {
+            set paths [find_timing_paths -to [get_clocks $clock] -path_delay $delay -sort_by_slack \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} {
+                error "no $check path is captured by $clock"
+            }
+            set least [tcl::mathfunc::min {*}[lmap path $paths { user_ps [get_property $path slack] }]]
+            dict set clock_slacks $clock $check $least
+            append line [format " worst %s slack %.1f ps," $check $least]
+            report_checks -to [get_clocks $clock] -path_delay $delay -group_path_count 1 \
+                -format full_clock_expanded -fields {slew cap input_pin} -digits 1 > $stem.$clock.$check.rpt
+        }
+        lappend clock_lines [string trimright $line ,]
+    }
+    foreach check {setup hold} whole [list $setup $hold] {
+        set least [tcl::mathfunc::min {*}[lmap {clock slacks} $clock_slacks { dict get $slacks $check }]]
+        if {abs($least - $whole) > 0.05} {
+            error [format "the clocks' worst %s slack %.1f ps is not the design's %.1f ps" $check $least $whole]
+        }
+    }
+
     # Tile-to-tile hold
     # One search from every tile register, through the tiles' input pins, to every tile register.
     # Paths that leave a tile and come back into it are dropped afterwards, which is why each
@@ -72,6 +100,11 @@ if {[catch {
     set result [open $stem.result w]
     puts $result "setup $setup"
     puts $result "hold $hold"
+    dict for {clock slacks} $clock_slacks {
+        dict for {check slack} $slacks {
+            puts $result "${check}_$clock $slack"
+        }
+    }
     if {[info exists worst]} { puts $result "tile_hold $worst" }
     close $result
 } error]} {
@@ -79,6 +112,9 @@ if {[catch {
     exit 1
 }
 
+foreach line $clock_lines {
+    puts $line
+}
 if {[llength $failures]} {
     puts "$label: FAIL, $figures ([join $failures {, }] below 0)"
     exit 1
