@@ -79,9 +79,9 @@ ci:
 
 # Whole sign-off, tile first
 # RELEASE=1 applies the release bars, at which only each level's own testbench counts and
-# nothing may stand open.
+# nothing may stand open. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release) $(SIGNOFF_FLAGS)
 
 signoff-tile: tile-all
 	$(SIGNOFF) run signoff/gemm_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
