@@ -141,5 +141,65 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 4,011 (96,037)
      - ``2026-12-21_engine_signoff.rst``
+   * - engine
+     - 73a61e6
+     - routed with HOLD_SLACK_MARGIN = -20, before the ECO stage
+     - +159.1
+     - 0
+     - -13.3
+     -
+     - 0
+     - 3,743 (96,037)
+     - ``2026-12-21_post_route_eco.rst``
+   * - engine
+     - 73a61e6
+     - the same after the ECO stage
+     - +160.9
+     - 0
+     - +2.5
+     -
+     - 0
+     - 3,849 (96,037)
+     - ``2026-12-21_post_route_eco.rst``
+   * - engine
+     - 73a61e6
+     - sign-off's slack check after the ECO stage
+     - +165.7
+     - 0
+     - +3.2
+     -
+     -
+     - 3,849 (96,037)
+     - ``2026-12-21_post_route_eco.rst``
+   * - tile
+     - 73a61e6
+     - ECO stage, nothing to fix
+     - +52.4
+     - 0
+     - +9.8
+     -
+     - 0
+     - 2,168 (3,548)
+     - ``2026-12-21_post_route_eco.rst``
+   * - engine
+     - 73a61e6
+     - ECO stage, nothing to fix
+     - +123.6
+     - 0
+     - +9.4
+     -
+     - 0
+     - 4,011 (96,037)
+     - ``2026-12-21_post_route_eco.rst``
+   * - tile
+     - e6388f8
+     - release sign-off, tile testbench as design bench
+     - +65.0
+     - 0
+     - +9.6
+     -
+     - clean
+     - 2,168 (3,548)
+     - ``2026-12-21_tile_release_bench.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
