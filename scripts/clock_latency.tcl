@@ -21,11 +21,18 @@ proc arrival_ps {pin edge} {
     user_ps [expr {($early + $late) / 2.0}]
 }
 
+# Minimum, mean and maximum of a list of arrivals
+proc spread_of {times} {
+    set total [tcl::mathop::+ {*}$times]
+    list [tcl::mathfunc::min {*}$times] [expr {$total / [llength $times]}] [tcl::mathfunc::max {*}$times]
+}
+
 if {[catch {
     flat_load func $corner
 
     set failures {}
     set figures {}
+    set details {}
     set listing [open [file join $out_dir latency_$corner.txt] w]
 
     # Registers of each clock
@@ -38,21 +45,33 @@ if {[catch {
             error "$clock reaches no register"
         }
         set times {}
-        foreach pin $rising {
-            set time [arrival_ps $pin rise]
-            lappend times $time
-            puts $listing [format "%-12s %8.1f %s" $clock $time [get_full_name $pin]]
+        set own_times {}
+        foreach edge {rise fall} pins [list $rising $falling] {
+            foreach pin $pins {
+                set time [arrival_ps $pin $edge]
+                if {$edge eq "fall"} {
+                    set time [expr {$time - $fall_time}]
+                }
+                lappend times $time
+                if {[flat_tile_of $pin] eq ""} {
+                    lappend own_times $time
+                }
+                puts $listing [format "%-12s %8.1f %s" $clock $time [get_full_name $pin]]
+            }
         }
-        foreach pin $falling {
-            set time [expr {[arrival_ps $pin fall] - $fall_time}]
-            lappend times $time
-            puts $listing [format "%-12s %8.1f %s" $clock $time [get_full_name $pin]]
-        }
-        set latest [tcl::mathfunc::max {*}$times]
-        set earliest [tcl::mathfunc::min {*}$times]
+        lassign [spread_of $times] earliest mean latest
         set skew [expr {$latest - $earliest}]
-        lappend figures [format "%s %d registers, latency %.1f to %.1f ps, skew %.1f ps" \
-            $clock [llength $times] $earliest $latest $skew]
+        lappend figures [format "%s %d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+            $clock [llength $times] $earliest $latest $mean $skew]
+
+        # The port budgets count from the mean arrival at the engine's own registers.
+        if {![llength $own_times]} {
+            error "$clock reaches no register outside the tiles"
+        }
+        lassign [spread_of $own_times] own_earliest own_mean own_latest
+        lappend details [format "%s: %d registers, minimum %.1f, mean %.1f, maximum %.1f ps; engine's own %d, minimum %.1f, mean %.1f, maximum %.1f ps" \
+            $clock [llength $times] $earliest $mean $latest \
+            [llength $own_times] $own_earliest $own_mean $own_latest]
         if {$corner eq $latency_corner} {
             if {$latest > $max_latency} {
                 lappend failures [format "%s latency %.1f ps over %s" $clock $latest $max_latency]
@@ -98,6 +117,9 @@ if {[catch {
     exit 1
 }
 
+foreach detail $details {
+    puts "  $detail"
+}
 foreach figure $figures {
     puts "  $figure"
 }
