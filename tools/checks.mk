@@ -88,11 +88,13 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call checks_flat_r
 .PHONY: check-clock-latency-slow check-clock-latency-fast
 check-clock-latency: check-clock-latency-slow check-clock-latency-fast
 
+# The verdict is followed by each clock's minimum, mean and maximum arrival.
 define checks_latency_run
 check-clock-latency-$(1):
 	@$$(call checks_run,$$(CHECKS_OUT)/latency/$(1).log,clock_latency,\
 		$$(call checks_flat_env,$(1)) CORNER=$(1) OUT_DIR=$$(CHECKS_OUT)/latency \
-		$$(CHECKS_TIMER) scripts/clock_latency.tcl)
+		$$(CHECKS_TIMER) scripts/clock_latency.tcl); verdict=$$$$?; \
+		grep -h '^  [a-z_]*_clk: ' $$(CHECKS_OUT)/latency/$(1).log; exit $$$$verdict
 endef
 $(foreach corner,slow fast,$(eval $(call checks_latency_run,$(corner))))
 
