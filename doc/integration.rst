@@ -1,50 +1,476 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``gemm_engine`` in rows of abutted engines.
-The ports and registers are specified in ``doc/interface.rst``.
+``gemm_engine`` is a hard macro of 286.848 x 334.800 um on ASAP7, made to abut in rows.
+Every west pin sits at the offset and on the layer of its east partner, so the engines of a row join with no wires between them, and every activation beat that enters an engine on the west side leaves it on the east side three cycles later.
+The ports, registers and their behaviour are specified in ``doc/interface.rst``, and these notes add what the chip needs to place, clock, power and time the macro.
+Every figure names the run record in ``runs/`` or the make target that produced it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into ``build/gemm_engine/views/``:
+``make handoff`` builds the views into ``build/gemm_engine/views`` from the routed engine.
+The timing corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The kit has one set of RC rules, so one SPEF serves every corner.
 
-======================  ================================================================================
-View                    Contents
-======================  ================================================================================
-``gemm_engine.gds``     the merged layout, tiles and SRAMs included
-``gemm_engine.lef``     the abstract, with pins, obstructions up to M9 and power pins
-``gemm_engine_*.lib``   one timing view per corner (slow and fast), each written in a session of its own
-``gemm_engine.v``       the routed netlist
-``gemm_engine.spef``    parasitics (the kit has one set of RC rules for every corner)
-``gemm_engine.sdc``     the constraints the views were written with
-``gemm_engine.pins``    edge, layer and offset of every pin
-======================  ================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 36 34
 
-The timing views were written from a copy of the SDC without ``set_driving_cell``, so an arc holds the engine's own delay only.
+   * - View
+     - Corners
+     - How it is written
+     - What was checked on it
+   * - ``gemm_engine.gds``
+     - none
+     - the routed layout merged with the layouts of the 16 tiles and the two SRAMs
+     - sign-off's ``drc`` check, and its ``lvs`` check, which traces the GDS's metal to the cells' pins because the kit has no LVS deck (``runs/2026-12-21_engine_signoff.rst``)
+   * - ``gemm_engine.lef``
+     - none
+     - the abstract of the routed database, with the signal pins, the VDD and VSS straps, and obstructions over every layer from M1 to M9
+     - the offsets and layers of all 131 east and west pin pairs, by ``scripts/check_engine_pins.py`` on the routed DEF that the LEF is written from (``make engine-check``, part of ``make signoff``)
+   * - ``gemm_engine_slow.lib``, ``gemm_engine_typical.lib``, ``gemm_engine_fast.lib``
+     - SS, TT, FF
+     - one session per view with only its corner loaded, from the SDC without ``set_driving_cell`` and with the clocks' source latency at 0, so every arc holds the engine's own delay only (``flow/gemm_engine/views.tcl``)
+     - the model-against-routed check (``scripts/model_vs_routed.tcl``), which holds every boundary path within 10 ps of routed timing; 2,411 paths, worst 0.9 ps at SS and 0.8 ps at FF (``make own-checks``, targets ``check-models-engine-slow`` and ``check-models-engine-fast``); the typical view has not been through it yet
+   * - ``gemm_engine.v``
+     - none
+     - the routed netlist, with the scan chains and the hold buffers
+     - sign-off's ``equiv`` check, which proves it equal to the synthesized netlist with ``scan_en`` at 0, and its ``gatesim`` check, which runs the twelve bench runs on it (``runs/2026-12-21_engine_signoff.rst``), and a shift of 64 bits through every chain (``check-scan-engine``)
+   * - ``gemm_engine.spef``
+     - all
+     - extraction of the routed layout
+     - sign-off's ``parasitics`` check, which found every loaded net annotated at SS, TT and FF (``runs/2026-12-21_engine_signoff.rst``), and the flat timing and latency checks, which stop when a net of the SPEF does not fit the netlist
+   * - ``gemm_engine_func.sdc``, ``gemm_engine_shift.sdc``
+     - func, shift
+     - the constraints of each mode, from ``constraints/gemm_engine.sdc``
+     - sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks on ``constraints/gemm_engine.sdc`` in both modes (``runs/2026-12-21_engine_signoff.rst``)
+   * - ``gemm_engine.pins``
+     - none
+     - the pin order, with each pin's direction, edge, layer, offset along the edge and width, written with the LEF
+     - the abutment check above
+   * - manifest
+     - none
+     - version 1.0 and the commit the views were built from
+     -
 
-Abutment
---------
+The timing views must not be written with the SDC's driving cell.
+A driver on the clock port adds about 25 ps to every arc and shows the top's hold 23 ps too kindly (``doc/design_review.rst``, R4).
+Inputs that are bounded by ``set_max_delay -ignore_clock_latency`` (``core_rst_n``, and ``scan_en`` into the fabric flops) carry the bounded path's own delay in their setup tables, because the Liberty model would otherwise grant them the clock's latency inside the engine (``runs/2026-12-21_engine_scan_nets_and_views.rst``).
 
-Every ``east_act_*`` pin sits at the offset along the edge and on the layer of its ``west_act_*`` partner, so engines in a row connect by abutment with no wires between them.
-``west_act_ready`` and ``east_act_ready`` are paired the same way.
+Pins
+----
+
+Signal pins are 0.096 um deep.
+Pins on M4 and M5 are 0.024 um wide and pins on M6 are 0.032 um wide, and every pin is on its layer's routing track.
+Offsets are along the edge, from the south-west corner, and are read from ``build/gemm_engine/views/gemm_engine.pins``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 6 20 32
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Offset (um)
+     - Placement
+   * - ``west_act_*``
+     - west
+     - M4, M6
+     - 131
+     - 143.248 to 151.440
+     - the middle horizontal channel, layers alternating
+   * - ``east_act_*``
+     - east
+     - M4, M6
+     - 131
+     - 143.248 to 151.440
+     - each at the offset and layer of its west partner
+   * - ``south_psum_data``
+     - south
+     - M5
+     - 640
+     - 10.524 to 279.372
+     - each bit straight under its tile's ``psum_out`` pin
+   * - ``south_psum_valid``, ``south_psum_last``
+     - south
+     - M5
+     - 2
+     - 144.828, 144.924
+     - the middle vertical channel
+   * - every other signal port
+     - north
+     - M5
+     - 314
+     - 27.852 to 271.788
+     - see below
+   * - VDD, VSS
+     - top
+     - M9, M8
+     -
+     -
+     - see Power
+
+The abutment pairs are ``west_act_valid`` with ``east_act_valid``, ``west_act_last`` with ``east_act_last``, ``west_act_data[i]`` with ``east_act_data[i]``, and ``west_act_ready`` with ``east_act_ready``, 131 pairs in all.
+``west_act_valid`` and the even data bits 0 to 126 are on M6, and ``west_act_ready``, ``west_act_last`` and the odd data bits are on M4.
 Both readies come from registers, so no combinational path runs along a row.
-A beat that an engine accepts on the west side leaves on the east side three cycles later when nothing stalls.
+
+The north edge carries every other interface, grouped over the logic that serves it, from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Ports
+     - Offset (um)
+     - Over
+   * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``
+     - 27.852 to 28.140
+     - tile column 0
+   * - ``asg_valid``, ``asg_data``, ``asg_ready``
+     - 39.228 to 42.396
+     - the intake, between the two SRAMs
+   * - ``scan_in[2]`` to ``scan_out[3]``
+     - 99.276 to 99.564
+     - tile column 1
+   * - ``core_rst_n``, ``op_req_valid``, ``op_req_addr``, ``op_req_ready``, ``op_rsp_valid``
+     - 138.924 to 143.052
+     - the operand port flops
+   * - ``core_clk``
+     - 143.436
+     - the centre of the edge
+   * - ``op_rsp_data``, ``scan_en``
+     - 143.820 to 156.108
+     - the operand port flops
+   * - ``scan_in[4]`` to ``scan_out[5]``
+     - 170.700 to 170.988
+     - tile column 2
+   * - ``scan_in[6]`` to ``scan_out[7]``
+     - 242.124 to 242.412
+     - tile column 3
+   * - ``fabric_rst_n``, the AHB inputs, ``fabric_clk``, the AHB outputs, ``scan_in[8]``, ``scan_out[8]``
+     - 263.244 to 271.788
+     - the AHB slave in the north-east corner
+
+``ahb_htrans[0]`` and ``asg_data[30:22]`` have no load in the netlist, because the slave needs only ``HTRANS[1]`` and those assignment bits are reserved.
+
+Clocks
+------
+
+Both clocks are propagated inside the engine, and the views count their arcs from the clock pins.
+The figures below are from the flat latency check (``scripts/clock_latency.tcl``), which reads the routed engine and its 16 routed tiles as one netlist with their SPEF and takes each register's arrival midway between its early and late arrival.
+They were made with ``make -f tools/checks.mk check-clock-latency``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 20 20 10
+
+   * - Clock
+     - Pin
+     - Registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+     - Skew SS
+   * - ``core_clk``, every register
+     - north, M5
+     - 34,754
+     - 333.0 / 354.3 / 365.7
+     - 195.5 / 209.3 / 216.6
+     - 32.7 ps
+   * - ``core_clk``, the engine's own registers
+     -
+     - 5,698
+     - 333.0 / 349.4 / 358.4
+     - 195.5 / 207.7 / 216.6
+     - 25.4 ps
+   * - ``fabric_clk``
+     - north, M5
+     - 219
+     - 99.3 / 100.6 / 101.4
+     - 55.7 / 57.2 / 58.7
+     - 2.1 ps
+
+The skew at FF is 21.1 ps for ``core_clk`` and 2.9 ps for ``fabric_clk``.
+The 16 tile clock pins lie within 6.6 ps of each other at SS and 5.7 ps at FF.
+The limits are 595 ps of insertion delay at SS and 100 ps of skew, measured flat from the pin to every register.
+
+The chip balances ``core_clk`` at the engines' ``core_clk`` pins, which sit at the centre of each north edge.
+Inside, one balanced tree reaches the 16 tile clock pins on one level, and leaf trees serve the strips, the SRAMs and the channel registers.
+Because abutted engines exchange the west and east streams register to register, any skew that the chip leaves between two neighbours' ``core_clk`` pins comes straight off the margins of those paths, and the chip must time each abutted pair with the views.
+
+``fabric_clk`` has a small tree of its own in the north-east corner, fed from its pin at 268.332 um.
+It reaches the 213 flops of the AHB slave and the fabric end of the crossing bridge, and the six flops of the two synchronizers into the fabric domain.
+The two clocks are asynchronous and meet only in the crossings listed under Timing exceptions.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the chip may use outside the engine.
+It counts from the mean clock arrival at the engine's own registers, as the SDC's ``at_mean_arrival`` sets it (the register nearest that mean is the reference pin).
+That mean is 349.4 ps at SS and 207.7 ps at FF for ``core_clk``, and 100.6 ps and 57.2 ps for ``fabric_clk`` (``check-clock-latency``).
+Sign-off, which times the tiles by their views, read 352.8 ps for ``core_clk`` at SS on the same layout (``runs/2026-12-21_engine_signoff.rst``).
+For example, at SS a ``west_act_data`` bit must be settled at its pin 349.4 + 500 = 849.4 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 349.4 ps after it.
+An output with a budget of 500 ps leaves the engine by 349.4 + 1250 - 500 = 1,099.4 ps after the edge at the pin, less the 38 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 12 12 12
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside
+     - Engine's share
+   * - west stream
+     - ``west_act_valid``, ``west_act_last``, ``west_act_data`` in, ``west_act_ready`` out
+     - ``core_clk``
+     - 500 ps
+     - 750 ps
+   * - east stream
+     - ``east_act_valid``, ``east_act_last``, ``east_act_data`` out, ``east_act_ready`` in
+     - ``core_clk``
+     - 500 ps
+     - 750 ps
+   * - south sums
+     - ``south_psum_valid``, ``south_psum_last``, ``south_psum_data`` out
+     - ``core_clk``
+     - 560 ps
+     - 690 ps
+   * - assignment stream
+     - ``asg_valid``, ``asg_data`` in, ``asg_ready`` out
+     - ``core_clk``
+     - 625 ps
+     - 625 ps
+   * - operand port
+     - ``op_req_valid``, ``op_req_addr`` out, ``op_req_ready``, ``op_rsp_valid``, ``op_rsp_data`` in
+     - ``core_clk``
+     - 815 ps
+     - 435 ps
+   * - AHB slave
+     - ``ahb_*``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 1,000 ps
+     - 1,000 ps
+   * - core scan chains
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
+     - ``core_clk``
+     - 40%, 500 ps
+     - 60%
+   * - fabric scan chain
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``fabric_clk``
+     - 40%, 800 ps
+     - 60%
+
+Every minimum input and output delay is 0, so an input may change from the mean arrival on and an output holds until then.
+In the shift mode every port has 40% of the 10 ns period (4,000 ps).
+``core_rst_n`` has no budget and is bounded instead (see Timing exceptions).
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF on every port, which the views leave out.
 
 Resets
 ------
 
-A core reset must last at least 64 ``core_clk`` cycles, at least 8 ``fabric_clk`` cycles, and at least the operand memory's longest latency plus 16 cycles, so that no return of an old request arrives after it.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-A core reset must cover every engine of a row together with the sources of their west streams, and none may be released before all are in reset.
+   * - Reset
+     - Asserted and released
+     - Minimum length
+   * - ``core_rst_n``
+     - asserted asynchronously, released through a two-flop synchronizer on ``core_clk``
+     - 64 ``core_clk`` cycles, 8 ``fabric_clk`` cycles, and the operand memory's longest latency plus 20 cycles
+   * - ``fabric_rst_n``
+     - asserted and released synchronously to ``fabric_clk``, like HRESETn
+     - one ``fabric_clk`` edge
+
+Each reset can be used alone.
+A core reset drops the core's outputs to 0 at once, abandons any job and loses the list, while the configuration registers keep their values.
+``STATUS.CORE_RESET`` reads 1 in the fabric domain while it lasts, and a start is answered with ERROR.
+The third length rule makes sure that no operand return of a request issued before the reset arrives after it, since ``op_rsp`` has no tag.
+A fabric reset clears the configuration registers and ``STATUS`` only, and a running job goes on with the configuration it took.
+``fabric_rst_n`` is timed as an AHB input with the 1,000 ps budget and has no synchronizer.
+
+A core reset must cover every engine of a row together with the source of the row's west stream.
+Every one of them must be in reset before any is released.
 An engine reset alone would take the rest of an old block from its western neighbour after the reset, and every block of its next walk would then use the wrong operand.
+The two-engine test shows exactly that in its ``b_alone`` run (``make chain``), and shows a clean walk after a reset of the whole row in ``row_reset``.
 
-``fabric_rst_n`` is synchronous to ``fabric_clk`` and timed as an AHB input.
-A fabric reset alone clears the configuration registers and leaves a running job running.
+Scan
+----
 
-Clock and power
----------------
+Scan is mux-D.
+In the shift mode both clocks run at 100 MHz, ``scan_en`` is 1, and both resets are held released.
+``scan_en`` also drives the test enable of every clock gate, so every register shifts.
+It must be 0 in functional use, because it opens the weight banks' clock gates.
+``scan_en`` is timed against ``core_clk`` only, and it may change only between shift and capture with the clocks at the shift rate.
 
-The chip balances ``core_clk`` across all engines, so insertion delay from the ``core_clk`` pin to any register of the engine is at most 595 ps at SS, with at most 100 ps of skew.
-The engine is fed on its M9 straps from the chip's bumps: for each rail, a 50 um grid of 16 um pads.
-The engine's static IR drop is held to 2.5% of the supply with that feed, and each tile to 0.5%, within the chip's 3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 12 10 34 12
+
+   * - Chain
+     - Pins
+     - Clock
+     - Registers
+     - Route
+     - At scan_out
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 4,343
+     - chain 0 of tiles (0, 0) to (3, 0), then 711 of the engine's own flops
+     - inverted
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``core_clk``
+     - 4,343
+     - chain 1 of tiles (0, 0) to (3, 0), then 711 of the engine's own flops
+     - inverted
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``core_clk``
+     - 4,343
+     - chain 0 of tiles (0, 1) to (3, 1), then 711 of the engine's own flops
+     - inverted
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``core_clk``
+     - 4,344
+     - chain 1 of tiles (0, 1) to (3, 1), then 712 of the engine's own flops
+     - true
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``core_clk``
+     - 4,343
+     - chain 0 of tiles (0, 2) to (3, 2), then 711 of the engine's own flops
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``core_clk``
+     - 4,343
+     - chain 1 of tiles (0, 2) to (3, 2), then 711 of the engine's own flops
+     - inverted
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``core_clk``
+     - 4,343
+     - chain 0 of tiles (0, 3) to (3, 3), then 711 of the engine's own flops
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``core_clk``
+     - 4,344
+     - chain 1 of tiles (0, 3) to (3, 3), then 712 of the engine's own flops
+     - true
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``fabric_clk``
+     - 213
+     - the fabric flops
+     - inverted
+
+Each tile chain holds 908 flops.
+The engine's own ``core_clk`` flops are cut into eight slices from west to east, and slice k closes chain k between the last tile and ``scan_out[k]`` (``flow/gemm_engine/scan_chains.tcl``).
+No chain passes through a reset synchronizer or the two-flop synchronizers, so eight ``core_clk`` and six ``fabric_clk`` flops are off the chains.
+The lengths and polarities were traced from the routed netlist, and 64 bits were shifted through every chain in simulation with both resets held high (``check-scan-engine``, part of ``make own-checks``).
+
+Power
+-----
+
+The engine's supply pins are its M9 straps, where the chip's bumps land.
+The M8 straps run to the west and east edges, so they meet those of the neighbouring engines.
+The bump positions and the figures below are the current ones, each from the run it names, and will be replaced once the chip's bump plan is settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - VDD
+     - VSS
+   * - Power pins and layers
+     - M9 straps 1.6 um wide over the full height, one of each rail in every 10.8 um, and M8 straps 0.96 um wide to the west and east edges (``flow/gemm_engine/pdn.tcl``)
+     - the same, beside the VDD straps
+   * - Bump positions that the drop figures assume
+     - 16 um pads at (25 + 50i, 25 + 50j) um from the engine's origin, 350 feed points on the M9 straps under them (``scripts/bump_sources.py``, ``runs/2026-12-21_engine_power_grid.rst``)
+     - 16 um pads at (50 + 50i, 50 + 50j) um, 240 feed points (same run)
+   * - SRAM power assumed
+     - 1.5 mW for each of the two SRAMs, as the specification counts them (``signoff/gemm_engine.limits.toml``)
+     -
+   * - Power, engine
+     - 104.7 mW at TT on sign-off's workload, 91.9 mW of it in the tiles and SRAMs (``runs/2026-12-21_engine_signoff.rst``)
+     -
+   * - Power, one tile
+     - 5.27 mW at TT (``runs/2026-12-21_tile_signoff.rst``)
+     -
+   * - Static drop, engine grid (limit 2.5%)
+     - 1.35%, 9.48 mV (``runs/2026-12-21_engine_signoff.rst``)
+     - 2.12%, 14.8 mV (``runs/2026-12-21_engine_signoff.rst``)
+   * - Static drop, tile grid (limit 0.5%)
+     - 0.28%, 1.94 mV (``runs/2026-12-21_tile_signoff.rst``)
+     - 0.32%, 2.26 mV (``runs/2026-12-21_tile_signoff.rst``)
+
+The two limits share the chip's 3% static drop, 2.5% for the engine grid and 0.5% for each tile's.
+The drop is static, at TT and with sign-off's workload, so a sustained walk may draw more.
+The worst VSS places are in the west strip, about 45 um from the nearest VSS pad, and with VSS pads on the west and south edges the estimate falls to 0.84% (``runs/2026-12-21_engine_power_grid.rst``).
+The phase of the bump lattice against the engine's origin is an assumption, because the engine's width is not a multiple of 50 um.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Exception
+     - Where it applies
+     - Reason
+   * - ``set_case_analysis`` 0 (func) or 1 (shift) on ``scan_en``
+     - both modes of each level, in sign-off and in the mode SDC files
+     - cuts the paths of the other mode
+   * - ``set_multicycle_path 8 -setup`` and ``7 -hold`` from ``scan_en``
+     - the layout flow only, where ``scan_en`` is left free so that the scan hops get hold repair
+     - ``scan_en`` changes only with the clocks at the shift rate, eight ``core_clk`` periods
+   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``core_rst_n``
+     - every mode
+     - the asynchronous assertion must reach both reset synchronizers and the output gating within one period
+   * - ``set_false_path -hold`` from ``core_rst_n``
+     - every mode
+     - an asynchronous assertion has no hold check
+   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``core_clk`` to ``fabric_clk`` and back
+     - every mode
+     - a start or snapshot word must settle before the toggle that announces it has passed its synchronizer
+   * - ``set_false_path -hold`` from ``core_clk`` to ``fabric_clk`` and back
+     - every mode
+     - hold has no meaning between asynchronous clocks
+
+Sign-off checks the crossings against these entries of ``signoff/gemm_engine.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Scheme
+     - Registers
+     - Reason
+   * - synchronizer
+     - the start and snapshot request and acknowledge toggles of ``u_cdc_bridge``
+     - each toggle crosses through a two-flop synchronizer
+   * - reset
+     - ``core_rst_n`` (func)
+     - asynchronous core reset, released through the reset synchronizer
+   * - reset
+     - ``u_core_reset.stages[1]`` (func)
+     - the core's synchronized reset, carried into the fabric through a two-flop synchronizer
+   * - qualified
+     - the held ``BUILD``, ``WALK``, ``ORDER`` and operand base, captured into the core's configuration
+     - held in the fabric from the start write until the core acknowledges, and captured when the synchronized start toggle changes
+   * - qualified
+     - the core's held status word, captured into the fabric's snapshot
+     - held in the core until the fabric has the acknowledge, and captured when the synchronized acknowledge toggle changes
+
+The SRAM macros have only a typical timing view, which stands in at every corner.
+Their own arcs therefore carry a 10% derate each way on top of the 5% OCV of every other cell and net, and the slack of every path through an SRAM is an estimate.
+Their power is the 1.5 mW assumed above, so the power and drop figures rest on that estimate too.
