@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
 A second pass later looked at the configuration handshakes and resets.
 Every finding below has a fix in the plan or the specification and a test or run that shows it.
-The test names are the bench runs in ``tb/README.rst`` and the project's checks in ``scripts/``.
+The test names are the bench runs in ``tb/README.rst``, the project's checks in ``scripts/`` (run by ``tools/checks.mk``), sign-off's checks, and the benches in ``tests/``.
+CI (``make ci``) runs all twelve bench runs at both levels through sign-off's bench group.
+The project's checks and sign-off's layout checks run under ``make signoff``, and the two-engine test (``make chain``) and the engine's smoke test (``make -C tests/unit/engine``) run outside CI, by hand.
 
 First pass
 ----------
@@ -36,33 +38,33 @@ First pass
    * - R4
      - A timing view written with the SDC's driving cell on the clock port adds about 25 ps to every arc, beyond the 10 ps allowed against routed timing, and shows the top hold 23 ps too kindly.
      - serious
-     - Views are written one corner per session from a copy of the SDC without ``set_driving_cell``.
-     - The model-against-routed check on every boundary arc, at most 10 ps.
+     - Views are written one corner per session from the SDC with its ``set_driving_cell`` left out.
+     - The model-against-routed check (``check-models-engine-slow`` and ``check-models-engine-fast``) on every boundary path, at most 10 ps, worst 0.9 ps. It runs under ``make signoff``, outside CI.
    * - R5
      - Tile-to-tile paths are flop, 12 um wire, flop. At FF about 26 ps of hold margin remains, and the derate on the unshared clock path takes 13.5 ps, leaving about 7 ps for skew between adjacent tiles.
      - serious
      - All 16 tile clock pins sit on one balanced level of the engine tree, at most 20 ps apart at every corner. The tile's own port budgets carry minimum input delays that cover that skew and the derate, so each tile adds its own input hold delay.
-     - Flat hold at FF on every tile-to-tile path, from the flat timing script.
+     - Flat hold at FF on every tile-to-tile path (``check-flat-timing-func-fast``), worst 63.1 ps. It runs under ``make signoff``, outside CI.
    * - R6
      - ``op_rsp`` has no ready and no tag, so returns of requests issued before a core reset can arrive during or after it and load as weights.
      - minor
-     - Returns are dropped in reset or with nothing outstanding. The integration notes require a core reset to last at least the longest operand latency plus 16 cycles.
-     - Bench run ``reset_outstanding``: a core reset with 16 requests outstanding at 40 cycles of latency, then a build and a walk checked against the model.
+     - Returns are dropped in reset or with nothing outstanding. The interface requires a core reset to last at least the longest operand latency plus 20 (4C) cycles.
+     - Bench run ``reset_outstanding``: a core reset of 64 cycles with 20 requests outstanding at 40 cycles of latency and the memory answering into the reset, three stray returns after it, then a build and both walks checked against the model.
    * - R7
      - With an edge register on ``wt_*`` the operand path has five registers, the limit itself, and the bank frees 20 to 21 cycles after a block enters, not 18.
      - minor
      - The PE weight register is the capture flop of ``wt_*``, so the path has four registers and one spare. The constants are derived from the RTL's parameters in ``doc/pipeline.rst``.
-     - RTL assertions on the return-to-weight depth of tile rows 0 and 3 and on weight writes into a bank that a beat in flight reads, active in every bench run. Bench runs ``latency_max`` and ``reset_outstanding`` at 40 cycles.
+     - RTL assertions on the return-to-weight depth of tile rows 0 and 3 (``weight_depth_top``, ``weight_depth_bottom``) and on weight writes into a bank that a beat in flight reads (``bank_not_in_use``), active in every bench run. Bench runs ``latency_max`` and ``reset_outstanding`` at 40 cycles.
    * - R8
      - At 1.6 W/mm2 with point sources at a 50 um bump pitch, the engine grid alone read 2.7% of drop.
      - minor
      - The 3% limit is split into 0.5% for the tile and 2.5% for the engine. Bumps are modelled as 16 um pads on a 50 um grid for each rail.
-     - The ``ir`` check of sign-off at both levels.
+     - The ``ir`` check of sign-off at both levels, 2.12% in the engine grid and 0.32% in the tile (``runs/2026-12-21_engine_signoff.rst``, ``runs/2026-12-21_tile_signoff.rst``). It runs under ``make signoff``, outside CI.
    * - R9
      - Stage N (add, leading-zero count, normalize, round) estimates about 1,020 ps at SS in LVT against about 1,060 ps available.
      - minor
      - Leading-zero anticipation in parallel with the add and a compound adder for rounding, with a third sum stage as the fallback.
-     - Placed and post-tree setup slack of the tile at SS, with SLVT at most 28% of cells.
+     - Setup slack of the tile at SS, +77.6 ps placed and +50.2 ps after the clock tree (``runs/2026-12-21_tile_layout.rst``), and +65.0 ps in sign-off (``runs/2026-12-21_tile_signoff.rst``), with 4.7% SLVT cells (``check-vt``). These come from the layout and sign-off runs, outside CI.
 
 Second pass
 -----------
@@ -95,9 +97,9 @@ Second pass
      - In a row of engines, an engine that is reset alone takes the rest of an old block from its western neighbour after the reset, and every later block of the next walk then uses the wrong operand.
      - serious
      - The specification and the integration notes require a core reset to cover every engine of a row and their stream sources, none released before all are in reset.
-     - Bench run ``core_reset`` resets the west source with the engine. A test with two engines in a row is in the test plan and not built yet.
+     - Bench run ``core_reset`` resets the west source with the engine. The two-engine test in ``tests/chain`` (``make chain``, outside CI) abuts two engines: ``row_reset`` resets both and the west source in mid-walk and checks the next build and walk against the model, and ``b_alone`` resets the second engine alone and must show the hazard. On the frozen RTL all three runs pass in both simulators (``make chain``), and ``b_alone`` shows 257 of 258 south beats differing from the model's.
    * - S5
      - A fabric reset blanks STATUS, so BUSY read 0 while the core still ran a job. A start accepted then was queued behind that job, and the job's own completion never showed as DONE.
      - minor
      - The slave answers a start with ERROR from a fabric reset until the first snapshot after it has been applied.
-     - Smoke test of the engine, fabric reset during a walk. Bench run ``fabric_reset``.
+     - The engine's smoke test (``tests/unit/engine``, ``make -C tests/unit/engine``, outside CI) tries a start at the first fabric edge after a fabric reset during a walk and requires ERROR. Bench run ``fabric_reset`` checks that ``STATUS`` shows the running job again within 44 fabric cycles and that the job completes, but it tries no start in that window.
