@@ -87,16 +87,17 @@ For every token the engine sends one south beat with the 20 column sums, in toke
 The walk is done after the south beat of the last token of block N - 1.
 
 Every west beat that enters the array also leaves on the east port, unchanged and in order.
-When neither side stalls and the block's weights are loaded, a beat that the west port accepts at clock edge t is presented on the east port from edge t + 2, three cycles after it was first presented on the west port.
+When no older beat waits in the engine, the block's weights are loaded and the east side has not stalled, a beat that the west port accepts at clock edge t is presented on the east port from edge t + 2, three cycles after it was first presented on the west port.
 It passes exactly three registers (west, centre and east).
-West beats that arrive while no walk needs them wait in the engine (``west_act_ready`` falls once its input buffer is full).
+West beats that arrive while no walk needs them wait in the engine (``west_act_ready`` falls once its input buffer holds four beats).
 
 Ports of ``gemm_engine``
 ------------------------
 
 All signals are active high unless named ``_n``.
 Valid/ready pairs transfer at a rising clock edge at which both are 1.
-Once raised, an engine output valid stays raised, with its data unchanged, until the transfer.
+Once raised, an engine output valid stays raised, with its data unchanged, until the transfer or a core reset.
+The engine does not require an input valid to stay raised until its transfer.
 
 ====================  ===  =====  ======  ================================================================================
 Port                  Dir  Width  Clock   Meaning
@@ -124,13 +125,19 @@ Port                  Dir  Width  Clock   Meaning
 ``asg_valid``         in   1      core    assignment word valid
 ``asg_data``          in   32     core
 ``asg_ready``         out  1      core
-``ahb_hsel`` ...      in          fabric  AHB-Lite slave inputs (HSEL, HADDR[11:0], HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
+``ahb_hsel``          in   1      fabric  AHB-Lite HSEL
+``ahb_haddr``         in   12     fabric  HADDR[11:0]
+``ahb_htrans``        in   2      fabric  HTRANS, of which only bit 1 is read
+``ahb_hwrite``        in   1      fabric  HWRITE
+``ahb_hsize``         in   3      fabric  HSIZE
+``ahb_hwdata``        in   32     fabric  HWDATA
+``ahb_hready``        in   1      fabric  HREADY
 ``ahb_hreadyout``     out  1      fabric
 ``ahb_hresp``         out  1      fabric  0 OKAY, 1 ERROR
 ``ahb_hrdata``        out  32     fabric
 ``scan_en``           in   1      both    scan shift enable, 0 in functional use
 ``scan_in``           in   9      both    chains 0 to 7 on ``core_clk``, chain 8 on ``fabric_clk``
-``scan_out``          out  9      both
+``scan_out``          out  9      both    0 in the RTL, because the chains are stitched in the layout
 ====================  ===  =====  ======  ================================================================================
 
 The operand memory answers every accepted request with exactly one ``op_rsp_valid`` beat, in request order, any number of cycles later (1 or more).
@@ -142,12 +149,14 @@ Configuration registers
 
 The slave decodes ``ahb_haddr[11:0]``.
 Only 32-bit accesses (``HSIZE`` = 2) to word addresses are supported.
+An address that is not a multiple of 4 reads as 0 and ignores writes, as an unused offset does.
+``HTRANS[0]`` is not read, so SEQ is taken as NONSEQ and BUSY as IDLE.
 
 ======  =================  ======  ===================================================================================================================
 Offset  Name               Access  Contents
 ======  =================  ======  ===================================================================================================================
 0x000   ``ID``             RO      0x45524701
-0x004   ``CTRL``           RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start
+0x004   ``CTRL``           RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start, bit 0 as 0
 0x008   ``STATUS``         RO      see below
 0x010   ``OPBASE_ROW_LO``  RW      operand base for the row-order walk, bits 31:0
 0x014   ``OPBASE_ROW_HI``  RW      bits 39:32 in bits 7:0
@@ -174,13 +183,16 @@ Bits  Field             Meaning
 16:8  ``BLOCKS``        entries in the list
 ====  ================  ==================================================
 
+``STATUS`` bits 7 and 31:17 read as 0, and so do bits 31:8 of ``OPBASE_ROW_HI`` and ``OPBASE_COL_HI``.
+
 A job is started by a write to ``CTRL`` with ``START`` set and ``BUILD`` or ``WALK`` or both (a build followed by a walk).
 The start takes ``BUILD``, ``WALK``, ``ORDER`` and both operand bases as they are at that write.
 Later writes to the registers do not change the job that was started.
 
 Timing of an access:
 
-* Reads and writes other than to ``CTRL`` complete with no wait state and OKAY.
+* Every read, and every write other than to ``CTRL``, completes with no wait state and OKAY.
+* A read of an operand base register in the access right after a write to it returns the written value.
 * A write to ``CTRL`` has one wait state and then completes with OKAY, or with the two-cycle ERROR response.
 * An access with ``HSIZE`` other than 2 gets the two-cycle ERROR response and changes nothing.
 
