@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``gemm_engine`` is a hard macro of 286.848 x 334.800 um on ASAP7, made to abut in rows.
-Every west pin sits at the offset and on the layer of its east partner, so the engines of a row join with no wires between them, and every activation beat that enters an engine on the west side leaves it on the east side three cycles later.
+Every west pin sits at the offset and on the layer of its east partner, so the engines of a row join with no wires between them, and every activation beat that enters an engine on the west side leaves it on the east side, three cycles later when no other beat waits in the engine.
 The ports, registers and their behaviour are specified in ``doc/interface.rst``, and these notes add what the chip needs to place, clock, power and time the macro.
 Every figure names the run record in ``runs/`` or the make target that produced it.
 
@@ -160,7 +160,7 @@ Clocks
 
 Both clocks are propagated inside the engine, and the views count their arcs from the clock pins.
 The figures below are from the flat latency check (``scripts/clock_latency.tcl``), which reads the routed engine and its 16 routed tiles as one netlist with their SPEF and takes each register's arrival midway between its early and late arrival.
-They were made with ``make -f tools/checks.mk check-clock-latency``.
+They were made with ``make -f tools/checks.mk check-clock-latency``, and the ``core_clk`` counts include the clock pins of the two SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ Resets
      - one ``fabric_clk`` edge
 
 Each reset can be used alone.
-A core reset drops the core's outputs to 0 at once, abandons any job and loses the list, while the configuration registers keep their values.
+A core reset drops ``asg_ready``, ``west_act_ready``, ``op_req_valid``, ``east_act_valid`` and ``south_psum_valid`` to 0 at once, abandons any job and loses the list, while the configuration registers keep their values.
 ``STATUS.CORE_RESET`` reads 1 in the fabric domain while it lasts, and a start is answered with ERROR.
 The third length rule makes sure that no operand return of a request issued before the reset arrives after it, since ``op_rsp`` has no tag.
 A fabric reset clears the configuration registers and ``STATUS`` only, and a running job goes on with the configuration it took.
@@ -373,7 +373,7 @@ It must be 0 in functional use, because it opens the weight banks' clock gates.
 
 Each tile chain holds 908 flops.
 The engine's own ``core_clk`` flops are cut into eight slices from west to east, and slice k closes chain k between the last tile and ``scan_out[k]`` (``flow/gemm_engine/scan_chains.tcl``).
-No chain passes through a reset synchronizer or the two-flop synchronizers, so eight ``core_clk`` and six ``fabric_clk`` flops are off the chains.
+No chain passes through a reset synchronizer or the two-flop synchronizers, so six ``core_clk`` and six ``fabric_clk`` flops are off the chains.
 The lengths and polarities were traced from the routed netlist, and 64 bits were shifted through every chain in simulation with both resets held high (``check-scan-engine``, part of ``make own-checks``).
 
 Power
