@@ -231,15 +231,21 @@ def case_mixed():
 def case_errors():
     rng = random.Random(0x5EED0003)
     experts = rng.sample(range(gm.EXPERTS), 50)
-    order_drops = {4, 9, 15, 22, 30, 41}
     words = []
-    last_kept = 10
+    last_kept = 100
+
+    # 256 kept words in order, then words past the list size, a third of them out of order.
+    # They must set ERR_OVERFLOW alone, so no earlier word may be out of order.
     for i in range(300):
-        if i in order_drops:
-            t = last_kept - rng.randint(1, 6)
-        else:
+        if i < gm.MAX_BLOCKS:
             t = last_kept + rng.choice((0, 1, 1, 2, 3))
             last_kept = t
+        elif i == 299:
+            t = 5
+        elif i % 3 == 0:
+            t = last_kept - rng.randint(1, 90)
+        else:
+            t = last_kept + rng.choice((0, 1, 7))
         reserved = rng.getrandbits(9) if i % 5 == 2 else 0
         words.append(gm.asg_word(t, rng.choice(experts), last=i == 299, reserved=reserved))
 
@@ -254,7 +260,8 @@ def case_errors():
 
 def case_small():
     rng = random.Random(0x5EED0004)
-    stream = [(0, 63), (0, 1), (1, 2), (1, 0), (2, 63), (2, 2)]
+    # The fifth word is out of order and sets ERR_ORDER, which no other case does.
+    stream = [(0, 63), (0, 1), (1, 2), (1, 0), (0, 5), (2, 63), (2, 2)]
     words = [gm.asg_word(t, e, last=i == len(stream) - 1) for i, (t, e) in enumerate(stream)]
     tokens = {t: [normal_beat(rng, 1.0) for _ in range(3)] for t in range(3)}
     oprow = operand_image(rng, ROW_LINES, normal_column(0.25))

@@ -358,6 +358,19 @@ def test_overflow_error():
     assert [e.slot for e in blocks.arrival_list[:6]] == [0, 52, 103, 154, 205, 1]
 
 
+def test_overflow_hides_order():
+    # a full list drops the next word for overflow only, even when it is also out of order
+    pairs = [(t, t % 7) for t in range(100, 356)] + [(5, 3)]
+    blocks = gm.build_list(words_of(pairs))
+    assert blocks.blocks == 256 and blocks.errors == gm.ERR_OVERFLOW and blocks.words_taken == 257
+    assert [e.token_block for e in blocks.arrival_list] == list(range(100, 356))
+
+    # the same words after an early order drop set both bits
+    pairs = [(100, 1), (99, 2)] + pairs[1:]
+    blocks = gm.build_list(words_of(pairs))
+    assert blocks.blocks == 256 and blocks.errors == gm.ERR_ORDER | gm.ERR_OVERFLOW
+
+
 def test_duplicate_pairs_are_separate_blocks():
     blocks = gm.build_list(words_of([(1, 4), (1, 4), (1, 4)]))
     assert [(e.arrival, e.slot) for e in blocks.arrival_list] == [(0, 0), (1, 1), (2, 2)]
@@ -478,7 +491,7 @@ def test_case_intent():
     assert sum(1 for line in mixed["blocks_row"] if line & 0xFF == 1) >= 4
 
     errors = load_case("errors")
-    assert len(errors["asg"]) == 300 and errors["cfg"][1:3] == [256, 3]
+    assert len(errors["asg"]) == 300 and errors["cfg"][1:3] == [256, gm.ERR_OVERFLOW]
     assert errors["asg"][-1] >> 31 == 1 and all(w >> 31 == 0 for w in errors["asg"][:-1])
 
     # column addresses wrap past 2**40 inside a block in mixed, and carry into bit 32 in errors
@@ -487,18 +500,17 @@ def test_case_intent():
     assert any(block != sorted(block) for block in per_block)
     assert {a >> 32 for a in errors["addr_col"]} == {0, 1}
 
-    # every word after the 256th kept one is in order, so it drops for overflow alone
-    kept, last_kept = 0, -1
-    for word in errors["asg"]:
-        token_block = word & 0xFFFF
-        if kept == 256:
-            assert token_block >= last_kept
-        elif token_block >= last_kept:
-            kept, last_kept = kept + 1, token_block
-    assert kept == 256
+    # the first 256 words are kept in order, and words after them come in and out of order
+    token_blocks = [word & 0xFFFF for word in errors["asg"]]
+    kept = token_blocks[:256]
+    late = token_blocks[256:]
+    assert kept == sorted(kept)
+    assert any(t < kept[-1] for t in late) and any(t >= kept[-1] for t in late)
+    assert late[-1] < kept[-1]
 
     small = gm.build_list(load_case("small")["asg"])
     assert small.blocks == 6 and {e.expert for e in small.arrival_list} == {0, 1, 2, 63}
+    assert small.errors == gm.ERR_ORDER and small.words_taken == 7
 
 
 def test_cases_up_to_date(tmp_path):
