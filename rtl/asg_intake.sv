@@ -88,7 +88,7 @@ module asg_intake
         any_kept_q <= 1'b1;
         kept_q <= kept_q + 1'b1;
       end
-      if (in_valid_q && out_of_order) begin
+      if (in_valid_q && out_of_order && !full) begin
         err_order <= 1'b1;
       end
       if (in_valid_q && full) begin
