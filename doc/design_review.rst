@@ -103,3 +103,8 @@ Second pass
      - minor
      - The slave answers a start with ERROR from a fabric reset until the first snapshot after it has been applied.
      - The engine's smoke test (``tests/unit/engine``, ``make -C tests/unit/engine``, outside CI) tries a start at the first fabric edge after a fabric reset during a walk and requires ERROR. Bench run ``fabric_reset`` checks that ``STATUS`` shows the running job again within 44 fabric cycles and that the job completes, but it tries no start in that window.
+   * - S6
+     - A word that arrived after 256 kept words, with a token block smaller than the last kept word's, set ``ERR_ORDER`` as well as ``ERR_OVERFLOW``. The interface specification and the reference model set ``ERR_OVERFLOW`` alone. No case sent an out-of-order word after a full list, so no test showed it.
+     - minor
+     - The intake sets ``ERR_ORDER`` only while the list has room.
+     - Bench run ``errors``: the ``errors`` case keeps 256 words in order and then sends 44 more, a third of them out of order and the final ``LAST`` word among them, and requires ``ERR_OVERFLOW`` alone. It failed on the frozen RTL and passes after the fix (``runs/2026-12-21_intake_error_flags.rst``). Bench runs ``small`` and ``reset_outstanding`` still check ``ERR_ORDER``, from an out-of-order word in the ``small`` case, and the model test ``test_overflow_hides_order`` checks the model on 256 words with token blocks 100 to 355 followed by token block 5 with ``LAST``.

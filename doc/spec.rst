@@ -36,11 +36,12 @@ A job is started from the AHB-Lite configuration port and runs in up to four pha
 1. Intake. Each assignment word names a token block and an expert. The intake counts the blocks of each of the 64 experts and writes every kept word, in arrival order, to the transpose SRAM. Words arrive in nondecreasing token-block order, so the arrival order is already the column-ordered list.
 2. Prefix scan. An exclusive scan of the 64 counts gives each expert's first row slot.
 3. Scatter. The builder reads the transpose SRAM in order, writes each block's descriptor to the descriptor SRAM at its expert's next slot, and writes that slot back into the transpose entry. This back-pointer is the transpose index of the weight-gradient pass.
-4. Walk. The walker reads one of the two lists into a 16-entry prefetch queue, requests each block's 16 operand beats from the shared operand memory, and loads them into one of the two weight banks of the array while the previous block streams.
+4. Walk. The walker reads one of the two lists into a 16-entry prefetch queue, requests each block's 20 operand beats from the shared operand memory, and loads them into one of the two weight banks of the array while the previous block streams.
 
 A built list can be walked any number of times, in either order.
 For example, with top-2 routing of token block 0 to experts 3 and 1 and token block 1 to experts 1 and 2, the arrival list is (0,3), (0,1), (1,1), (1,2), the row pointers are 0 for experts 0 and 1, 2 for expert 2 and 3 for expert 3, and the row-ordered list is (0,1), (1,1), (1,2), (0,3).
-The row walk fetches expert weights (``OPBASE_ROW + expert * 256``), and the column walk fetches per-block operands by row slot (``OPBASE_COL + slot * 256``), so the column walk of the example fetches slots 3, 0, 1, 2.
+The row walk fetches expert weights (``OPBASE_ROW + expert * 512``), and the column walk fetches per-block operands by row slot (``OPBASE_COL + slot * 512``).
+The row walk of the example therefore reads its operands at offsets 512, 512, 1024 and 1536 from ``OPBASE_ROW``, and its column walk fetches slots 3, 0, 1 and 2, at offsets 1536, 0, 512 and 1024 from ``OPBASE_COL``.
 
 The array
 ---------
