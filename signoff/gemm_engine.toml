@@ -7,6 +7,10 @@ synth = "build/gemm_engine/synth/gemm_engine.v"
 def = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.def"
 gds = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.gds"
 
+# Activity for power and drop: the sustained workload, as the specification states
+[power]
+workload = "test=workload_row"
+
 # Modes
 [[mode]]
 name = "func"

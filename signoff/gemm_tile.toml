@@ -10,6 +10,10 @@ gds = "build/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
 [[macro]]
 name = "fakeram7_256x32"
 
+# Activity for power and drop: the sustained workload, as the specification states
+[power]
+workload = "test=workload"
+
 # Modes
 [[mode]]
 name = "func"
