@@ -173,9 +173,34 @@ Power
 
 The tile grid has M1 rails and M5 and M6 straps, and the tile's power pins are its M6 straps.
 The engine adds M1 rails in its strips and channels and an M8 and M9 mesh, which reaches the tiles' M6 straps through via stacks that take M7 only where they land.
-The engine is fed from the chip's bumps: for each rail, a 50 um grid of 16 um pads, each modelled as feed points on the M9 straps under it.
+The engine is fed from the chip's bumps: for each rail, a 50 um grid of 16 um pads, each modelled as five feed points along every M9 strap under it.
 The 3% static drop limit is shared between the levels, 0.5% inside a tile and 2.5% in the engine grid, because the engine grid carries the whole engine's current from the bumps while a tile's grid is short.
-Each SRAM is counted at 1.5 mW.
+
+Engines abut at a pitch of 286.848 um, which is not a multiple of 50 um, so a chip-wide bump grid lands at a different phase on every engine of a row.
+Over any 32 neighbouring engines of a row the phases fill the 50 um pitch with no gap over 2.6 um, and rows abutted at 334.8 um do the same in y.
+The 2.5% limit therefore binds on the worst phase of each rail's grid, and every pad over the die counts, including one that straddles an edge and also feeds the neighbour.
+We found the worst phases by a scan of the pitch on a reduced model of the M6, M8 and M9 grid (2 um steps, then 0.5 um in y), and confirmed them with sign-off's own drop check.
+The grids of the neighbouring engines, which join this one at the edges, are left out.
+A grid aligned to the origin of every engine would need a break in the bump pitch at each engine boundary, and we do not assume one.
+
+Pad centres are given from the engine's origin, the lower-left corner of the die, for every integer i and j that puts the pad over the die.
+
+========================================  ===========================  ===========================  ======  ======
+Bump model                                VDD pads (um)                VSS pads (um)                VDD     VSS
+========================================  ===========================  ===========================  ======  ======
+worst phase of each rail (binding)        (38 + 50i, 38 + 50j)         (34.832 + 50i, -7 + 50j)     1.97%   1.71%
+checkerboard aligned to the origin        (25 + 50i, 25 + 50j)         (50i, 50j)                   1.35%   0.97%
+the same without the west and south pads  (25 + 50i, 25 + 50j)         (50 + 50i, 50 + 50j)         1.35%   2.12%
+========================================  ===========================  ===========================  ======  ======
+
+The last row is the model of the earlier sign-off runs, which leaves out the VSS pads centred on the west and south edges.
+Its VSS figure is higher than at any phase that we scanned, because its first VSS pads are centred 50 um in from the west edge, where a uniform grid always has a pad over a VSS strap within 35 um of it.
+A tile's own drop, with ideal supplies on its M6 pins and the activity of tile (0, 0) in the engine's row walk, is 0.28% on VDD and 0.32% on VSS.
+
+Power comes from the sustained workload of each level's testbench at 1.25 ns, the run ``workload_row`` of the engine testbench and the run ``workload`` of the tile testbench.
+With each tile at 5.272 mW, the power of tile (0, 0) in the engine's row walk, the engine draws 104.7 mW, of which 84.4 mW is in its 16 tiles.
+The column walk (``workload_col``) gives the engine the same power within 2 uW.
+Each SRAM is counted at 1.5 mW on top of the 2.28 mW that the kit's Liberty gives it on the workload, 3.78 mW in all.
 
 Cells and threshold voltages
 ----------------------------

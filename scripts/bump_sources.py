@@ -2,14 +2,17 @@
 """Feed points of the chip's bumps on the engine's M9 straps, as sign-off's [power] sources."""
 
 import argparse
+import math
 import re
 import sys
 
-# Each rail has a 16 um pad on a 50 um grid. VDD pads sit at (25 + 50i, 25 + 50j) um from the
-# engine's origin and VSS pads halfway between them, so the two rails form a checkerboard.
+# Each rail has a 16 um pad on a 50 um grid. Engines abut at a pitch that is not a multiple of
+# the grid's, so a row of engines sees every phase of it. Each rail is therefore placed at the
+# phase that gave it the worst drop on the routed engine, and every pad over the die counts.
 PITCH = 50.0
 PAD = 16.0
-FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+FIRST = {"VDD": (38.0, 38.0), "VSS": (34.832, 43.0)}
+NETS = ("VDD", "VSS")
 
 # Feed points along each strap under a pad, from one pad edge to the other
 POINTS_PER_STRAP = 5
@@ -39,9 +42,17 @@ def read_def(path):
     return die, straps
 
 
-def sources(die, straps, net):
+def first_pad(origin, low, edge):
+    # A pad centred off the die still feeds the straps under its inner part.
+    if not edge:
+        return origin
+    return origin - PITCH * math.floor((origin - low + PAD / 2) / PITCH)
+
+
+def sources(die, straps, net, origin, edge):
     points = []
-    x0, y0 = FIRST[net]
+    x0 = first_pad(origin[0], die[0], edge)
+    y0 = first_pad(origin[1], die[1], edge)
     cx = x0
     while cx - PAD / 2 < die[2]:
         cy = y0
@@ -62,17 +73,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--origin", nargs=3, action="append", default=[], metavar=("NET", "X", "Y"),
+                        help="centre of one pad of the net's grid, in um from the engine's origin")
+    parser.add_argument("--from-origin", action="store_true",
+                        help="start each grid at its origin, without the pads west and south of it")
     args = parser.parse_args()
+
+    origins = dict(FIRST)
+    for net, x, y in args.origin:
+        if net not in NETS:
+            sys.exit(f"bump_sources: no rail {net}")
+        origins[net] = (float(x), float(y))
 
     die, straps = read_def(args.def_file)
     lines = [
         "# Bump feed points of the gemm_engine grid, written by scripts/bump_sources.py from the",
         "# routed DEF. Generated; run the script again when the M9 straps or the outline change.",
-        "",
-        "[power]",
     ]
-    for net in ("VDD", "VSS"):
-        points = sources(die, straps, net)
+    for net in NETS:
+        x, y = (first_pad(v, low, not args.from_origin) for v, low in zip(origins[net], die[:2]))
+        lines.append(f"# {net} pads centred at ({x:g} + {PITCH:g}i, {y:g} + {PITCH:g}j) um")
+    if not args.from_origin:
+        lines.append("# Pads that lie partly outside the die feed the straps under their inner part.")
+    lines += ["", "[power]"]
+    for net in NETS:
+        points = sources(die, straps, net, origins[net], not args.from_origin)
         if not points:
             sys.exit(f"bump_sources: no M9 strap of {net} lies under a bump")
         body = ",\n    ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
