@@ -70,3 +70,4 @@ The scan ran on the reduced model, at 2 um steps over the whole pitch and 0.5 um
 The neighbouring engines' grids, which join this one at its edges, are not in any of these runs.
 Every tile counts with the power of tile (0, 0), and the tiles of other rows and columns were not simulated one by one.
 The tile's power and drop on its new design bench were not run here, and the engine will take the tile's new figure from the tile's next whole run.
+The reduced model and its scan were a one-off study and are not in the repository, so only the sign-off runs above can be repeated from it.
