@@ -211,5 +211,15 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      -
      - 4,011 (96,037)
      - ``2026-12-21_ir_activity_and_bumps.rst``
+   * - engine
+     - 0133085
+     - intake error-bit fix: design, bench, coverage and mutants (27 of 30, 18 of 20, 99.2% of lines)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-21_intake_error_flags.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
