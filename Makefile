@@ -31,6 +31,7 @@ cases:
 # PE, tile and wrapper unit benches
 unit:
 	$(MAKE) -C tests/unit all
+	$(MAKE) -C tests/unit/engine all
 
 # Sign-off groups that need only the sources
 SIGNOFF ?= signoff
@@ -67,7 +68,7 @@ signoff-early-engine: engine-synth-boxed
 		--out $(SIGNOFF_OUT)/gemm_engine.early
 
 # Every step in turn, with its time
-CI_STEPS := model-test signoff-function ci-tile-flow ci-equivalence signoff-early
+CI_STEPS := model-test unit chain signoff-function ci-tile-flow ci-equivalence signoff-early
 
 ci:
 	@for step in $(CI_STEPS); do \
