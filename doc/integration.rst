@@ -32,7 +32,7 @@ The kit has one set of RC rules, so one SPEF serves every corner.
    * - ``gemm_engine_slow.lib``, ``gemm_engine_typical.lib``, ``gemm_engine_fast.lib``
      - SS, TT, FF
      - one session per view with only its corner loaded, from the SDC without ``set_driving_cell`` and with the clocks' source latency at 0, so every arc holds the engine's own delay only (``flow/gemm_engine/views.tcl``)
-     - the model-against-routed check (``scripts/model_vs_routed.tcl``), which holds every boundary path within 10 ps of routed timing; 2,411 paths, worst 0.9 ps at SS and 0.8 ps at FF (``make own-checks``, targets ``check-models-engine-slow`` and ``check-models-engine-fast``); the typical view has not been through it yet
+     - the model-against-routed check (``scripts/model_vs_routed.tcl``), which holds every boundary path within 10 ps of routed timing at each of the three corners (``make handoff-check``, targets ``check-models-engine-slow``, ``-typical`` and ``-fast``); figures in the release record
    * - ``gemm_engine.v``
      - none
      - the routed netlist, with the scan chains and the hold buffers
@@ -43,16 +43,16 @@ The kit has one set of RC rules, so one SPEF serves every corner.
      - sign-off's ``parasitics`` check, which found every loaded net annotated at SS, TT and FF (``runs/2026-12-21_engine_signoff.rst``), and the flat timing and latency checks, which stop when a net of the SPEF does not fit the netlist
    * - ``gemm_engine_func.sdc``, ``gemm_engine_shift.sdc``
      - func, shift
-     - the constraints of each mode, from ``constraints/gemm_engine.sdc``
-     - sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks on ``constraints/gemm_engine.sdc`` in both modes (``runs/2026-12-21_engine_signoff.rst``)
+     - written from the routed database with the SPEF read, with ``scan_en`` held by case analysis as sign-off's modes hold it (0 in func, 1 in shift) and without the layout flow's ``scan_en`` multicycle paths; unlike the timing views they keep ``set_driving_cell``, and the port budgets are written against fixed reference pins
+     - sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks on ``constraints/gemm_engine.sdc`` in both modes; no committed check compares the written files with sign-off's reading of the source SDC
    * - ``gemm_engine.pins``
      - none
-     - the pin order, with each pin's direction, edge, layer, offset along the edge and width, written with the LEF
-     - the abutment check above
-   * - manifest
+     - the pin order, with each signal pin's direction, edge, layer, offset and width; the offset is the middle of the pin along its edge from the die's lower-left corner, and the width its extent along that edge (power pins are in the LEF only)
+     - the abutment check above, which also compares every pin of this table and of the LEF with the routed DEF
+   * - ``gemm_engine.manifest``
      - none
-     - version 1.0 and the commit the views were built from
-     -
+     - version 1.0, the commit the views were built from, and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
+     - ``make handoff-check`` recomputes every checksum
 
 The timing views must not be written with the SDC's driving cell.
 A driver on the clock port adds about 25 ps to every arc and shows the top's hold 23 ps too kindly (``doc/design_review.rst``, R4).
@@ -160,7 +160,7 @@ Clocks
 
 Both clocks are propagated inside the engine, and the views count their arcs from the clock pins.
 The figures below are from the flat latency check (``scripts/clock_latency.tcl``), which reads the routed engine and its 16 routed tiles as one netlist with their SPEF and takes each register's arrival midway between its early and late arrival.
-They were made with ``make -f tools/checks.mk check-clock-latency``, and the ``core_clk`` counts include the clock pins of the two SRAMs.
+They come from the release run (``runs/2026-12-21_release_1.0.rst``, target ``check-clock-latency`` of ``make handoff``), and the ``core_clk`` counts include the clock pins of the two SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -175,24 +175,24 @@ They were made with ``make -f tools/checks.mk check-clock-latency``, and the ``c
    * - ``core_clk``, every register
      - north, M5
      - 34,754
-     - 333.0 / 354.3 / 365.7
-     - 195.5 / 209.3 / 216.6
-     - 32.7 ps
+     - 336.2 / 358.2 / 372.0
+     - 197.4 / 212.1 / 221.1
+     - 35.9 ps
    * - ``core_clk``, the engine's own registers
      -
      - 5,698
-     - 333.0 / 349.4 / 358.4
-     - 195.5 / 207.7 / 216.6
-     - 25.4 ps
+     - 336.2 / 346.5 / 359.3
+     - 197.4 / 206.3 / 218.6
+     - 23.1 ps
    * - ``fabric_clk``
      - north, M5
      - 219
-     - 99.3 / 100.6 / 101.4
-     - 55.7 / 57.2 / 58.7
-     - 2.1 ps
+     - 91.4 / 92.8 / 94.2
+     - 51.6 / 53.0 / 54.5
+     - 2.7 ps
 
-The skew at FF is 21.1 ps for ``core_clk`` and 2.9 ps for ``fabric_clk``.
-The 16 tile clock pins lie within 6.6 ps of each other at SS and 5.7 ps at FF.
+The skew at FF is 23.8 ps for ``core_clk`` and 2.9 ps for ``fabric_clk``.
+The 16 tile clock pins lie within 9.2 ps of each other at SS and 11.8 ps at FF, against the 20 ps that the tile's port budgets allow.
 The limits are 595 ps of insertion delay at SS and 100 ps of skew, measured flat from the pin to every register.
 
 The chip balances ``core_clk`` at the engines' ``core_clk`` pins, which sit at the centre of each north edge.
@@ -208,10 +208,10 @@ Port budgets
 
 Each budget is the share of the period that the chip may use outside the engine.
 It counts from the mean clock arrival at the engine's own registers, as the SDC's ``at_mean_arrival`` sets it (the register nearest that mean is the reference pin).
-That mean is 349.4 ps at SS and 207.7 ps at FF for ``core_clk``, and 100.6 ps and 57.2 ps for ``fabric_clk`` (``check-clock-latency``).
-Sign-off, which times the tiles by their views, read 352.8 ps for ``core_clk`` at SS on the same layout (``runs/2026-12-21_engine_signoff.rst``).
-For example, at SS a ``west_act_data`` bit must be settled at its pin 349.4 + 500 = 849.4 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 349.4 ps after it.
-An output with a budget of 500 ps leaves the engine by 349.4 + 1250 - 500 = 1,099.4 ps after the edge at the pin, less the 38 ps of setup uncertainty.
+That mean is 346.5 ps at SS and 206.3 ps at FF for ``core_clk``, and 92.8 ps and 53.0 ps for ``fabric_clk`` (``check-clock-latency``, release run).
+Sign-off, which times the tiles by their views, read 348.5 ps for ``core_clk`` at SS on the same layout.
+For example, at SS a ``west_act_data`` bit must be settled at its pin 346.5 + 500 = 846.5 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 346.5 ps after it.
+An output with a budget of 500 ps leaves the engine by 346.5 + 1250 - 500 = 1,096.5 ps after the edge at the pin, less the 38 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +267,44 @@ Every minimum input and output delay is 0, so an input may change from the mean 
 In the shift mode every port has 40% of the 10 ns period (4,000 ps).
 ``core_rst_n`` has no budget and is bounded instead (see Timing exceptions).
 The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF on every port, which the views leave out.
+
+Timing at hand-off
+------------------
+
+The engine closes at both corners in both modes, with the SRAM paths as estimates.
+The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``), both from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Worst slack (ps)
+     - func, SS
+     - func, FF
+     - shift, FF
+   * - sign-off, setup
+     - +137.5
+     - +260.0
+     - +1,065.3
+   * - sign-off, hold
+     - +25.9
+     - +8.5
+     - +8.5
+   * - flat, ``core_clk`` setup / hold
+     - +58.6 / +26.5
+     - +252.7 / +8.5
+     - +1,121.4 / +8.5
+   * - flat, ``fabric_clk`` setup / hold
+     - +355.7 / +32.5
+     - +632.0 / +9.7
+     - +1,063.1 / +9.7
+   * - flat, tile to tile hold
+     -
+     - +54.2
+     - +82.7
+
+Flat setup at SS is lower than sign-off's because it sees the paths inside the tiles, whose own worst setup slack is +65.0 ps in the tile's sign-off.
+In shift, the worst setup of each clock is set by the 1,250 ps bounds on the crossings, not by the 10 ns shift period.
 
 Resets
 ------
@@ -380,8 +418,15 @@ Power
 -----
 
 The engine's supply pins are its M9 straps, where the chip's bumps land.
+VDD straps are 1.6 um wide at x = 6.032 + 10.8k um (k = 0 to 25) and VSS straps at x = 2.432 + 10.8k um (k = 0 to 26), over the full height, and a 0.4 um VDD strap runs at x = 285.716 um from y = 6.693 to 282.381 um.
 The M8 straps run to the west and east edges, so they meet those of the neighbouring engines.
-The bump positions and the figures below are the current ones, each from the run it names, and will be replaced once the chip's bump plan is settled.
+A tile's power pins are its horizontal M6 straps, 0.288 um wide at a 2.7 um pitch for each rail.
+
+The chip's bump grid has a 16 um pad of each rail every 50 um.
+Engines abut at 286.848 um and rows at 334.8 um, neither a multiple of 50 um, so the grid falls at every phase on some engine of a row.
+The drop limit therefore binds on the worst phase of each rail's grid, with every pad over the die counted, a pad that straddles an edge feeding only the straps under its own part.
+Pad centres below are from the engine's lower-left corner, for every integer i and j that puts a pad over the die, and each pad is modelled as five feed points along every M9 strap under it (``scripts/bump_sources.py``, ``signoff/gemm_engine.bumps.toml``).
+The specification's Power section gives the figures of the other bump models that were run (``runs/2026-12-21_ir_activity_and_bumps.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -390,32 +435,35 @@ The bump positions and the figures below are the current ones, each from the run
    * - Item
      - VDD
      - VSS
-   * - Power pins and layers
-     - M9 straps 1.6 um wide over the full height, one of each rail in every 10.8 um, and M8 straps 0.96 um wide to the west and east edges (``flow/gemm_engine/pdn.tcl``)
-     - the same, beside the VDD straps
-   * - Bump positions that the drop figures assume
-     - 16 um pads at (25 + 50i, 25 + 50j) um from the engine's origin, 350 feed points on the M9 straps under them (``scripts/bump_sources.py``, ``runs/2026-12-21_engine_power_grid.rst``)
-     - 16 um pads at (50 + 50i, 50 + 50j) um, 240 feed points (same run)
+   * - Bump positions of the binding model
+     - (38 + 50i, 38 + 50j) um, 282 feed points
+     - (34.832 + 50i, -7 + 50j) um, 279 feed points
+   * - Bump positions of a grid aligned to the engine's origin
+     - (25 + 50i, 25 + 50j) um
+     - (50i, 50j) um
+   * - Power, one tile, TT, tile testbench's ``workload``
+     - 6.63 mW
+     -
+   * - Power, engine, TT, engine testbench's ``workload_row``
+     - 126.5 mW, of which 106.0 mW in the 16 tiles at 6.63 mW each and 7.6 mW in the two SRAMs
+     -
    * - SRAM power assumed
-     - 1.5 mW for each of the two SRAMs, as the specification counts them (``signoff/gemm_engine.limits.toml``)
+     - 1.5 mW each on top of the 2.28 mW that the SRAM's typical Liberty gives on the workload
      -
-   * - Power, engine
-     - 104.7 mW at TT on sign-off's workload, 91.9 mW of it in the tiles and SRAMs (``runs/2026-12-21_engine_signoff.rst``)
-     -
-   * - Power, one tile
-     - 5.27 mW at TT (``runs/2026-12-21_tile_signoff.rst``)
-     -
-   * - Static drop, engine grid (limit 2.5%)
-     - 1.35%, 9.48 mV (``runs/2026-12-21_engine_signoff.rst``)
-     - 2.12%, 14.8 mV (``runs/2026-12-21_engine_signoff.rst``)
+   * - Static drop, engine grid, binding model (limit 2.5%)
+     - 2.06%, 14.4 mV, at a clock buffer in the west strip
+     - 1.73%, 12.1 mV, at the descriptor SRAM
+   * - Static drop, engine grid, aligned grid (study, tiles at 5.27 mW)
+     - 1.35%
+     - 0.97%
    * - Static drop, tile grid (limit 0.5%)
-     - 0.28%, 1.94 mV (``runs/2026-12-21_tile_signoff.rst``)
-     - 0.32%, 2.26 mV (``runs/2026-12-21_tile_signoff.rst``)
+     - 0.28%, 1.99 mV
+     - 0.34%, 2.36 mV
 
-The two limits share the chip's 3% static drop, 2.5% for the engine grid and 0.5% for each tile's.
-The drop is static, at TT and with sign-off's workload, so a sustained walk may draw more.
-The worst VSS places are in the west strip, about 45 um from the nearest VSS pad, and with VSS pads on the west and south edges the estimate falls to 0.84% (``runs/2026-12-21_engine_power_grid.rst``).
-The phase of the bump lattice against the engine's origin is an assumption, because the engine's width is not a multiple of 50 um.
+Figures without a run named are from the release run (``runs/2026-12-21_release_1.0.rst``).
+The two limits share the chip's 3% static drop, so the release run leaves 2.34% on VDD and 2.07% on VSS in all.
+The drop is static, at TT, with ideal supplies at the feed points, and with the sustained row walk as activity.
+The grids of neighbouring engines, which join this one at its edges, are not in the model, and a chip whose bump grid is aligned to every engine's origin would see the lower figures of the aligned row.
 
 Timing exceptions
 -----------------
