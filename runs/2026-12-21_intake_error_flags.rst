@@ -77,7 +77,7 @@ Other checks
 The tile's testbench streams in ``tests/cases/tile`` come from the ``workload`` case, which did not change, and ``model/gen_tile_cases.py`` writes them byte for byte as committed.
 ``make -C tests/unit all`` passed (PE, tile and wrappers, with their broken copies failing as they must), although none of those benches reads the intake.
 The engine's smoke test (``make -C tests/unit/engine``), which holds the intake, passed its lint, its smoke runs and its five broken copies.
-In the four-state simulator the ``errors``, ``small`` and ``reset_outstanding`` runs passed on the fixed RTL (``make poppy-errors poppy-small poppy-reset_outstanding``, see ``tools/bench.mk``).
+In the four-state simulator the ``errors``, ``small`` and ``reset_outstanding`` runs passed on the fixed RTL (the four-state targets of ``tools/bench.mk``).
 
 Not run
 -------

@@ -221,5 +221,26 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      -
      -
      - ``2026-12-21_intake_error_flags.rst``
+   * - tile
+     - 6ec663e
+     - release 1.0: clean rebuild, sign-off under the release bars
+     - +65.0
+     - 0
+     - +9.6
+     - 0
+     - clean
+     - 2,168 (3,548)
+     - ``2026-12-21_release_1.0.rst``
+   * - engine
+     - 6ec663e
+     - release 1.0: clean rebuild, sign-off under the release bars
+     - +137.5
+     - 0
+     - +8.5
+     - 0
+     - clean
+     - 3,955 (96,037)
+     - ``2026-12-21_release_1.0.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
+At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.
