@@ -27,7 +27,7 @@ Timing is at SS, 0.63 V, 100 C for setup and at FF for hold, with 5% OCV and ext
 | Fabric clock, hold at FF (flat) | slack >= 0 | +9.7 ps in `func` and in `shift` |
 | Core clock, hold at FF | slack >= 0 | tile +9.6 ps, engine +8.5 ps, flat +8.5 ps, tile to tile +54.2 ps |
 | Sustained throughput, both walk orders | at least 90% of peak | 98.31% in each (engine testbench) |
-| West pins to east pins | at most 3 cycles | 3 (testbench check) |
+| West pins to east pins | at most 3 cycles | 3 when no older beat waits in the engine (testbench check in the `small` and `random` runs); 4 in the sustained runs, whose first beats wait for the first weights |
 | Operand return to weight register | at most 5 cycles | 4 (RTL assertion in every bench run) |
 | Insertion delay, flat, SS | at most 595 ps | 372.0 ps (`core_clk`), 94.2 ps (`fabric_clk`) |
 | Clock skew, flat, SS | at most 100 ps | 35.9 ps (`core_clk`), 2.7 ps (`fabric_clk`), tile clock pins within 9.2 ps |
