@@ -11,7 +11,7 @@ include tools/checks.mk
 include tools/chain.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit signoff-function signoff-early signoff-early-tile \
+.PHONY: help ci model-test script-test cases unit signoff-function signoff-early signoff-early-tile \
 	signoff-early-engine ci-tile-flow ci-equivalence signoff signoff-tile signoff-engine own-checks handoff \
 	handoff-check
 
@@ -24,6 +24,10 @@ help:
 # Reference model and vectors
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# The project's own measurement scripts, on small inputs and on inputs they must refuse
+script-test:
+	$(PYTHON) -m pytest -q tests/scripts
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -68,7 +72,7 @@ signoff-early-engine: engine-synth-boxed
 		--out $(SIGNOFF_OUT)/gemm_engine.early
 
 # Every step in turn, with its time
-CI_STEPS := model-test unit chain signoff-function ci-tile-flow ci-equivalence signoff-early
+CI_STEPS := model-test script-test unit chain signoff-function ci-tile-flow ci-equivalence signoff-early
 
 ci:
 	@for step in $(CI_STEPS); do \

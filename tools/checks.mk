@@ -174,3 +174,43 @@ check-xprop-netlist:
 			--out $(CHECKS_OUT)/xprop/netlist && \
 		echo $(abspath scripts/xcheck_tb.sv) >> $(CHECKS_OUT)/xprop/netlist/files.f && \
 		$(call checks_simulate,$(CHECKS_OUT)/xprop/netlist/files.f,$(CHECKS_OUT)/xprop/netlist,xcheck_tb))
+
+# Hold-repair cells of each level by what they sit on, with the scan hops' hold timing at the fast
+# corner and sign-off's power table of the same layout (a measurement, not a check: it fails only
+# when an input is missing or can't be read). Figures go to HOLD_CELLS_OUT/LEVEL.json.
+HOLD_CELLS_OUT ?= $(CHECKS_OUT)/hold_cells
+CHECKS_TILE_POWER ?= build/signoff/gemm_tile/power/instances.tsv
+CHECKS_ENGINE_POWER ?= build/signoff/gemm_engine/power/instances.tsv
+CHECKS_TILE_VIEW_fast ?= build/gemm_tile/views/gemm_tile_fast.lib
+hold_cells_libs = $(addprefix --lib ,$(call checks_kit_libs,fast))
+
+hold_cells_tile_args = --netlist $(CHECKS_TILE_NETLIST) $(hold_cells_libs)
+hold_cells_engine_args = --netlist $(CHECKS_ENGINE_NETLIST) $(hold_cells_libs) --lib $(CHECKS_SRAM_LIB) \
+	--lib $(CHECKS_TILE_VIEW_fast) --sram fakeram7_256x32 --block gemm_tile
+hold_cells_tile_timing = TOP=gemm_tile NETLIST=$(CHECKS_TILE_NETLIST) SPEF=$(CHECKS_TILE_SPEF_fast) \
+	SDC=$(CHECKS_TILE_SDC) LIBS="$(call checks_kit_libs,fast)"
+hold_cells_engine_timing = TOP=gemm_engine NETLIST=$(CHECKS_ENGINE_NETLIST) SPEF=$(CHECKS_ENGINE_SPEF_fast) \
+	SDC=$(CHECKS_ENGINE_SDC) LIBS="$(call checks_kit_libs,fast) $(CHECKS_SRAM_LIB) $(CHECKS_TILE_VIEW_fast)"
+hold_cells_power_tile = $(CHECKS_TILE_POWER)
+hold_cells_power_engine = $(CHECKS_ENGINE_POWER)
+
+.PHONY: hold-cells hold-cells-tile hold-cells-engine
+hold-cells: hold-cells-tile hold-cells-engine
+
+# The loads of the repair cells first, then their timing and the scan hops', then the figures
+define hold_cells_run
+hold-cells-$(1):
+	@mkdir -p $$(HOLD_CELLS_OUT)
+	@$$(PYTHON) scripts/hold_cells.py $$(hold_cells_$(1)_args) --label gemm_$(1) \
+		--ends-list $$(HOLD_CELLS_OUT)/$(1)_ends.txt > $$(HOLD_CELLS_OUT)/$(1)_list.log \
+		|| { cat $$(HOLD_CELLS_OUT)/$(1)_list.log; exit 1; }
+	@$$(hold_cells_$(1)_timing) HOPS=$$(HOLD_CELLS_OUT)/$(1)_hops.tsv ENDS=$$(HOLD_CELLS_OUT)/$(1)_ends.txt \
+		ENDS_OUT=$$(HOLD_CELLS_OUT)/$(1)_ends.tsv $$(CHECKS_TIMER) scripts/hold_hops.tcl \
+		> $$(HOLD_CELLS_OUT)/$(1)_hops.log 2>&1 || { tail -1 $$(HOLD_CELLS_OUT)/$(1)_hops.log; exit 1; }
+	@tail -1 $$(HOLD_CELLS_OUT)/$(1)_hops.log
+	@$$(PYTHON) scripts/hold_cells.py $$(hold_cells_$(1)_args) --label gemm_$(1) \
+		--power $$(hold_cells_power_$(1)) --hops $$(HOLD_CELLS_OUT)/$(1)_hops.tsv \
+		--ends $$(HOLD_CELLS_OUT)/$(1)_ends.tsv --json $$(HOLD_CELLS_OUT)/gemm_$(1).json \
+		--list $$(HOLD_CELLS_OUT)/gemm_$(1).tsv
+endef
+$(foreach level,tile engine,$(eval $(call hold_cells_run,$(level))))
