@@ -49,18 +49,24 @@ set_load 4 [all_outputs]
 # at the tile's edge, so our own share of a crossing stays far below what the neighbour allows it,
 # and a crossing (sender, channel, receiver) fits in one period less the uncertainty.
 #
-# For hold, adjacent tiles' clock pins may differ by 20 ps, and 5% early and late derates on
-# each tile's own tree (about 200 ps) part them by 20 ps more. Against that the neighbour's
-# register gives at least 27 ps (SDFHx1 at the fast corner, derated), of which we count 20 ps.
-# So an input may change 20 ps before the mean arrival (-20 ps), and each tile pads its own inputs.
-# An output then owes the neighbour no hold time (0 ps).
+# For hold, every input leaves a register at the sender's edge (a neighbour tile's, or one of the
+# engine's for the west column and the weights), through its output buffer: at the fast corner,
+# early-derated, SDFHx1's clock to output gives at least 27 ps and the buffer 9 ps, 36 ps after
+# the sender's clock. The engine clocks every register within 20 ps of the mean (release 1.0
+# at the fast corner: tile clock pins within 11.8 ps, its own registers 8.9 ps before to 12.3 ps
+# after the mean), and 5% early and late derates on the clock path that sender and receiver do
+# not share (under 150 ps at the fast corner) part them by 15 ps more. So an input changes at
+# least 36 - 20 - 15 = 1 ps after the mean arrival. The budget counts 0 ps, the most that the
+# sign-off port limit allows, and each tile pads its own inputs to it. (Release 1.0 counted
+# -20 ps, which cost every input about two more hold buffers, and flat timing then read
+# tile-to-tile hold at +54.2 ps.) An output then owes the neighbour no hold time (0 ps).
 set outside [at_mean_arrival core_clk]
 set edge_inputs [get_ports {act_in_valid* act_in_bank* act_in_data* psum_in* tile_rst scan_en scan_in*}]
 set weight_inputs [get_ports {wt_data* wt_we* wt_bank}]
 
 set_input_delay {*}$outside -max 400 $edge_inputs
-set_input_delay {*}$outside -min -20 $edge_inputs
+set_input_delay {*}$outside -min 0 $edge_inputs
 set_input_delay {*}$outside -max 450 $weight_inputs
-set_input_delay {*}$outside -min -20 $weight_inputs
+set_input_delay {*}$outside -min 0 $weight_inputs
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -192,7 +192,7 @@ They come from the release run (``runs/2026-12-21_release_1.0.rst``, target ``ch
      - 2.7 ps
 
 The skew at FF is 23.8 ps for ``core_clk`` and 2.9 ps for ``fabric_clk``.
-The 16 tile clock pins lie within 9.2 ps of each other at SS and 11.8 ps at FF, against the 20 ps that the tile's port budgets allow.
+The 16 tile clock pins lie within 9.2 ps of each other at SS and 11.8 ps at FF, against the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
 The limits are 595 ps of insertion delay at SS and 100 ps of skew, measured flat from the pin to every register.
 
 The chip balances ``core_clk`` at the engines' ``core_clk`` pins, which sit at the centre of each north edge.

@@ -123,7 +123,9 @@ AHB-Lite (2.0 ns)          1.0 ns        1.0 ns       slave registers in the nor
 
 Inside the tile, the edge registers take their inputs from a neighbour tile or from a channel register across a 12 um channel.
 The tile's own budgets give 0.40 ns to the outside on each side of a tile-to-tile path, so that the driving tile, the channel and the receiving tile fit in 1.25 ns.
-Their minimum input delays are negative, because the skew between adjacent tiles' clock pins (at most 20 ps) and the 5% derate on their unshared clock path eat the hold margin of a short path, so each tile adds its own hold delay on its inputs.
+Their minimum input delays are 0 ps: an input may change from the mean clock arrival at the tile's registers on, and each tile pads its own inputs to that.
+Every input leaves a register at the sender's edge through an output buffer, which at FF gives at least 36 ps after the sender's clock; the engine clocks its registers and the tiles' within 20 ps of the mean, and the 5% derates part the unshared clock path of sender and receiver by at most 15 ps more, so the earliest change comes at least 1 ps after the mean (derivation in ``constraints/gemm_tile.sdc``).
+Release 1.0 counted -20 ps here, which cost each input about two more hold cells, and flat timing then read the tile-to-tile hold at +54.2 ps.
 
 West pins to east pins take three cycles (west, centre and east registers), which the requirements allow.
 The operand return takes four registers to a PE's weight register (pin flop, distributor, tile-row register in the channel, weight register), with a fifth allowed for a repeater register if the floorplan needs one.

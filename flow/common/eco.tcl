@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_COMMON)/hold_repair.tcl
 
 set routed $::env(RESULTS_DIR)/5_3_fillcell.odb
 set result $::env(RESULTS_DIR)/5_route.odb
@@ -139,7 +140,10 @@ if {![fails $before $setup_margin $hold_margin]} {
     remove_fillers
     global_route -start_incremental
     repair_design_helper
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    # Setup first, then hold on the ends that miss the margin (hold_repair.tcl)
+    repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
+        -skip_pin_swap -skip_gate_cloning -verbose
+    project_repair_hold -setup_margin $setup_margin -hold_margin $hold_margin \
         -skip_pin_swap -skip_gate_cloning -verbose
 
     # Changed cells

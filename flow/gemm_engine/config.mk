@@ -67,7 +67,12 @@ export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Repair
-export HOLD_SLACK_MARGIN = 10
+# Margins are in ps. In release 1.0 the flow's final hold at the fast corner was within 0.1 ps of
+# sign-off's, and the tile's views within 0.8 ps of its routed timing, so 3 ps covers both. Hold
+# repair pads only the ends that miss the margin, with the kit's delay cells, at the tree stage
+# (post_cts.tcl) and at global route (flow/common/hold_repair.tcl).
+export HOLD_SLACK_MARGIN = 3
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/hold_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Routing

@@ -115,13 +115,14 @@ $(eval $(call engine_stage,place,floorplan,place,\
 	$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE_SCAN_LIB),do-place))
 $(eval $(call engine_stage,cts,place,cts,\
 	$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_PLAN) $(ENGINE_FLOW)/clock_balance.tcl \
-	$(ENGINE_SDC_HELPER),do-cts))
+	$(ENGINE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl,do-cts))
 $(eval $(call engine_stage,grt,cts,grt,\
 	$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc,do-5_1_grt))
 $(eval $(call engine_stage,route,grt,route,\
 	$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell))
 $(eval $(call engine_stage,eco,route,route,\
-	$(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(FLOW_COMMON)/eco.tcl $(ENGINE_SDC) \
+	$(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(FLOW_COMMON)/eco.tcl \
+	$(FLOW_COMMON)/hold_repair.tcl $(ENGINE_SDC) \
 	$(ENGINE_SDC_HELPER),run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(ENGINE_SDC) \
 	do-5_route.sdc))
 $(eval $(call engine_stage,final,eco,final,\
@@ -132,7 +133,7 @@ $(eval $(call engine_stage,final,eco,final,\
 # driving cell, so that the clock port's driver is not counted into every arc. The router's own
 # timer settings for the views stand in the tools folder. The views are built in a folder of
 # their own and replace the old set whole, as the tile's do.
-ENGINE_VERSION = 1.0
+ENGINE_VERSION = 1.1
 ENGINE_VIEW_TIMING ?= $(TOOLS_DIR)/view_timing.tcl
 ENGINE_MANIFEST = $(ENGINE_FLOW)/manifest.py
 ENGINE_VIEW_FILES = $(addprefix gemm_engine,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \

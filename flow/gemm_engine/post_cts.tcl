@@ -46,7 +46,8 @@ set ::clock_tree_built 1
 source $::env(ENGINE_SDC)
 estimate_parasitics -placement
 
-# Repair
+# Repair: setup, then hold on the ends that miss the margin, with the delay cells free
+source $::env(FLOW_COMMON)/hold_repair.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

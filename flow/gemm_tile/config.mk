@@ -46,15 +46,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_floorplan.tcl
 export PLACE_DENSITY = 0.64
 
 # Clock tree and repair
-# Margins are in ps. Hold inside a tile reads 4 to 6 ps worse in flat timing of the engine than
-# in the tile alone, so the tile keeps 10 ps in hand.
+# Margins are in ps. In release 1.0 the flow's final hold at the fast corner was within 0.2 ps of
+# sign-off's, and flat timing of the engine read hold 1.1 ps worse than the tile alone, so 5 ps
+# in hand leaves over 3 ps at the top. Hold repair pads only the ends that miss the margin, with
+# the kit's delay cells (flow/common/hold_repair.tcl), before and after global routing.
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
+# Global route: the same hold repair as the tree stage
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/hold_repair.tcl
+
 # Post-route ECO
-# Hold under 6 ps counts as failing, because flat timing of the engine reads it up to 6 ps worse.
-export ECO_HOLD_MARGIN = 6
+# Hold under 3 ps counts as failing on the extracted layout: with flat timing 1.1 ps worse, that
+# still leaves the top nearly 2 ps.
+export ECO_HOLD_MARGIN = 3

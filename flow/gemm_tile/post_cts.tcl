@@ -5,6 +5,8 @@ source $::env(TILE_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Setup, then hold on the ends that miss the margin, with the delay cells free
+source $::env(FLOW_COMMON)/hold_repair.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
