@@ -65,7 +65,13 @@ checks_run = mkdir -p $(dir $(1)); ( $(3) ) > $(1) 2>&1; status=$$?; \
 .PHONY: own-checks check-all check-flat-timing check-clock-latency check-vt check-models check-scan \
 	check-xprop
 
-own-checks check-all: check-vt check-scan check-xprop check-models check-clock-latency check-flat-timing
+# With make signoff handoff in one command, the view and clock checks run once, in handoff-check,
+# on the files that are handed off (copies of the same routed results).
+CHECKS_IN_HANDOFF := $(if $(filter handoff,$(MAKECMDGOALS)),check-models check-clock-latency)
+CHECKS_OWN := $(filter-out $(CHECKS_IN_HANDOFF),check-vt check-scan check-xprop check-models check-clock-latency \
+	check-flat-timing)
+
+own-checks check-all: $(CHECKS_OWN)
 
 # Flat timing, one session a mode and corner
 CHECKS_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-timing-$(mode)-$(corner)))
