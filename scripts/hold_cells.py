@@ -388,6 +388,8 @@ def main():
     parser.add_argument("--sram", action="append", default=[], help="master that is an SRAM macro")
     parser.add_argument("--block", action="append", default=[], help="master that is a hardened block")
     parser.add_argument("--pattern", default=r"^hold\d+$", help="names of hold-repair instances")
+    parser.add_argument("--delay-cells", default=r"^HB\dxp67_",
+                        help="masters of delay cells, which other instances count as resized by hold repair")
     parser.add_argument("--power", help="sign-off's power/instances.tsv for the same layout")
     parser.add_argument("--hops", help="scripts/hold_hops.tcl's table for the same layout")
     parser.add_argument("--label", required=True, help="name of the level and run, for the report")
@@ -451,6 +453,11 @@ def main():
                 entry["power_uw"] = {k: round(v * 1e6, 3) for k, v in
                                      zip(["internal", "switching", "leakage"], sums)}
             figures["classes"][klass] = entry
+        delay = re.compile(args.delay_cells)
+        resized = sorted(name for name, master in level.master.items()
+                         if name not in repair and delay.match(master))
+        figures["resized_to_delay_cells"] = len(resized)
+        figures["resized_to_delay_cells_area_um2"] = round(sum(area(n) for n in resized), 3)
         figures["scan_hops_repaired"] = len(hops)
         figures["cells_per_repaired_hop"] = round(
             figures["classes"]["scan_hop"]["cells"] / len(hops), 2) if hops else 0.0
@@ -508,6 +515,8 @@ def main():
         t = figures["power_total_mw"]
         print(f"  level power from the table: internal {t['internal']:.3f}, switching {t['switching']:.3f}, "
               f"leakage {t['leakage']:.4f} mW")
+    print(f"  other cells made delay cells by hold repair: {figures['resized_to_delay_cells']}, "
+          f"{figures['resized_to_delay_cells_area_um2']:.1f} um2")
     print(f"  scan hops with repair: {figures['scan_hops_repaired']}, "
           f"{figures['cells_per_repaired_hop']} cells each")
     if "hops" in figures:
