@@ -115,7 +115,7 @@ $(eval $(call engine_stage,place,floorplan,place,\
 	$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE_SCAN_LIB),do-place))
 $(eval $(call engine_stage,cts,place,cts,\
 	$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_PLAN) $(ENGINE_FLOW)/clock_balance.tcl \
-	$(ENGINE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl,do-cts))
+	$(ENGINE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl $(FLOW_COMMON)/port_buffers.tcl,do-cts))
 $(eval $(call engine_stage,grt,cts,grt,\
 	$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc,do-5_1_grt))
 $(eval $(call engine_stage,route,grt,route,\

@@ -31,6 +31,10 @@ foreach entry $::engine_sram_clocks {
     puts "Engine: $sram_name clock from [$net getName] through [$buffer getName]"
 }
 
+# Input ports that the flow's port buffering left without a buffer
+source $::env(FLOW_COMMON)/port_buffers.tcl
+project_buffer_input_ports [get_lib_cells -quiet BUFx2_ASAP7_75t_L]
+
 detailed_placement
 
 # Balance of the tile clock pins and the SRAM clocks
