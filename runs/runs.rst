@@ -241,6 +241,46 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,955 (96,037)
      - ``2026-12-21_release_1.0.rst``
+   * - tile
+     - 6ec663e
+     - hold-repair cells measured by class (scripts at 49ab1db): 1,268, 992 of them on inputs
+     - +65.0
+     - 0
+     - +9.6
+     - 0
+     - clean
+     - 2,168 (3,548)
+     - ``2026-12-21_hold_repair_baseline.rst``
+   * - engine
+     - 6ec663e
+     - hold-repair cells measured by class: 3,234; global-route repair trials from its tree database
+     - +137.5
+     - 0
+     - +8.5
+     - 0
+     - clean
+     - 3,955 (96,037)
+     - ``2026-12-21_hold_repair_baseline.rst``
+   * - tile
+     - 7d0a9b5
+     - hold repair of missed ends with delay cells, margin 5 ps, input budget 0 ps: routed, 285 repair cells
+     - +62.8
+     - 0
+     - +3.4
+     - 0
+     - clean
+     - 2,083 (3,548)
+     - ``2026-12-21_release_1.1.rst``
+   * - engine
+     - 7d0a9b5
+     - the same at margin 3 ps, on the new tile: routed, 542 repair cells; electrical failed on an unbuffered input port
+     - +150.5
+     - 0
+     - +3.2
+     - 0
+     - clean
+     - 3,741 (96,037)
+     - ``2026-12-21_release_1.1.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.

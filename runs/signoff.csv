@@ -1,29 +1,29 @@
 name,figure,value
 gemm_engine,bench_mac_utilization_pct,98.31
-gemm_engine,cell_area_um2,3955.32
+gemm_engine,cell_area_um2,3734.11
 gemm_engine,core_area_um2,95438.6
 gemm_engine,die_area_um2,96036.7
 gemm_engine,excepted_endpoints,264
 gemm_engine,exceptions,7
-gemm_engine,hold_slack_ns,0.008478
+gemm_engine,hold_slack_ns,0.003139
 gemm_engine,max_delays_ns,1.25
 gemm_engine,period_ns,1.25
-gemm_engine,power_mw,126.498
-gemm_engine,setup_slack_ns,0.137463
-gemm_engine,synth_cells,16219
+gemm_engine,power_mw,123.061
+gemm_engine,setup_slack_ns,0.140797
+gemm_engine,synth_cells,16186
 gemm_engine,timed_endpoints,31802
-gemm_engine,wire_length_um,225241
+gemm_engine,wire_length_um,225194
 gemm_tile,bench_cycles,5177
 gemm_tile,bench_mac_utilization_pct,99.42
-gemm_tile,cell_area_um2,2167.91
+gemm_tile,cell_area_um2,2082.81
 gemm_tile,core_area_um2,3420.13
 gemm_tile,die_area_um2,3547.62
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,1
-gemm_tile,hold_slack_ns,0.009622
+gemm_tile,hold_slack_ns,0.003371
 gemm_tile,period_ns,1.25
-gemm_tile,power_mw,6.62787
-gemm_tile,setup_slack_ns,0.06496
+gemm_tile,power_mw,6.45446
+gemm_tile,setup_slack_ns,0.06282
 gemm_tile,synth_cells,14453
 gemm_tile,timed_endpoints,7762
-gemm_tile,wire_length_um,54043.4
+gemm_tile,wire_length_um,52557.7
