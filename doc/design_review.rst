@@ -39,12 +39,12 @@ First pass
      - A timing view written with the SDC's driving cell on the clock port adds about 25 ps to every arc, beyond the 10 ps allowed against routed timing, and shows the top hold 23 ps too kindly.
      - serious
      - Views are written one corner per session from the SDC with its ``set_driving_cell`` left out.
-     - The model-against-routed check (``check-models-engine-slow`` and ``check-models-engine-fast``) and ``-typical``) on every boundary path, at most 10 ps, worst 0.8 ps in the release run (``runs/2026-12-21_release_1.0.rst``). It runs under ``make handoff``, outside CI.
+     - The model-against-routed check (``check-models-engine-slow`` and ``check-models-engine-fast``) and ``-typical``) on every boundary path, at most 10 ps, worst 0.9 ps in release 1.1's run (``runs/2026-12-21_release_1.1.rst``). It runs under ``make handoff``, outside CI.
    * - R5
      - Tile-to-tile paths are flop, 12 um wire, flop. At FF about 26 ps of hold margin remains, and the derate on the unshared clock path takes 13.5 ps, leaving about 7 ps for skew between adjacent tiles.
      - serious
-     - All 16 tile clock pins sit on one balanced level of the engine tree, at most 20 ps apart at every corner. The tile's own port budgets carry minimum input delays that cover that skew and the derate, so each tile adds its own input hold delay.
-     - Flat hold at FF on every tile-to-tile path (``check-flat-timing-func-fast``), worst 54.2 ps in the release run (``runs/2026-12-21_release_1.0.rst``). It runs under ``make signoff``, outside CI.
+     - All 16 tile clock pins sit on one balanced level of the engine tree, at most 20 ps apart at every corner. The tile's minimum input delay of 0 ps sets the sender's clock to output and output buffer (36 ps at FF) against that skew and the derate, and each tile pads its own inputs to it (release 1.0 counted -20 ps).
+     - Flat hold at FF on every tile-to-tile path (``check-flat-timing-func-fast``), worst 19.5 ps in release 1.1's run, with the tile clock pins within 18.2 ps at FF (``runs/2026-12-21_release_1.1.rst``; 54.2 ps in release 1.0 with the -20 ps budget). It runs under ``make signoff``, outside CI.
    * - R6
      - ``op_rsp`` has no ready and no tag, so returns of requests issued before a core reset can arrive during or after it and load as weights.
      - minor
@@ -59,7 +59,7 @@ First pass
      - At 1.6 W/mm2 with point sources at a 50 um bump pitch, the engine grid alone read 2.7% of drop.
      - minor
      - The 3% limit is split into 0.5% for the tile and 2.5% for the engine. Bumps are modelled as 16 um pads on a 50 um grid for each rail.
-     - The ``ir`` check of sign-off at both levels, with the bump grid at its worst phase against the engine: 2.06% on VDD and 1.73% on VSS in the engine grid, 0.28% and 0.34% in the tile (``runs/2026-12-21_ir_activity_and_bumps.rst``, ``runs/2026-12-21_release_1.0.rst``). It runs under ``make signoff``, outside CI.
+     - The ``ir`` check of sign-off at both levels, with the bump grid at its worst phase against the engine: 1.93% on VDD and 1.73% on VSS in the engine grid, 0.28% and 0.33% in the tile (``runs/2026-12-21_ir_activity_and_bumps.rst``, ``runs/2026-12-21_release_1.1.rst``). It runs under ``make signoff``, outside CI.
    * - R9
      - Stage N (add, leading-zero count, normalize, round) estimates about 1,020 ps at SS in LVT against about 1,060 ps available.
      - minor

@@ -51,7 +51,7 @@ The kit has one set of RC rules, so one SPEF serves every corner.
      - the abutment check above, which also compares every pin of this table and of the LEF with the routed DEF
    * - ``gemm_engine.manifest``
      - none
-     - version 1.0, the commit the views were built from, and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
+     - version 1.1, the commit the views were built from, and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
      - ``make handoff-check`` recomputes every checksum
 
 The timing views must not be written with the SDC's driving cell.
@@ -160,7 +160,7 @@ Clocks
 
 Both clocks are propagated inside the engine, and the views count their arcs from the clock pins.
 The figures below are from the flat latency check (``scripts/clock_latency.tcl``), which reads the routed engine and its 16 routed tiles as one netlist with their SPEF and takes each register's arrival midway between its early and late arrival.
-They come from the release run (``runs/2026-12-21_release_1.0.rst``, target ``check-clock-latency`` of ``make handoff``), and the ``core_clk`` counts include the clock pins of the two SRAMs.
+They come from release 1.1's run (``runs/2026-12-21_release_1.1.rst``, target ``check-clock-latency`` of ``make handoff``), and the ``core_clk`` counts include the clock pins of the two SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -175,24 +175,24 @@ They come from the release run (``runs/2026-12-21_release_1.0.rst``, target ``ch
    * - ``core_clk``, every register
      - north, M5
      - 34,754
-     - 336.2 / 358.2 / 372.0
-     - 197.4 / 212.1 / 221.1
-     - 35.9 ps
+     - 350.0 / 369.5 / 385.1
+     - 208.4 / 223.7 / 237.5
+     - 35.1 ps
    * - ``core_clk``, the engine's own registers
      -
      - 5,698
-     - 336.2 / 346.5 / 359.3
-     - 197.4 / 206.3 / 218.6
-     - 23.1 ps
+     - 350.0 / 361.5 / 371.7
+     - 208.4 / 218.1 / 228.2
+     - 21.7 ps
    * - ``fabric_clk``
      - north, M5
      - 219
-     - 91.4 / 92.8 / 94.2
-     - 51.6 / 53.0 / 54.5
-     - 2.7 ps
+     - 100.7 / 101.7 / 102.7
+     - 56.1 / 57.8 / 59.6
+     - 2.0 ps
 
-The skew at FF is 23.8 ps for ``core_clk`` and 2.9 ps for ``fabric_clk``.
-The 16 tile clock pins lie within 9.2 ps of each other at SS and 11.8 ps at FF, against the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
+The skew at FF is 29.1 ps for ``core_clk`` and 3.5 ps for ``fabric_clk``.
+The 16 tile clock pins lie within 13.8 ps of each other at SS and 18.2 ps at FF (9.2 and 11.8 ps in release 1.0), within the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
 The limits are 595 ps of insertion delay at SS and 100 ps of skew, measured flat from the pin to every register.
 
 The chip balances ``core_clk`` at the engines' ``core_clk`` pins, which sit at the centre of each north edge.
@@ -208,10 +208,10 @@ Port budgets
 
 Each budget is the share of the period that the chip may use outside the engine.
 It counts from the mean clock arrival at the engine's own registers, as the SDC's ``at_mean_arrival`` sets it (the register nearest that mean is the reference pin).
-That mean is 346.5 ps at SS and 206.3 ps at FF for ``core_clk``, and 92.8 ps and 53.0 ps for ``fabric_clk`` (``check-clock-latency``, release run).
-Sign-off, which times the tiles by their views, read 348.5 ps for ``core_clk`` at SS on the same layout.
-For example, at SS a ``west_act_data`` bit must be settled at its pin 346.5 + 500 = 846.5 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 346.5 ps after it.
-An output with a budget of 500 ps leaves the engine by 346.5 + 1250 - 500 = 1,096.5 ps after the edge at the pin, less the 38 ps of setup uncertainty.
+That mean is 361.5 ps at SS and 218.1 ps at FF for ``core_clk``, and 101.7 ps and 57.8 ps for ``fabric_clk`` (``check-clock-latency``, release 1.1's run).
+Sign-off, which times the tiles by their views, read 364.3 ps for ``core_clk`` at SS on the same layout.
+For example, at SS a ``west_act_data`` bit must be settled at its pin 361.5 + 500 = 861.5 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 361.5 ps after it.
+An output with a budget of 500 ps leaves the engine by 361.5 + 1250 - 500 = 1,111.5 ps after the edge at the pin, less the 38 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ Timing at hand-off
 ------------------
 
 The engine closes at both corners in both modes, with the SRAM paths as estimates.
-The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``), both from the release run.
+The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``), both from release 1.1's run.
 
 .. list-table::
    :header-rows: 1
@@ -283,27 +283,28 @@ The sign-off figures time the tiles by their views, and the flat figures time th
      - func, FF
      - shift, FF
    * - sign-off, setup
-     - +137.5
-     - +260.0
-     - +1,065.3
+     - +140.8
+     - +251.7
+     - +1,133.3
    * - sign-off, hold
-     - +25.9
-     - +8.5
-     - +8.5
+     - +15.6
+     - +3.1
+     - +3.1
    * - flat, ``core_clk`` setup / hold
-     - +58.6 / +26.5
-     - +252.7 / +8.5
-     - +1,121.4 / +8.5
+     - +55.9 / +15.6
+     - +243.2 / +2.2
+     - +1,132.3 / +2.2
    * - flat, ``fabric_clk`` setup / hold
-     - +355.7 / +32.5
-     - +632.0 / +9.7
-     - +1,063.1 / +9.7
+     - +367.0 / +27.0
+     - +631.7 / +6.7
+     - +1,163.9 / +6.7
    * - flat, tile to tile hold
      -
-     - +54.2
-     - +82.7
+     - +19.5
+     - +36.1
 
-Flat setup at SS is lower than sign-off's because it sees the paths inside the tiles, whose own worst setup slack is +65.0 ps in the tile's sign-off.
+Flat setup at SS is lower than sign-off's because it sees the paths inside the tiles, whose own worst setup slack is +62.8 ps in the tile's sign-off.
+Hold at FF keeps 2 to 3 ps in hand by design: the layout flow repairs to 5 ps in the tile and 3 ps in the engine, and the flat reading of a tile's hold is about 1 ps worse than the tile's own (``runs/2026-12-21_release_1.1.rst``).
 In shift, the worst setup of each clock is set by the 1,250 ps bounds on the crossings, not by the 10 ns shift period.
 
 Resets
@@ -442,26 +443,26 @@ The specification's Power section gives the figures of the other bump models tha
      - (25 + 50i, 25 + 50j) um
      - (50i, 50j) um
    * - Power, one tile, TT, tile testbench's ``workload``
-     - 6.63 mW
+     - 6.45 mW, 26.2 uW of it leakage
      -
    * - Power, engine, TT, engine testbench's ``workload_row``
-     - 126.5 mW, of which 106.0 mW in the 16 tiles at 6.63 mW each and 7.6 mW in the two SRAMs
+     - 123.1 mW, of which 103.3 mW in the 16 tiles at 6.45 mW each and 7.6 mW in the two SRAMs; the engine's own cells leak 0.30 mW
      -
    * - SRAM power assumed
      - 1.5 mW each on top of the 2.28 mW that the SRAM's typical Liberty gives on the workload
      -
    * - Static drop, engine grid, binding model (limit 2.5%)
-     - 2.06%, 14.4 mV, at a clock buffer in the west strip
+     - 1.93%, 13.5 mV, at a clock buffer in the west strip
      - 1.73%, 12.1 mV, at the descriptor SRAM
    * - Static drop, engine grid, aligned grid (study, tiles at 5.27 mW)
      - 1.35%
      - 0.97%
    * - Static drop, tile grid (limit 0.5%)
-     - 0.28%, 1.99 mV
-     - 0.34%, 2.36 mV
+     - 0.28%, 1.97 mV
+     - 0.33%, 2.30 mV
 
-Figures without a run named are from the release run (``runs/2026-12-21_release_1.0.rst``).
-The two limits share the chip's 3% static drop, so the release run leaves 2.34% on VDD and 2.07% on VSS in all.
+Figures without a run named are from release 1.1's run (``runs/2026-12-21_release_1.1.rst``).
+The two limits share the chip's 3% static drop, so that run leaves 2.21% on VDD and 2.06% on VSS in all.
 The drop is static, at TT, with ideal supplies at the feed points, and with the sustained row walk as activity.
 The grids of neighbouring engines, which join this one at its edges, are not in the model, and a chip whose bump grid is aligned to every engine's origin would see the lower figures of the aligned row.
 

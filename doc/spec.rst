@@ -196,15 +196,16 @@ the same without the west and south pads  (25 + 50i, 25 + 50j)         (50 + 50i
 ========================================  ===========================  ===========================  ======  ======
 
 The table's figures are from the bump study (``runs/2026-12-21_ir_activity_and_bumps.rst``), with each tile at 5.27 mW.
-With each tile at the 6.63 mW of the tile testbench's workload run, the release run reads 2.06% (14.4 mV) on VDD and 1.73% (12.1 mV) on VSS on the binding model (``runs/2026-12-21_release_1.0.rst``).
-Adding the tile's own drop of 0.28% on VDD and 0.34% on VSS gives 2.34% and 2.07% against the 3% per rail.
+With each tile at the 6.45 mW of the tile testbench's workload run, release 1.1's run reads 1.93% (13.5 mV) on VDD and 1.73% (12.1 mV) on VSS on the binding model (``runs/2026-12-21_release_1.1.rst``; release 1.0, with tiles at 6.63 mW, read 2.06% and 1.73%).
+Adding the tile's own drop of 0.28% on VDD and 0.33% on VSS gives 2.21% and 2.06% against the 3% per rail.
 The last row is the model of the earlier sign-off runs, which leaves out the VSS pads centred on the west and south edges.
 Its VSS figure is higher than at any phase that we scanned, because its first VSS pads are centred 50 um in from the west edge, where a uniform grid always has a pad over a VSS strap within 35 um of it.
-A tile's own drop, with ideal supplies on its M6 pins and the activity of the tile testbench's workload run, is 0.28% on VDD and 0.34% on VSS (release run).
+A tile's own drop, with ideal supplies on its M6 pins and the activity of the tile testbench's workload run, is 0.28% on VDD and 0.33% on VSS (release 1.1's run).
 
 Power comes from the sustained workload of each level's testbench at 1.25 ns, the run ``workload_row`` of the engine testbench and the run ``workload`` of the tile testbench.
-The tile's run plays the engine's row walk as tile (1, 0) sees it, with running sums on ``psum_in``, and gives 6.63 mW, against 5.27 mW for tile (0, 0), whose ``psum_in`` is always zero.
-Every tile counts at 6.63 mW, so the engine draws 126.5 mW, of which 106.0 mW is in its 16 tiles (release run).
+The tile's run plays the engine's row walk as tile (1, 0) sees it, with running sums on ``psum_in``, and gives 6.45 mW (6.63 mW in release 1.0), against 5.27 mW for tile (0, 0) in an earlier layout, whose ``psum_in`` is always zero.
+Every tile counts at 6.45 mW, so the engine draws 123.1 mW, of which 103.3 mW is in its 16 tiles (release 1.1's run; 126.5 and 106.0 mW in release 1.0).
+Of the tile's power, 26.2 uW is leakage at TT, against 22.4 uW in release 1.0: hold repair no longer trades SLVT cells for LVT ones on hold-failing paths (``runs/2026-12-21_release_1.1.rst``).
 The column walk (``workload_col``) gave the engine the same power as the row walk within 2 uW in the bump study.
 Each SRAM is counted at 1.5 mW on top of the 2.28 mW that the kit's Liberty gives it on the workload, 3.78 mW in all.
 

@@ -1,5 +1,5 @@
 Hold repair in release 1.0: what the cells sit on, and why
-=========================================================
+==========================================================
 
 This record measures the hold-repair cells of release 1.0 (commit 6ec663e), finds their causes, and gives the fixes that went into the next layout of both levels.
 
@@ -15,7 +15,7 @@ Method
 3. ``hold_cells.py`` again, with those tables and sign-off's per-instance power table of the same layout (``power/instances.tsv``, TT, the sustained workload named in each level's ``[power]``), sums count, area and power by class.
 
 The inputs were the release run's build (the clean clone of 6ec663e, ``make signoff handoff RELEASE=1``; ``runs/2026-12-21_release_1.0.rst``), read in place, with release 1.0's own tile SDC (``git show 6ec663e:constraints/gemm_tile.sdc``), because the working tree's differs.
-Each figure below is from that one invocation at each level, on commit 49ab1db's scripts.
+Each figure below is from that one invocation at each level, with the scripts as of commit 76b4614.
 
 The scripts fail on inputs they can't use, and were seen to: ``tests/scripts/test_hold_cells.py`` (``make script-test``, in CI) feeds ``hold_cells.py`` an unknown cell, a power table without a repair cell, an unparsed power line and an empty hop table, each of which ends in ``hold_cells: FAIL`` and status 1; ``hold_hops.tcl`` printed ``hold_hops: FAIL, LIBS is not set`` without its libraries and ``hold_hops: FAIL, ENDS names no_such_pin/X, which is no pin or port`` with a bad list, and wrote no table either time.
 
@@ -47,7 +47,7 @@ The engine's table holds the engine's own cells only: its 16 tiles count as tile
      level power from the table: internal 13.554, switching 3.595, leakage 0.3027 mW
 
 In the tile the repair cells are 7.7% of the cells, 4.6% of the cell area and 204 uW (3.1%) of the tile's 6.63 mW, 1.3 uW of it leakage (5.9% of the tile's leakage).
-In the engine's own logic they are 11.8% of the cells and 533 uW; with 16 tiles the engine carries 23,522 repair cells and about 3.8 mW of its 126.5 mW.
+In the engine's own logic they are 11.8% of the cells and 531 uW; with 16 tiles the engine carries 23,522 repair cells and about 3.8 mW of its 126.5 mW.
 The share of the driving registers' extra load is not in these figures: the table gives each cell its own output's switching.
 
 Where they sit

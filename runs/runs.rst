@@ -243,7 +243,7 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - ``2026-12-21_release_1.0.rst``
    * - tile
      - 6ec663e
-     - hold-repair cells measured by class (scripts at 49ab1db): 1,268, 992 of them on inputs
+     - hold-repair cells measured by class (scripts at 76b4614): 1,268, 992 of them on inputs
      - +65.0
      - 0
      - +9.6
@@ -281,6 +281,27 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,741 (96,037)
      - ``2026-12-21_release_1.1.rst``
+   * - tile
+     - fdd0e0b
+     - release 1.1: clean rebuild, sign-off under the release bars; 285 hold-repair cells
+     - +62.8
+     - 0
+     - +3.4
+     - 0
+     - clean
+     - 2,083 (3,548)
+     - ``2026-12-21_release_1.1.rst``
+   * - engine
+     - fdd0e0b
+     - release 1.1: clean rebuild, sign-off under the release bars; 543 hold-repair cells
+     - +140.8
+     - 0
+     - +3.1
+     - 0
+     - clean
+     - 3,734 (96,037)
+     - ``2026-12-21_release_1.1.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.
+At commit fdd0e0b, with the script tests added and release 1.1's run sharing the machine, it passed in 1,057 s: model tests 29 s, script tests 2 s, unit benches 224 s, two-engine test 55 s, function groups 620 s, tile through placement 32 s, equivalence 8 s, and early runs 81 s.
