@@ -19,6 +19,11 @@ EQUIV ?= eqcheck
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
+# Hold repair: the router pads ends that already meet the hold margin unless told not to, and
+# these options of its repair_timing tell it so. flow/common/hold_repair.tcl passes them to every
+# hold repair of both levels (runs/2026-12-21_hold_repair_baseline.rst).
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # Sign-off's folder, for the SDC helper where synthesis can't follow the link itself
 SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
 
