@@ -5,7 +5,7 @@
 # global routes' parasitics, and prints the count and kinds of the cells it added:
 #   PROBE_MARGIN  hold margin in ps
 #   PROBE_MODE    buf (the dont-use list as the flow sets it) or hb (HB delay cells freed)
-#   PROBE_ARGS    further options of repair_timing, such as -hold_missed_only
+#   PROBE_ARGS    further options of repair_timing, such as tools/tools.mk's HOLD_REPAIR_OPTIONS
 # The database it leaves is a trial's and is not used further.
 
 estimate_parasitics -global_routing

@@ -4,8 +4,9 @@
 # flow's own call of repair_timing_helper, which it splits in two: setup first, as before, then
 # hold with two changes. The ECO stage (eco.tcl) calls project_repair_hold itself.
 #
-# - Only ends that miss HOLD_SLACK_MARGIN get cells (-hold_missed_only). Unless told so, the
-#   router's repair also pads ends that already meet the margin narrowly. On release 1.0's engine
+# - Only ends that miss HOLD_SLACK_MARGIN get cells, by the router's options that tools/tools.mk
+#   sets in HOLD_REPAIR_OPTIONS. Unless told so, the router's repair also pads ends that already
+#   meet the margin narrowly. On release 1.0's engine
 #   at global route, with the margin at 10 ps, it inserted 1,683 cells where the misses alone took
 #   385, and it left tile-to-engine paths 30 to 50 ps over the margin after routing
 #   (runs/2026-12-21_hold_repair_baseline.rst).
@@ -26,11 +27,20 @@ proc project_hold_cells {} {
     return $cells
 }
 
+# The options that limit hold repair to the ends that miss the margin
+proc project_hold_options {} {
+    if {![info exists ::env(HOLD_REPAIR_OPTIONS)] || $::env(HOLD_REPAIR_OPTIONS) eq ""} {
+        error "hold_repair: HOLD_REPAIR_OPTIONS is not set (tools/tools.mk sets it)"
+    }
+    return $::env(HOLD_REPAIR_OPTIONS)
+}
+
 # Hold repair of the ends that miss the margin, with the delay cells free
 proc project_repair_hold {args} {
     set cells [project_hold_cells]
+    set options [project_hold_options]
     unset_dont_use $cells
-    set failed [catch {uplevel 1 [list repair_timing -hold -hold_missed_only {*}$args]} message options]
+    set failed [catch {uplevel 1 [list repair_timing -hold {*}$options {*}$args]} message options]
     set_dont_use $cells
     if {$failed} {
         return -options $options $message
@@ -43,8 +53,9 @@ if {[info commands orfs_repair_timing_helper] eq ""} {
     proc repair_timing_helper {args} {
         orfs_repair_timing_helper -setup {*}$args
         set cells [project_hold_cells]
+        set hold_options [project_hold_options]
         unset_dont_use $cells
-        set failed [catch {orfs_repair_timing_helper -hold -hold_missed_only {*}$args} message options]
+        set failed [catch {orfs_repair_timing_helper -hold {*}$hold_options {*}$args} message options]
         set_dont_use $cells
         if {$failed} {
             return -options $options $message
