@@ -89,7 +89,7 @@ Each was checked with the figures above and with the runs named.
    The flow's own final hold figure at FF was 9.79 ps at the tile and 8.51 ps at the engine, against sign-off's 9.62 and 8.48: the flow reads hold within 0.2 ps of sign-off, so most of the margin bought nothing.
    The engine's tile-output ends met hold by 16 to 30 ps before repair on the routed layout, yet carried 844 cells.
    Their cells came at global route, where the estimate read these paths about 10 ps worse (a tile clock pin 7 ps earlier, the register 3 ps later); that alone would have taken one cell for some of them.
-   The router's hold repair, unless given ``-hold_missed_only``, also pads ends that already meet the margin.
+   The router's hold repair, unless given its option for repairing only the ends that miss (``HOLD_REPAIR_OPTIONS`` in ``tools/tools.mk``, described in ``tools/README.rst``), also pads ends that already meet the margin.
    Trials of the global-route repair on a copy of release 1.0's engine tree database (``scripts/hold_repair_probe.tcl``, below) show it: at a margin of 10 ps it added 1,683 cells where the ends that missed took 385, and at 3 ps 1,617 where they took 68.
 
 3. The tile's minimum input delay of -20 ps: the main cause in the tile.
@@ -104,16 +104,16 @@ Each was checked with the figures above and with the runs named.
 Trials of the global-route repair
 ---------------------------------
 
-Each trial copied release 1.0's ``4_cts.odb`` and ``4_cts.sdc`` into a folder of its own, ran the flow's global-route stage on them with ``SKIP_INCREMENTAL_REPAIR=1`` and ``POST_GLOBAL_ROUTE_TCL=scripts/hold_repair_probe.tcl``, 3 or 4 threads, and repaired hold alone on the global routes' parasitics (1,594 repair cells already in the database from the tree stage).
+Each trial copied release 1.0's ``4_cts.odb`` and ``4_cts.sdc`` into a folder of its own, ran the flow's global-route stage on them with ``SKIP_INCREMENTAL_REPAIR=1`` and ``POST_GLOBAL_ROUTE_TCL=scripts/hold_repair_probe.tcl``, 3 threads, and repaired hold alone on the global routes' parasitics (1,594 repair cells already in the database from the tree stage); "missed ends only" means ``PROBE_ARGS`` held ``HOLD_REPAIR_OPTIONS``.
 
 .. code-block:: text
 
-   margin  cells free         options             ends missing  cells added
-   10 ps   as the flow sets   (none)                       503        1,683
-   10 ps   as the flow sets   -hold_missed_only            503          385
-    3 ps   as the flow sets   (none)                        72        1,617
-    3 ps   as the flow sets   -hold_missed_only             72           68
-    3 ps   HB cells free      -hold_missed_only             72           49
+   margin  cells free         missed ends only    ends missing  cells added
+   10 ps   as the flow sets   no                           503        1,683
+   10 ps   as the flow sets   yes                          503          385
+    3 ps   as the flow sets   no                            72        1,617
+    3 ps   as the flow sets   yes                           72           68
+    3 ps   HB cells free      yes                           72           49
 
 Fixes for the next layout
 -------------------------

@@ -89,7 +89,7 @@ The tile now has 3,000 SLVT cells against 1,351 (10.8% of its cells against 4.7%
 In release 1.0 the repair after the tree resized 2,982 cells, 2,127 of them to another threshold voltage, while hold failed on 712 ends; in 1.1 it resized 755, 485 of them, with hold failing on 306 ends that only miss.
 So release 1.0's repair had traded SLVT for LVT cells along hold-failing paths, and 1.1's has fewer of those paths to work on.
 This is our reading of the two logs; the router's log does not say why it swaps.
-The flow's power-recovery step at global route, which could give the slack back as leakage, stops with ``STA-0103`` when two corners are loaded, and was not used.
+The flow's power-recovery step at global route, which could give the slack back as leakage, stops with an error of the timer when two corners are loaded (``tools/README.rst``), and was not used.
 
 Timing, clocks and views
 ------------------------
