@@ -1,12 +1,16 @@
 Release 1.1: hold repair's area and power recovered
 ===================================================
 
-Run: ``make signoff handoff RELEASE=1`` in a fresh clone of commit fdd0e0b, with an empty build folder, 8 threads for the layout and 8 for sign-off.
+Run: ``make signoff handoff RELEASE=1`` in a fresh clone of commit dc1360f, with an empty build folder, 8 threads for the layout and 8 for sign-off.
 It synthesized and laid out both levels from the RTL through the post-route ECO stage to GDS, ran the whole sign-off of the tile and then of the engine with ``--release``, ran the project's own checks, and built and checked the hand-off views, running the view and clock-latency checks once each.
-It ended with exit 0 after 1 hour 3 minutes (3,773 s), with CI (``bash .ci/run`` in another clean clone of fdd0e0b, empty HOME) running beside it for its first 18 minutes; CI passed in 1,057 s.
+It ended with exit 0 after 59 minutes (3,529 s), with CI (``bash .ci/run`` in another clean clone of dc1360f, empty HOME) running beside it for its first 15 minutes; CI passed in 856 s.
+
+A first release run of commit fdd0e0b had passed in the same way (3,773 s; CI 1,057 s).
+Commit e9fe993 then moved the router's own option for hold repair out of ``flow/common/hold_repair.tcl`` into ``tools/tools.mk``, so that the layout scripts keep to OpenROAD's commands, and the release was run again at dc1360f.
+Both runs gave the same DEF and netlists at both levels, the same sign-off figures and the same own-check lines; only the manifest's commit differs.
 
 The RTL and the testbenches are release 1.0's (commit 6ec663e); the locked benches and vectors are unchanged and ``signoff lock`` passed.
-The changes are in the layout flow and the tile's constraints (commits 7d0a9b5 and eaa8e0b), from the causes found in ``2026-12-21_hold_repair_baseline.rst``:
+The changes are in the layout flow and the tile's constraints (commits 7d0a9b5, eaa8e0b and e9fe993), from the causes found in ``2026-12-21_hold_repair_baseline.rst``:
 
 - every hold repair, after the tree, at global route and in the ECO stage, pads only the ends that miss its margin, and may use the delay cells HB1xp67 to HB4xp67, which stay barred for every other step (``flow/common/hold_repair.tcl``);
 - ``HOLD_SLACK_MARGIN`` is 5 ps in the tile and 3 ps in the engine, where it was 10 ps in both, and the tile's ECO hold margin is 3 ps;
@@ -14,7 +18,7 @@ The changes are in the layout flow and the tile's constraints (commits 7d0a9b5 a
 - the engine buffers the input ports that the flow's port buffering leaves out, and keeps that buffer (``flow/common/port_buffers.tcl``): the first 1.1 layout of the engine lost ``east_act_ready``'s buffer and failed sign-off's electrical check on it, a port that release 1.0 had buffered only by chance.
 
 ``runs/signoff.csv`` was written by ``signoff run --record`` at both levels on the layouts of commit eaa8e0b (the tile's built at 8 threads, the engine's floorplan and placement at 7 and the rest at 8).
-An engine rebuilt from synthesis at 8 threads in a separate folder, and this release run, gave byte-identical floorplan, placement, tree, routed and final databases, DEF and netlist at both levels.
+An engine rebuilt from synthesis at 8 threads in a separate folder gave byte-identical floorplan, placement, tree, routed and final databases, DEF and netlist, and both release runs gave the same final DEF at both levels.
 
 Judged at global route
 ----------------------
@@ -108,7 +112,7 @@ Timing, clocks and views
    flat_timing shift/slow fabric_clk: worst setup slack 1082.0 ps, worst hold slack 27.0 ps
    flat_timing shift/fast: PASS, setup 1132.3 ps, hold 2.2 ps, tile-to-tile hold 36.1 ps (u_tile_1_1 to u_tile_1_2)
    131 pin pairs and 16 tiles checked, 1218 pins against the pin order and LEF, 0 faults
-   view_manifest: PASS, 10 views of gemm_engine version 1.1, commit fdd0e0b76d040cf8e779d93e2ad050f4f2e69e84 match the manifest
+   view_manifest: PASS, 10 views of gemm_engine version 1.1, commit dc1360f417e9d416dac0621a0cc2f8721c1f4964 match the manifest
    model_vs_routed tile slow: PASS, 872 paths, worst difference -0.6 ps (out {act_out_data[29]} setup)
    model_vs_routed engine slow: PASS, 2411 paths, worst difference -0.9 ps (out {east_act_data[80]} hold)
    model_vs_routed engine typical: PASS, 2411 paths, worst difference -0.8 ps (out {east_act_data[8]} setup)

@@ -8,7 +8,7 @@ The engine is a hard macro of 16 identical hardened tiles, its own control and t
 
 ## Release 1.1
 
-Release 1.1 is commit fdd0e0b.
+Release 1.1 is commit dc1360f.
 One `make signoff handoff RELEASE=1` from a clean clone of that commit rebuilt both levels from RTL to GDS, ended SIGNOFF PASS at `gemm_tile` and at `gemm_engine` under the release bars, passed every one of the project's own checks, and built and checked the hand-off views (`runs/2026-12-21_release_1.1.rst`).
 The commits after it change only documents and run records.
 
