@@ -143,6 +143,7 @@ Port                  Dir  Width  Clock   Meaning
 The operand memory answers every accepted request with exactly one ``op_rsp_valid`` beat, in request order, any number of cycles later (1 or more).
 The engine never has more than 20 (4C) requests outstanding.
 A return that arrives while the core is in reset, or with no request outstanding, is dropped.
+A dropped return that arrived with no request outstanding also sets ``STATUS.ERR_RETURN`` (see Stray operand returns).
 
 Configuration registers
 -----------------------
@@ -155,7 +156,7 @@ An address that is not a multiple of 4 reads as 0 and ignores writes, as an unus
 ======  =================  ======  ===================================================================================================================
 Offset  Name               Access  Contents
 ======  =================  ======  ===================================================================================================================
-0x000   ``ID``             RO      0x45524701
+0x000   ``ID``             RO      0x45524702
 0x004   ``CTRL``           RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start, bit 0 as 0
 0x008   ``STATUS``         RO      see below
 0x010   ``OPBASE_ROW_LO``  RW      operand base for the row-order walk, bits 31:0
@@ -180,10 +181,11 @@ Bits  Field             Meaning
 4     ``ERR_ORDER``     the last build dropped a word out of order
 5     ``ERR_OVERFLOW``  the last build dropped a word beyond 256
 6     ``ERR_NO_LIST``   the last walk found no valid list
+7     ``ERR_RETURN``    an operand return arrived with none outstanding
 16:8  ``BLOCKS``        entries in the list
 ====  ================  ==================================================
 
-``STATUS`` bits 7 and 31:17 read as 0, and so do bits 31:8 of ``OPBASE_ROW_HI`` and ``OPBASE_COL_HI``.
+``STATUS`` bits 31:17 read as 0, and so do bits 31:8 of ``OPBASE_ROW_HI`` and ``OPBASE_COL_HI``.
 
 A job is started by a write to ``CTRL`` with ``START`` set and ``BUILD`` or ``WALK`` or both (a build followed by a walk).
 The start takes ``BUILD``, ``WALK``, ``ORDER`` and both operand bases as they are at that write.
@@ -203,6 +205,29 @@ An accepted start sets ``BUSY`` and clears ``DONE`` at once, so a ``STATUS`` rea
 ``STATUS`` follows the core within 40 fabric cycles of any change.
 
 A walk with ``LIST_VALID`` clear ends at once with ``ERR_NO_LIST`` set and ``DONE`` set.
+
+Stray operand returns
+---------------------
+
+A return is stray when the ``core_clk`` edge that samples ``op_rsp_valid`` finds no request outstanding.
+A request is outstanding from the edge after the one at which ``op_req_valid`` and ``op_req_ready`` are both 1 until the edge that samples its return.
+A return at the same edge as its request's acceptance is therefore stray, and one a cycle later is kept.
+
+A stray return is dropped and sets ``ERR_RETURN`` in the core.
+The flag stays set until the core takes the next accepted start, or until a core reset.
+A rejected start (ERROR response) leaves it as it is.
+It reaches ``STATUS`` through the status snapshot like the other error fields, so ``STATUS.ERR_RETURN`` follows it within 40 fabric cycles.
+It reads 0 while ``STATUS.CORE_RESET`` reads 1, and after a fabric reset until ``STATUS`` shows the core again.
+
+Returns sampled at the first two ``core_clk`` edges after ``core_rst_n`` rises are dropped without setting the flag, because the core is still in reset there.
+From the third edge on, a stray return sets it.
+
+The core takes a start at the third or fourth ``core_clk`` edge after the end of the ``CTRL`` write's wait state, depending on the phase of the two clocks.
+A stray return sampled at a ``core_clk`` edge after the address phase of the ``CTRL`` write and before the third ``core_clk`` edge after the write completes may or may not show in ``ERR_RETURN`` after that start.
+One sampled earlier is cleared by the start, and one sampled at that third edge or later sets the flag again.
+Once the start has been taken, ``STATUS.ERR_RETURN`` shows it within 40 fabric cycles.
+
+In release 1.1, ``ID`` reads 0x45524701, ``STATUS`` bit 7 reads 0, and a stray return is dropped without a trace.
 
 Resets
 ------
