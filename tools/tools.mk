@@ -19,10 +19,8 @@ EQUIV ?= eqcheck
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-# Hold repair: the router pads ends that already meet the hold margin unless told not to, and
-# these options of its repair_timing tell it so. flow/common/hold_repair.tcl passes them to every
-# hold repair of both levels (runs/2026-12-21_hold_repair_baseline.rst).
-export HOLD_REPAIR_OPTIONS := -hold_missed_only
+# Hold repair options, which the layout stages take as an input of their own
+include $(TOOLS_DIR)/hold_repair.mk
 
 # Sign-off's folder, for the SDC helper where synthesis can't follow the link itself
 SIGNOFF_HOME := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
@@ -62,7 +60,8 @@ reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remov
 # $(call write_equiv_job,JOB,GOLDEN,CANDIDATE,TOP,LIBS,CLOCKS,HINTS,CONSTANTS) writes a job for a
 # netlist against a reference, CONSTANTS being a list of port=value. Paths count from the job's
 # folder, in which the check runs, because eqcheck takes no input through a symbolic link or in
-# its own folder.
+# its own folder. With more than one clock the job turns the control rule off, which eqcheck
+# needs for several clocks: glitches and crossings are then left to sign-off's crossings check.
 comma := ,
 quoted = $(subst $(eval) $(eval),$(comma) ,$(foreach word,$(1),'$(word)'))
 write_equiv_job = printf '%s\n' 'input_paths:' \
@@ -70,7 +69,8 @@ write_equiv_job = printf '%s\n' 'input_paths:' \
 	"verilog_design1_top: '$(4)'" "verilog_design2_top: '$(4)'" \
 	"liberty_files: [$(call quoted,$(5))]" 'mode: replace' 'golden_x: free' 'coarse_cells: true' \
 	"clock: [$(call quoted,$(6))]" $(if $(7),"hints: ['$(7)']") \
-	$(if $(8),"constants: {$(subst =,: ,$(subst $(eval) $(eval),$(comma) ,$(8)))}") 'budget_wall_s: 900' > $(1)
+	$(if $(8),"constants: {$(subst =,: ,$(subst $(eval) $(eval),$(comma) ,$(8)))}") \
+	$(if $(word 2,$(6)),'control_rule: off') 'budget_wall_s: 900' > $(1)
 
 # $(call prove,JOB)
 prove = cd $(realpath $(dir $(1))) && $(EQUIV) --config $(notdir $(1))
