@@ -4,7 +4,7 @@
 # flow's own call of repair_timing_helper, which it splits in two: setup first, as before, then
 # hold with two changes. The ECO stage (eco.tcl) calls project_repair_hold itself.
 #
-# - Only ends that miss HOLD_SLACK_MARGIN get cells, by the router's options that tools/tools.mk
+# - Only ends that miss HOLD_SLACK_MARGIN get cells, by the router's options that tools/hold_repair.mk
 #   sets in HOLD_REPAIR_OPTIONS. Unless told so, the router's repair also pads ends that already
 #   meet the margin narrowly. On release 1.0's engine
 #   at global route, with the margin at 10 ps, it inserted 1,683 cells where the misses alone took
@@ -30,7 +30,7 @@ proc project_hold_cells {} {
 # The options that limit hold repair to the ends that miss the margin
 proc project_hold_options {} {
     if {![info exists ::env(HOLD_REPAIR_OPTIONS)] || $::env(HOLD_REPAIR_OPTIONS) eq ""} {
-        error "hold_repair: HOLD_REPAIR_OPTIONS is not set (tools/tools.mk sets it)"
+        error "hold_repair: HOLD_REPAIR_OPTIONS is not set (tools/hold_repair.mk sets it)"
     }
     return $::env(HOLD_REPAIR_OPTIONS)
 }

@@ -116,14 +116,14 @@ $(eval $(call engine_stage,place,floorplan,place,\
 $(eval $(call engine_stage,cts,place,cts,\
 	$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_PLAN) $(ENGINE_FLOW)/clock_balance.tcl \
 	$(ENGINE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl $(FLOW_COMMON)/port_buffers.tcl \
-	$(PROJECT_ROOT)/tools/tools.mk,do-cts))
+	$(PROJECT_ROOT)/tools/hold_repair.mk,do-cts))
 $(eval $(call engine_stage,grt,cts,grt,\
-	$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc $(PROJECT_ROOT)/tools/tools.mk,do-5_1_grt))
+	$(ENGINE_RESULTS)/4_cts.odb $(ENGINE_RESULTS)/4_cts.sdc $(PROJECT_ROOT)/tools/hold_repair.mk,do-5_1_grt))
 $(eval $(call engine_stage,route,grt,route,\
 	$(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell))
 $(eval $(call engine_stage,eco,route,route,\
 	$(ENGINE_RESULTS)/5_3_fillcell.odb $(ENGINE_RESULTS)/5_1_grt.sdc $(FLOW_COMMON)/eco.tcl \
-	$(FLOW_COMMON)/hold_repair.tcl $(PROJECT_ROOT)/tools/tools.mk $(ENGINE_SDC) \
+	$(FLOW_COMMON)/hold_repair.tcl $(PROJECT_ROOT)/tools/hold_repair.mk $(ENGINE_SDC) \
 	$(ENGINE_SDC_HELPER),run RUN_SCRIPT=$(FLOW_COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(ENGINE_SDC) \
 	do-5_route.sdc))
 $(eval $(call engine_stage,final,eco,final,\

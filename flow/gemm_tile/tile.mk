@@ -91,9 +91,9 @@ $(eval $(call tile_stage,place,floorplan,place,\
 	$(FLOW_COMMON)/check_floorplan.tcl,do-place))
 $(eval $(call tile_stage,cts,place,cts,\
 	$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl \
-	$(TILE_ROOT)/tools/tools.mk,do-cts))
+	$(TILE_ROOT)/tools/hold_repair.mk,do-cts))
 $(eval $(call tile_stage,grt,cts,grt,\
-	$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_ROOT)/tools/tools.mk,do-5_1_grt))
+	$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_ROOT)/tools/hold_repair.mk,do-5_1_grt))
 $(eval $(call tile_stage,route,grt,route,\
 	$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc,do-5_2_route do-5_3_fillcell))
 $(eval $(call tile_stage,final,eco,final,\
@@ -101,7 +101,7 @@ $(eval $(call tile_stage,final,eco,final,\
 
 # Post-route ECO, which hands the final stage its 5_route.odb
 TILE_ECO_INPUTS = $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_RESULTS)/5_1_grt.sdc $(FLOW_COMMON)/eco.tcl \
-	$(FLOW_COMMON)/hold_repair.tcl $(TILE_ROOT)/tools/tools.mk $(TILE_SDC) $(TILE_SDC_HELPER)
+	$(FLOW_COMMON)/hold_repair.tcl $(TILE_ROOT)/tools/hold_repair.mk $(TILE_SDC) $(TILE_SDC_HELPER)
 
 $(TILE_STAMPS)/eco.in: $(TILE_STAMPS)/route.done FORCE
 	@$(TILE_ORFS) -f $(FLOW_COMMON)/stage_inputs.mk stage-inputs STAGE=route RECORD=$@ INPUTS="$(TILE_ECO_INPUTS)"
