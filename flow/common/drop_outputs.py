@@ -16,7 +16,8 @@ def main():
         if not (listed and declared):
             sys.exit(f"drop_outputs: {port} is not an output of the top in {source}")
         text = re.sub(rf"\.(\w+)\({name}(\[\d+\])?\)", r".\1()", text)
-        if re.search(rf"\b{name}\b", text):
+        # A pin of that name on a block instance (.scan_out(...)) is not a use of the port
+        if re.search(rf"(?<![.\w$\\]){name}\b", text):
             sys.exit(f"drop_outputs: {port} is still used in {source}")
     with open(target, "w") as handle:
         handle.write(text)

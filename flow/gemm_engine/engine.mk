@@ -153,27 +153,33 @@ $(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
 		$(TILE_VIEWS)/gemm_tile_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) \
 		--words "version=$(ENGINE_VERSION)" "views=$(ENGINE_VIEW_FILES)"
 
-$(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/views.in
-	rm -rf $(ENGINE_VIEWS).part
-	mkdir -p $(ENGINE_VIEWS).part
-	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
-		ENGINE_VIEW=abstract ENGINE_VIEWS=$(ENGINE_VIEWS).part
+# $(call engine_views,LAYOUT,RESULTS,VIEWS,VERSION): the views of the routed engine in RESULTS,
+# LAYOUT being the flow's command for that database's variant
+define engine_views
+	rm -rf $(3).part
+	mkdir -p $(3).part
+	$(1) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
+		ENGINE_VIEW=abstract ENGINE_VIEWS=$(3).part
 	for mode in func shift; do \
-		$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
-			ENGINE_VIEW=$$mode $(ENGINE_ALL_CORNERS) ENGINE_VIEWS=$(ENGINE_VIEWS).part || exit 1; \
+		$(1) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
+			ENGINE_VIEW=$$mode $(ENGINE_ALL_CORNERS) ENGINE_VIEWS=$(3).part || exit 1; \
 	done
 	for corner in slow typical fast; do \
-		$(ENGINE_LAYOUT) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+		$(1) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			ENGINE_VIEW=$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$(ENGINE_TYPICAL_LIBS)' \
-			SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(ENGINE_VIEWS).part \
+			SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(3).part \
 			ENGINE_VIEW_TIMING=$(ENGINE_VIEW_TIMING) || exit 1; \
 	done
-	for kind in gds v spef; do cp $(ENGINE_RESULTS)/6_final.$$kind $(ENGINE_VIEWS).part/gemm_engine.$$kind; done
-	$(PYTHON) $(ENGINE_MANIFEST) write $(ENGINE_VIEWS).part $(ENGINE_VIEW_FILES) --design gemm_engine \
-		--version $(ENGINE_VERSION) --root $(PROJECT_ROOT)
-	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS).part $(ENGINE_VIEW_FILES) --design gemm_engine
-	rm -rf $(ENGINE_VIEWS)
-	mv $(ENGINE_VIEWS).part $(ENGINE_VIEWS)
+	for kind in gds v spef; do cp $(2)/6_final.$$kind $(3).part/gemm_engine.$$kind; done
+	$(PYTHON) $(ENGINE_MANIFEST) write $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
+		--version $(4) --root $(PROJECT_ROOT)
+	$(PYTHON) $(ENGINE_MANIFEST) check $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine
+	rm -rf $(3)
+	mv $(3).part $(3)
+endef
+
+$(ENGINE_STAMPS)/views.done: $(ENGINE_STAMPS)/views.in
+	$(call engine_views,$(ENGINE_LAYOUT),$(ENGINE_RESULTS),$(ENGINE_VIEWS),$(ENGINE_VERSION))
 	touch $@
 
 engine-views: $(ENGINE_STAMPS)/views.done

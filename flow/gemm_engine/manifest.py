@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Version headers and checksum manifest of a folder of hand-off views, or the check of both."""
+"""Version headers and checksum manifest of a folder of hand-off views, the check of both, and the
+comparison of views with another release's apart from that header."""
 
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -133,19 +135,64 @@ def check(folder, design, views):
     print(f"view_manifest: PASS, {len(views)} views of {header} match the manifest")
 
 
+def body_lines(path, design, name):
+    """The file's lines without its version header, which is one of its first three."""
+    opening, closing = COMMENTS[os.path.splitext(name)[1]]
+    pattern = re.compile(rf"{re.escape(opening)}{re.escape(design)} version \S+, commit \S+"
+                         rf"( \(built with uncommitted changes\))?{re.escape(closing)}")
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    headers = [index for index, line in enumerate(lines[:3]) if pattern.fullmatch(line)]
+    if len(headers) != 1:
+        return None
+    return lines[:headers[0]] + lines[headers[0] + 1:]
+
+
+def same(folder, reference, design, views):
+    faults = []
+    for name in views:
+        if os.path.splitext(name)[1] not in COMMENTS:
+            faults.append(f"{name} carries no version header to leave out")
+            continue
+        bodies = []
+        for path in (os.path.join(folder, name), os.path.join(reference, name)):
+            if not os.path.isfile(path):
+                faults.append(f"{path} is missing")
+                continue
+            body = body_lines(path, design, name)
+            if body is None:
+                faults.append(f"{path} has no single version header")
+            bodies.append(body)
+        if len(bodies) == 2 and None not in bodies and bodies[0] != bodies[1]:
+            line = next((index for index, pair in enumerate(zip(*bodies)) if pair[0] != pair[1]),
+                        min(len(bodies[0]), len(bodies[1])))
+            faults.append(f"{name} differs from {reference}'s at line {line + 2} without the header")
+    for fault in faults:
+        print(f"  {fault}")
+    if faults:
+        print(f"view_manifest: FAIL, {len(faults)} views differ between {folder} and {reference}")
+        sys.exit(1)
+    print(f"view_manifest: PASS, {' '.join(views)} equal {reference}'s apart from the version header")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=["write", "check"])
+    parser.add_argument("action", choices=["write", "check", "same"])
     parser.add_argument("folder")
     parser.add_argument("views", nargs="+", help="file names in the folder, in the manifest's order")
     parser.add_argument("--design", required=True)
     parser.add_argument("--version", help="for write")
     parser.add_argument("--root", help="the checkout the views were built from, for write")
+    parser.add_argument("--reference", help="for same: the other release's folder of views")
     args = parser.parse_args()
     if args.action == "write":
         if not args.version or not args.root:
             parser.error("write needs --version and --root")
         write(args.folder, args.design, args.version, source_commit(args.root), args.views)
+    elif args.action == "same":
+        if not args.reference:
+            parser.error("same needs --reference")
+        same(args.folder, args.reference, args.design, args.views)
     else:
         check(args.folder, args.design, args.views)
 
