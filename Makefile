@@ -9,6 +9,7 @@ include flow/gemm_tile/tile.mk
 include flow/gemm_engine/engine.mk
 include tools/checks.mk
 include tools/chain.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test script-test cases unit signoff-function signoff-early signoff-early-tile \
