@@ -77,7 +77,12 @@
       "+test=reset_outstanding",
       "+test=errors",
       "+test=ahb",
-      "+test=small"
+      "+test=small",
+      "+test=stray_idle",
+      "+test=stray_walk",
+      "+test=stray_reset",
+      "+test=stray_start",
+      "+test=stray_fabric_reset"
     ]
   },
   "spec": "doc/interface.rst",
