@@ -9,7 +9,7 @@ ECO_BUILD ?= $(PROJECT_ROOT)/build/eco
 override ECO_BUILD := $(abspath $(ECO_BUILD))
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_SOURCES = $(ECO_BUILD)/src
-ECO_PATCHES = $(wildcard $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch)
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/bench.patch
 
 # Patched sources
 # The copy holds every file that a patch may touch, so that the patches apply to release 1.1's
@@ -148,3 +148,22 @@ eco-handoff-check: $(ECO_STAMPS)/views.done $(ENGINE_STAMPS)/views.done
 		--pins $(ECO_VIEWS)/gemm_engine.pins --lef $(ECO_VIEWS)/gemm_engine.lef
 	$(MAKE) --no-print-directory -k check-models check-clock-latency CHECKS_OUT=$(ECO_CHECKS_OUT) \
 		$(call checks_view_inputs,$(TILE_VIEWS),$(ECO_VIEWS))
+
+# The patched testbench's runs in the simulator that sign-off uses, each a few seconds long
+ECO_BENCH_NEW_RUNS := stray_idle stray_walk stray_reset stray_start stray_fabric_reset
+$(foreach run,$(ECO_BENCH_NEW_RUNS),$(eval BENCH_ARGS_$(run) := +test=$(run)))
+ECO_BENCH_FILES = $(shell $(PYTHON) -c \
+	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
+
+.PHONY: eco-bench
+eco-bench: $(ECO_STAMPS)/sources.done
+	$(MAKE) --no-print-directory bench-verilator BENCH_DIR=build/eco/bench \
+		"BENCH_RTL=$(patsubst $(PROJECT_ROOT)/%,%,$(ECO_RTL_ALL))" "BENCH_TB=$(ECO_BENCH_FILES)" \
+		"BENCH_RUNS=$(BENCH_RUNS) $(ECO_BENCH_NEW_RUNS)"
+
+# Sign-off's lock, design and testbench groups on the ECO's configuration, for CI
+.PHONY: eco-function
+eco-function: $(ECO_STAMPS)/sources.done
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/gemm_engine_eco.toml -j $(THREADS) --only lock,design,bench \
+		--out $(SIGNOFF_OUT)/gemm_engine_eco
