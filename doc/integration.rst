@@ -9,7 +9,9 @@ Every figure names the run record in ``runs/`` or the make target that produced 
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/gemm_engine/views`` from the routed engine.
+``make handoff`` builds release 1.2's views into ``build/eco/views`` from the engine as changed by the ECO (``eco/README.rst``), and release 1.1's into ``build/gemm_engine/views`` from the routed engine that the ECO starts from.
+Release 1.2's LEF and pin order equal release 1.1's apart from their version line (``make eco-handoff-check``), so the floorplan, pins and power connections of the chip need no change.
+Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.1's.
 The timing corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The kit has one set of RC rules, so one SPEF serves every corner.
 
@@ -51,7 +53,7 @@ The kit has one set of RC rules, so one SPEF serves every corner.
      - the abutment check above, which also compares every pin of this table and of the LEF with the routed DEF
    * - ``gemm_engine.manifest``
      - none
-     - version 1.1, the commit the views were built from, and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
+     - version 1.2 (1.1 for release 1.1's folder), the commit the views were built from, and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
      - ``make handoff-check`` recomputes every checksum
 
 The timing views must not be written with the SDC's driving cell.
@@ -394,24 +396,26 @@ It must be 0 in functional use, because it opens the weight banks' clock gates.
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``core_clk``
-     - 4,343
-     - chain 0 of tiles (0, 3) to (3, 3), then 711 of the engine's own flops
-     - inverted
+     - 4,344
+     - chain 0 of tiles (0, 3) to (3, 3), then 712 of the engine's own flops
+     - true
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 4,344
-     - chain 1 of tiles (0, 3) to (3, 3), then 712 of the engine's own flops
-     - true
+     - 4,345
+     - chain 1 of tiles (0, 3) to (3, 3), then 713 of the engine's own flops
+     - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``fabric_clk``
-     - 213
+     - 215
      - the fabric flops
      - inverted
 
 Each tile chain holds 908 flops.
 The engine's own ``core_clk`` flops are cut into eight slices from west to east, and slice k closes chain k between the last tile and ``scan_out[k]`` (``flow/gemm_engine/scan_chains.tcl``).
+Release 1.2's ECO put each of its four registers into the chain of the register it sits beside, right after it: the stray-return flag into chain 6, the held word's new bit into chain 7, and the snapshot's bit and the ``STATUS`` register into chain 8 (``eco/err_return.tcl``).
+In release 1.1, chains 6, 7 and 8 held 4,343, 4,344 and 213 registers, and chains 6 and 7 arrived at ``scan_out`` inverted and true, so scan patterns of release 1.1 do not fit release 1.2.
 No chain passes through a reset synchronizer or the two-flop synchronizers, so six ``core_clk`` and six ``fabric_clk`` flops are off the chains.
 The lengths and polarities were traced from the routed netlist, and 64 bits were shifted through every chain in simulation with both resets held high (``check-scan-engine``, part of ``make own-checks``).
 

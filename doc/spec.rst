@@ -224,3 +224,16 @@ Each tile has two chains.
 The engine has eight core chains and one fabric chain.
 Core chain 2j + c runs down tile column j through chain c of each of its four tiles, and then through a share of the engine's own core registers.
 Clock gates take ``scan_en`` as their test enable.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS.ERR_RETURN``, so that firmware can tell an operand return that reached an engine with no request outstanding from a healthy run, and moves ``ID`` to 0x45524702 (``doc/interface.rst``).
+It was taken as an ECO on release 1.1's routed engine, as a block takes a late change after hand-off, and the tile is unchanged.
+
+The flag is one register in the operand port, set by exactly the returns that the port already dropped outside reset and cleared by the start's take and the core reset.
+It reaches ``STATUS`` the way ``ERR_NO_LIST`` does, through one more bit of the core's held status word and of the fabric's snapshot, and a register in the slave that is reset and loaded like ``ERR_NO_LIST``'s, so that a fabric reset blanks it with the other fields.
+That makes four new registers, each on the clock leaf net and in the scan chain of the register it is loaded like.
+
+The ECO's own targets are at most 60 logic cells added, no start cell moved or removed but the fill under new cells, at most 300 nets routed again, and every target above still met with the same outline, pins and clock tree.
+The review finding for each hazard of the change is in ``doc/design_review.rst`` (E1 to E5), and the patches and the layout script are described in ``eco/README.rst``.
