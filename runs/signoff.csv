@@ -13,6 +13,20 @@ gemm_engine,setup_slack_ns,0.140797
 gemm_engine,synth_cells,16186
 gemm_engine,timed_endpoints,31802
 gemm_engine,wire_length_um,225194
+gemm_engine_eco,bench_mac_utilization_pct,98.31
+gemm_engine_eco,cell_area_um2,3738.15
+gemm_engine_eco,core_area_um2,95438.6
+gemm_engine_eco,die_area_um2,96036.7
+gemm_engine_eco,excepted_endpoints,268
+gemm_engine_eco,exceptions,7
+gemm_engine_eco,hold_slack_ns,0.003139
+gemm_engine_eco,max_delays_ns,1.25
+gemm_engine_eco,period_ns,1.25
+gemm_engine_eco,power_mw,123.068
+gemm_engine_eco,setup_slack_ns,0.140608
+gemm_engine_eco,synth_cells,16180
+gemm_engine_eco,timed_endpoints,31818
+gemm_engine_eco,wire_length_um,225744
 gemm_tile,bench_cycles,5177
 gemm_tile,bench_mac_utilization_pct,99.42
 gemm_tile,cell_area_um2,2082.81
