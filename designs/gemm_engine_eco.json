@@ -70,19 +70,14 @@
       "+test=workload_col",
       "+test=random +seed=1",
       "+test=random +seed=7",
-      "+test=latency_min",
-      "+test=latency_max",
+      "+test=latency",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_outstanding",
       "+test=errors",
       "+test=ahb",
       "+test=small",
-      "+test=stray_idle",
-      "+test=stray_walk",
-      "+test=stray_reset",
-      "+test=stray_start",
-      "+test=stray_fabric_reset"
+      "+test=stray"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by workin
 A second pass later looked at the configuration handshakes and resets.
 Every finding below has a fix in the plan or the specification and a test or run that shows it.
 The test names are the bench runs in ``tb/README.rst``, the project's checks in ``scripts/`` (run by ``tools/checks.mk``), sign-off's checks, and the benches in ``tests/``.
-CI (``make ci``) runs all twelve bench runs at both levels through sign-off's bench group, and the seventeen runs of release 1.2's patched testbench in Verilator.
+CI (``make ci``) runs all twelve bench runs at both levels through sign-off's bench group, and the twelve runs of release 1.2's patched testbench in Verilator.
 The project's checks and sign-off's layout checks run under ``make signoff``, and the two-engine test (``make chain``) and the engine's smoke test (``make -C tests/unit/engine``) run outside CI, by hand.
 
 First pass
@@ -114,7 +114,7 @@ Release 1.2 change
 
 Release 1.2 adds ``STATUS.ERR_RETURN`` and the new ``ID`` as an ECO on release 1.1's routed engine (``eco/README.rst``).
 A pass over the change hunted failures at limits, errors and mode changes by reading the released interface, RTL and flow, before the change was written.
-The bench runs named below are those of the patched testbench (``eco/bench.patch``), which CI runs in Verilator (``make eco-bench``) and sign-off runs in every group of ``signoff/gemm_engine_eco.toml``.
+The parts named below belong to the ``stray`` run of the patched testbench (``eco/bench.patch``; a part plays alone as ``+test=`` its name), which CI runs in Verilator (``make eco-bench``) and sign-off runs in every group of ``signoff/gemm_engine_eco.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -129,17 +129,17 @@ The bench runs named below are those of the patched testbench (``eco/bench.patch
      - The flag is set, ``fabric_rst_n`` is low for one edge, and ``STATUS`` is read. With the bit taken straight from the fabric's snapshot register, which only a core reset clears, ``STATUS`` showed it at once instead of blank, and could show a snapshot taken before the latest start.
      - serious
      - A fabric register for the bit in the register slave, reset and loaded exactly like ``ERR_NO_LIST``'s, so four new registers in all.
-     - Bench run ``stray_fabric_reset``: the first ``STATUS`` read after the fabric reset is blank, and ``ERR_RETURN`` is back with the rest of ``STATUS`` within 40 fabric cycles, once with the flag set before the reset and once with a stray return inside it.
+     - Part ``stray_fabric_reset`` of bench run ``stray``: the first ``STATUS`` read after the fabric reset is blank, and ``ERR_RETURN`` is back with the rest of ``STATUS`` within 40 fabric cycles, once with the flag set before the reset and once with a stray return inside it.
    * - E2
      - A stray return at the first ``core_clk`` edge after ``core_rst_n`` rises. The core's reset synchronizer holds the operand port in reset for two more edges, so the beat is dropped without a flag.
      - serious
      - The interface states that returns at the first two edges after the release are dropped without a flag, and that the flag is set from the third edge on.
-     - Bench run ``stray_reset``: stray returns at every edge of a core reset and at the first or second edge after it leave the flag clear, and one at the third or fourth edge sets it.
+     - Part ``stray_reset`` of bench run ``stray``: stray returns at every edge of a core reset and at the first or second edge after it leave the flag clear, and one at the third or fourth edge sets it.
    * - E3
      - A stray return in the core cycle in which the core takes a start. No port shows that cycle, which falls at the third or fourth core edge after the ``CTRL`` write's wait state by the clocks' phase, so no outcome can be stated or tested.
      - serious
      - The interface gives a window in port terms, from the ``CTRL`` write's address phase to the third ``core_clk`` edge after the write completes, in which the beat may or may not survive the start.
-     - Bench run ``stray_start``: a stray return at the last core edge before the window is cleared by the start, and one at the third core edge after the write completes is kept, each at five phases of the two clocks.
+     - Part ``stray_start`` of bench run ``stray``: a stray return at the last core edge before the window is cleared by the start, and one at the third core edge after the write completes is kept, each at five phases of the two clocks.
    * - E4
      - "LEF and pin order identical to release 1.1" checked by a plain comparison. Every view begins with its version and commit, so the files always differ.
      - minor
@@ -151,4 +151,4 @@ The bench runs named below are those of the patched testbench (``eco/bench.patch
      - A locked ``signoff/gemm_engine_eco.limits.toml`` that repeats the engine's limits.
      - ``signoff run signoff/gemm_engine_eco.toml --only lock,design`` in CI (``make eco-function``).
 
-The same pass found these cases sound, and the patched bench runs them: a return one cycle after its request is kept and a stray return at the edge that accepts a request is flagged (``stray_walk``), a stray return during a walk, once every return is in, is flagged (``stray_walk``), and nothing is flagged during a core reset (``stray_reset``).
+The same pass found these cases sound, and the patched bench's ``stray`` run plays them, in the parts named: a return one cycle after its request is kept and a stray return at the edge that accepts a request is flagged (``stray_walk``), a stray return during a walk, once every return is in, is flagged (``stray_walk``), and nothing is flagged during a core reset (``stray_reset``).

@@ -14,7 +14,8 @@ File               Contents
 ``rtl.patch``      the RTL change: the flag in ``operand_port``, one more bit in the bridge's held word and
                    snapshot, the ``STATUS`` register in ``ahb_regs``, the new ``ID``
 ``bench.patch``    the engine testbench of release 1.2: the new ``ID``, ``STATUS`` bit 7 checked in every run,
-                   and the runs for stray returns
+                   a run of five parts on stray returns, and the two latency runs as one, which
+                   keeps the bench to sign-off's twelve runs
 ``err_return.tcl`` the layout change on release 1.1's routed engine
 ``eco.mk``         the make targets below
 =================  ==========================================================================================

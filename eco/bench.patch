@@ -1,7 +1,7 @@
 diff --git a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -9,7 +9,7 @@ Each stream port has a model in a file of its own:
+@@ -9,7 +9,7 @@
  File                   Contents
  =====================  ==============================================================================
  ``gemm_tb_pkg.sv``     the loaded case, lookups into it, the skewed list, and the error count
@@ -10,7 +10,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  ``gemm_tb_west.sv``    west source, which plays the walk streams one after another, with optional bubbles
  ``gemm_tb_asg.sv``     assignment source, and a word with ``LAST`` set that must never be taken
  ``gemm_tb_south.sv``   south checker against the model's beats of the current walk
-@@ -41,6 +41,7 @@ While ``core_rst_n`` is low, the five outputs that the specification names must
+@@ -41,6 +41,7 @@
  After a core reset, ``west_act_ready`` stays low for the first three core edges.
  
  Each job ends with a ``STATUS`` poll that requires ``BUSY`` until ``DONE``, and then the full ``STATUS`` word.
@@ -18,7 +18,24 @@ diff --git a/tb/README.rst b/tb/README.rst
  ``DONE`` may not be seen before the walk's last south beat, and must be seen within 44 fabric cycles of it (40 for the snapshot, the rest for the poll).
  Every AHB transfer is checked for its wait states and for the two-cycle form of ``ERROR``.
  A run fails when a vector file is missing or shorter than ``cfg.hex`` says, and a watchdog ends it after 60 us of simulated time (120 us in ``errors``).
-@@ -93,7 +94,7 @@ The design-review column names the findings of ``doc/design_review.rst`` that a
+@@ -75,13 +76,9 @@
+      - ``+test=random +seed=7``
+      - the same with other random choices
+      - R1
+-   * - ``latency_min``
+-     - ``+test=latency_min``
+-     - mixed case at a fixed latency of 8, with build and walk in one start
+-     -
+-   * - ``latency_max``
+-     - ``+test=latency_max``
+-     - mixed case at a fixed latency of 40
++   * - ``latency``
++     - ``+test=latency``
++     - parts ``latency_min`` and ``latency_max`` (below)
+      - R7
+    * - ``core_reset``
+      - ``+test=core_reset``
+@@ -93,7 +90,7 @@
       - R2, R3, S3
     * - ``reset_outstanding``
       - ``+test=reset_outstanding``
@@ -27,54 +44,87 @@ diff --git a/tb/README.rst b/tb/README.rst
       - R6, R7
     * - ``errors``
       - ``+test=errors``
-@@ -107,9 +108,30 @@ The design-review column names the findings of ``doc/design_review.rst`` that a
+@@ -107,14 +104,64 @@
       - ``+test=small``
       - build with one out-of-order word (``ERR_ORDER``) and both walks with one west beat in the engine at a time, so that every beat after a block's first is checked for exactly three cycles
       -
-+   * - ``stray_idle``
-+     - ``+test=stray_idle``
-+     - ``ID``, a stray return while idle that ``STATUS`` shows as ``ERR_RETURN`` alone within 40 fabric cycles, three more in a row with no job started, then a build and row walk whose start clears the flag
-+     -
-+   * - ``stray_walk``
-+     - ``+test=stray_walk``
-+     - mixed case with the row walk held in its third block by ``op_req_ready`` until every return is in, then a stray return, and a column walk whose start clears the flag, with a stray return at the very edge that accepts a request and that request's return one cycle later, both walks exact
-+     -
-+   * - ``stray_reset``
-+     - ``+test=stray_reset``
-+     - the flag cleared by a core reset, stray returns at every core edge of a core reset and at the first or second core edge after its release that leave it clear, and one at the third or fourth edge that sets it
-+     -
-+   * - ``stray_start``
-+     - ``+test=stray_start``
-+     - starts with neither job and starts while busy refused with the flag kept, an accepted start that clears it though the ``STATUS`` read right after it still shows it, and builds with a stray return at the last core edge before the ``CTRL`` write's address phase (cleared) or at the third core edge after the write completes (kept), at five phases of the two clocks
-+     -
-+   * - ``stray_fabric_reset``
-+     - ``+test=stray_fabric_reset``
-+     - fabric reset alone with the flag set, and with a stray return inside it, where the first ``STATUS`` read after the reset is blank and ``ERR_RETURN`` is back with the rest of ``STATUS`` within 40 fabric cycles
-+     -
++   * - ``stray``
++     - ``+test=stray``
++     - parts ``stray_idle``, ``stray_walk``, ``stray_reset``, ``stray_start`` and ``stray_fabric_reset`` (below), on stray operand returns
++     - E1, E2, E3
  
--All twelve runs take about 11 s together in Verilator, 5 s of it in ``errors``.
+ All twelve runs take about 11 s together in Verilator, 5 s of it in ``errors``.
 -They also pass on the synthesized netlist (with the tiles as RTL) in the four-state simulator, from unknown and from random register states.
-+All seventeen runs take about 11 s together in Verilator, 5 s of it in ``errors``.
-+The twelve runs of release 1.1 also passed on its synthesized netlist (with the tiles as RTL) in the four-state simulator, from unknown and from random register states.
-+The five stray runs have been run on the RTL only.
++Release 1.1's runs, in which ``latency_min`` and ``latency_max`` were two runs, also passed on its synthesized netlist (with the tiles as RTL) in the four-state simulator, from unknown and from random register states.
++The ``latency`` and ``stray`` runs have been run on the RTL only.
  The two workload runs print 98.35% on the current RTL.
  
  The vector cases put at most 16 blocks on one expert, so the ``errors`` run adds a list of 256 words in which experts 63, 45 and 0 take 160, 40 and 33 words, in random arrival order.
-@@ -123,4 +145,10 @@ The exact three-cycle rule is therefore checked in the ``small`` and ``random``
+ The bench computes the slots and both walks' addresses itself, gives every operand beat the value +0.0, and sends finite activations, so every expected sum is +0.0.
+ 
++Parts
++-----
++
++Sign-off takes at most twelve runs, so the ``latency`` and ``stray`` runs each play several parts one after another.
++Between two parts the bench makes the checks of a run's end, takes both resets low and sets its own settings back to their start, and the next part releases the resets as at power-on.
++Each part therefore starts from the state it would have as a run of its own, and only the random choices and the phase of the two clocks differ.
++A part can also be run alone, with its name as the test (``+test=stray_walk``).
++
++.. list-table::
++   :header-rows: 1
++   :widths: 14 22 54 10
++
++   * - Part
++     - Run
++     - What it checks
++     - Review
++   * - ``latency_min``
++     - ``latency``
++     - mixed case at a fixed latency of 8, with build and walk in one start
++     -
++   * - ``latency_max``
++     - ``latency``
++     - mixed case at a fixed latency of 40
++     - R7
++   * - ``stray_idle``
++     - ``stray``
++     - ``ID``, a stray return while idle that ``STATUS`` shows as ``ERR_RETURN`` alone within 40 fabric cycles, three more in a row with no job started, then a build and row walk whose start clears the flag
++     -
++   * - ``stray_walk``
++     - ``stray``
++     - mixed case with the row walk held in its third block by ``op_req_ready`` until every return is in, then a stray return, and a column walk whose start clears the flag, with a stray return at the very edge that accepts a request and that request's return one cycle later, both walks exact
++     -
++   * - ``stray_reset``
++     - ``stray``
++     - the flag cleared by a core reset, stray returns at every core edge of a core reset and at the first or second core edge after its release that leave it clear, and one at the third or fourth edge that sets it
++     - E2
++   * - ``stray_start``
++     - ``stray``
++     - starts with neither job and starts while busy refused with the flag kept, an accepted start that clears it though the ``STATUS`` read right after it still shows it, and builds with a stray return at the last core edge before the ``CTRL`` write's address phase (cleared) or at the third core edge after the write completes (kept), at five phases of the two clocks
++     - E3
++   * - ``stray_fabric_reset``
++     - ``stray``
++     - fabric reset alone with the flag set, and with a stray return inside it, where the first ``STATUS`` read after the reset is blank and ``ERR_RETURN`` is back with the rest of ``STATUS`` within 40 fabric cycles
++     - E1
++
+ Notes
+ -----
+ 
+@@ -123,4 +170,10 @@
  
  ``ERR_NO_LIST`` describes the last walk, so the bench expects it to stay set through a build that follows a walk with no list.
  
 +The operand memory sends a stray return at any chosen core edge, numbered by ``core_cycle`` as the models read it at the tick before the edge.
 +It refuses to send one while a return is still due, so every stray return of the bench has no request outstanding.
-+``stray_start`` places each ``CTRL`` write from the two clock periods, so that the first core edge after the write completes falls a chosen time after it.
++The ``stray_start`` part places each ``CTRL`` write from the two clock periods, so that the first core edge after the write completes falls a chosen time after it.
 +Core edges closer than 20 ps to the write's address phase or completion are not used, because the order of two edges that close is a matter of the simulator.
-+Stray returns between the address phase and the third core edge after the write completes may or may not survive the start, so no run sends one there.
++Stray returns between the address phase and the third core edge after the write completes may or may not survive the start, so no part sends one there.
 +
  No run misses at present.
 diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
 --- a/tb/gemm_engine_tb.sv
 +++ b/tb/gemm_engine_tb.sv
-@@ -12,7 +12,7 @@ module gemm_engine_tb;
+@@ -12,7 +12,7 @@
    localparam logic [11:0] REG_COL_LO = 12'h018;
    localparam logic [11:0] REG_COL_HI = 12'h01C;
  
@@ -83,7 +133,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
  
    localparam logic [3:0] START = 4'b0001;
    localparam logic [3:0] BUILD = 4'b0010;
-@@ -26,10 +26,13 @@ module gemm_engine_tb;
+@@ -26,10 +26,13 @@
    localparam int ERR_ORDER = 4;
    localparam int ERR_OVERFLOW = 5;
    localparam int ERR_NO_LIST = 6;
@@ -97,7 +147,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
  
    // Clocks and resets
  
-@@ -78,6 +81,19 @@ module gemm_engine_tb;
+@@ -78,6 +81,19 @@
    always @(posedge core_tick) core_cycle <= core_cycle + 1;
    always @(posedge fabric_tick) fabric_cycle <= fabric_cycle + 1;
  
@@ -117,7 +167,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
    // Design
  
    logic         west_act_valid;
-@@ -169,6 +185,8 @@ module gemm_engine_tb;
+@@ -169,6 +185,8 @@
    int rotation_base;
    int rotation_step;
    int spurious = 0;
@@ -126,7 +176,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
    logic west_flush = 1;
    int west_plan_length = 0;
    logic [3:0] west_plan_order;
-@@ -179,6 +197,7 @@ module gemm_engine_tb;
+@@ -179,6 +197,7 @@
    int east_ready_pct;
    int east_block_stall;
  
@@ -134,7 +184,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
    int requests;
    int first_request_cycle;
    int outstanding;
-@@ -213,6 +232,9 @@ module gemm_engine_tb;
+@@ -213,6 +232,9 @@
      .walk_order          (walk_order),
      .walk_rotate         (walk_rotate),
      .spurious            (spurious),
@@ -144,7 +194,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
      .requests            (requests),
      .first_request_cycle (first_request_cycle),
      .outstanding         (outstanding),
-@@ -443,6 +465,7 @@ module gemm_engine_tb;
+@@ -443,6 +465,7 @@
  
    logic list_built;
    logic no_list_seen;
@@ -152,7 +202,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
  
    // Each walk moves the case's columns by its own amount, so that the special weights of the
    // mixed case reach every array column over the runs.
-@@ -462,6 +485,7 @@ module gemm_engine_tb;
+@@ -462,6 +485,7 @@
      ahb_run(2);
      taken = !bus_resp[0];
      status = bus_rdata[1];
@@ -160,7 +210,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
      if (bus_waits[0] != 1)
        fail($sformatf("CTRL write took %0d wait states", bus_waits[0]));
      if (bus_resp[0] != expect_error)
-@@ -497,9 +521,10 @@ module gemm_engine_tb;
+@@ -497,9 +521,10 @@
      want[ERR_ORDER] = list_built && cfg[CFG_ERRORS][0];
      want[ERR_OVERFLOW] = list_built && cfg[CFG_ERRORS][1];
      want[ERR_NO_LIST] = no_list_seen;
@@ -173,7 +223,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
    endtask
  
    // One job from start to DONE, with every check of its end
-@@ -560,6 +585,7 @@ module gemm_engine_tb;
+@@ -560,6 +585,7 @@
      walk_id = 0;
      list_built = 0;
      no_list_seen = 0;
@@ -181,7 +231,25 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
    endtask
  
    task automatic core_reset_off();
-@@ -603,7 +629,7 @@ module gemm_engine_tb;
+@@ -583,8 +609,11 @@
+   endtask
+ 
+   // Both resets act before the first clock edge, the core one with a falling edge of its own.
++  int reset_fall_cycle;
++
+   initial begin
+     checking = 0;
++    reset_fall_cycle = 0;
+     core_rst_n = 1;
+     fabric_rst_n = 0;
+     #(0.1);
+@@ -598,12 +627,12 @@
+ 
+     repeat (4) @(negedge fabric_clk);
+     fabric_rst_n = 1;
+-    while (core_cycle < 80) @(posedge core_clk);
++    hold_core_reset(reset_fall_cycle, 80);
+     core_reset_off();
      since = fabric_cycle;
      wait_core_reset(0, since, 8);
      read_status(status);
@@ -190,15 +258,103 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
        fail($sformatf("STATUS %h after reset", status));
    endtask
  
-@@ -656,6 +682,7 @@ module gemm_engine_tb;
+@@ -619,22 +648,29 @@
+                    east_passed, east_shortest, east_exact));
+   endtask
+ 
++  // Every run ends idle, with the last job's STATUS and its west stream taken
++  task automatic check_end();
++    logic [31:0] status;
++
++    if (errors == 0) begin
++      if (!west_finished)
++        fail($sformatf("west stream not taken in full (%0d beats)", west_sent));
++      expect_read(REG_ID, ENGINE_ID);
++      read_status(status);
++      check_status(status);
++    end
++  endtask
++
+   task automatic finish_run();
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL: %0d errors", errors);
+     $finish;
+   endtask
+ 
+-  // Tests
+-
+-  string test;
+-  int seed;
+-  realtime watchdog;
+-  logic [31:0] status;
++  // Runs of several parts
+ 
+-  initial begin
+-    errors = 0;
+-    error_prints = 0;
++  // Bench settings of a run's start
++  task automatic bench_defaults();
+     latency_min = 8;
+     latency_max = 40;
+     op_ready_pct = 100;
+@@ -644,7 +680,8 @@
+     walk_serial = 0;
+     rotation_base = 0;
+     rotation_step = 8;
+-    spurious = 0;
++    stray_from = -1;
++    stray_to = -1;
+     west_flush = 1;
+     west_plan_length = 0;
+     west_plan_order = '0;
+@@ -656,6 +693,35 @@
      east_block_stall = 0;
      list_built = 0;
      no_list_seen = 0;
 +    return_flag = 0;
++  endtask
++
++  // After the end checks of a part, the next one starts from both resets and the settings of a
++  // run's start, as if alone. Its open_case releases the resets as at power-on.
++  task automatic next_part(string name);
++    check_end();
++    core_reset_on();
++    reset_fall_cycle = core_cycle;
++    @(negedge fabric_clk);
++    fabric_rst_n = 0;
++    bench_defaults();
++    note({"part ", name});
++  endtask
++
++  // Tests
++
++  string test;
++  int seed;
++  realtime watchdog;
++
++  initial begin
++    errors = 0;
++    error_prints = 0;
++    bench_defaults();
++
++    // The operand memory counts the returns that it sends unasked against this over the whole run,
++    // so it is set once.
++    spurious = 0;
  
      $timeformat(-9, 2, " ns", 0);
      if (!$value$plusargs("test=%s", test)) test = "small";
-@@ -675,6 +702,11 @@ module gemm_engine_tb;
+@@ -669,23 +735,37 @@
+       "random": test_random();
+       "latency_min": test_latency(8);
+       "latency_max": test_latency(40);
++      "latency": begin
++        test_latency(8);
++        next_part("latency_max");
++        test_latency(40);
++      end
+       "core_reset": test_core_reset();
+       "fabric_reset": test_fabric_reset();
+       "reset_outstanding": test_reset_outstanding();
        "errors": test_errors();
        "ahb": test_ahb();
        "small": test_small();
@@ -207,10 +363,33 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
 +      "stray_reset": test_stray_reset();
 +      "stray_start": test_stray_start();
 +      "stray_fabric_reset": test_stray_fabric_reset();
++      "stray": begin
++        test_stray_idle();
++        next_part("stray_walk");
++        test_stray_walk();
++        next_part("stray_reset");
++        test_stray_reset();
++        next_part("stray_start");
++        test_stray_start();
++        next_part("stray_fabric_reset");
++        test_stray_fabric_reset();
++      end
        default: fail({"unknown test ", test});
      endcase
  
-@@ -831,7 +863,7 @@ module gemm_engine_tb;
+-    // Every run ends idle, with the last job's STATUS and its west stream taken
+-    if (errors == 0) begin
+-      if (!west_finished)
+-        fail($sformatf("west stream not taken in full (%0d beats)", west_sent));
+-      expect_read(REG_ID, ENGINE_ID);
+-      read_status(status);
+-      check_status(status);
+-    end
++    check_end();
+     finish_run();
+   end
+ 
+@@ -831,7 +911,7 @@
      fall_core = core_cycle;
      wait_core_reset(1, fall_fabric, 6);
      read_status(status);
@@ -219,7 +398,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
        fail($sformatf("STATUS %h during core reset, expected only CORE_RESET", status));
      expect_bases();
      start_job(START | WALK, 1, taken);
-@@ -862,7 +894,7 @@ module gemm_engine_tb;
+@@ -862,7 +942,7 @@
                     first_status, taken ? "taken" : "refused", next_status));
      if (bus_resp[0] || bus_resp[2] || bus_waits[0] != 0 || bus_waits[1] != 1 || bus_waits[2] != 0)
        fail("wrong response timing in the first accesses after a core reset");
@@ -228,7 +407,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
        fail($sformatf("STATUS %h right after a core reset", first_status));
      if (!first_status[CORE_RESET] && !taken)
        fail("start refused although STATUS showed the core out of reset");
-@@ -964,9 +996,12 @@ module gemm_engine_tb;
+@@ -964,9 +1044,12 @@
  
    // Core reset with a full queue of operand requests at 40 cycles of latency
    task automatic test_reset_outstanding();
@@ -241,7 +420,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
      bit taken;
  
      open_case("small");
-@@ -997,9 +1032,23 @@ module gemm_engine_tb;
+@@ -997,9 +1080,23 @@
      rise_fabric = fabric_cycle;
      wait_core_reset(0, rise_fabric, 8);
  
@@ -267,7 +446,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
  
      play_west(2, {2'b00, 1'(ORDER_ROW), 1'(ORDER_COL)});
      run_job(BUILD | WALK | ORDER);
-@@ -1007,6 +1056,154 @@ module gemm_engine_tb;
+@@ -1007,6 +1104,154 @@
      drain_east();
    endtask
  
@@ -422,7 +601,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
    // Register rules of the AHB-Lite port
    task automatic test_ahb();
      logic [31:0] status;
-@@ -1029,7 +1226,7 @@ module gemm_engine_tb;
+@@ -1029,7 +1274,7 @@
      ahb_write(REG_ID, 32'h1234_5678);
      expect_read(REG_ID, ENGINE_ID);
      ahb_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -431,7 +610,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
  
      // Operand bases
      ahb_write(REG_ROW_LO, 32'hA5A5_5A50);
-@@ -1056,7 +1253,7 @@ module gemm_engine_tb;
+@@ -1056,7 +1301,7 @@
      ahb_write(REG_CTRL, {28'd0, BUILD | WALK | ORDER});
      start_job(START, 1, taken);
      start_job(START | ORDER, 1, taken);
@@ -440,7 +619,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
      quiet_check(100);
  
      // A walk with no list
-@@ -1111,7 +1308,7 @@ module gemm_engine_tb;
+@@ -1111,7 +1356,7 @@
      wait_core_reset(1, fall_fabric, 6);
      start_job(START | BUILD, 1, taken);
      read_status(status);
@@ -449,7 +628,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
        fail($sformatf("STATUS %h during core reset, expected only CORE_RESET", status));
      expect_bases();
      expect_read(REG_CTRL, {28'd0, BUILD | WALK}, 32'hE);
-@@ -1120,7 +1317,7 @@ module gemm_engine_tb;
+@@ -1120,7 +1365,7 @@
      rise_fabric = fabric_cycle;
      wait_core_reset(0, rise_fabric, 8);
      read_status(status);
@@ -458,7 +637,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
        fail($sformatf("STATUS %h after a core reset that overtook a start", status));
      quiet_check(300);
  
-@@ -1133,4 +1330,223 @@ module gemm_engine_tb;
+@@ -1133,4 +1378,223 @@
      drain_east();
    endtask
  
@@ -685,7 +864,7 @@ diff --git a/tb/gemm_engine_tb.sv b/tb/gemm_engine_tb.sv
 diff --git a/tb/gemm_tb_opmem.sv b/tb/gemm_tb_opmem.sv
 --- a/tb/gemm_tb_opmem.sv
 +++ b/tb/gemm_tb_opmem.sv
-@@ -23,7 +23,10 @@ module gemm_tb_opmem
+@@ -23,7 +23,10 @@
    input  int           walk_order,
    input  int           walk_rotate,
    input  int           spurious,
@@ -696,7 +875,7 @@ diff --git a/tb/gemm_tb_opmem.sv b/tb/gemm_tb_opmem.sv
    output int           requests,
    output int           first_request_cycle,
    output int           outstanding,
-@@ -52,6 +55,7 @@ module gemm_tb_opmem
+@@ -52,6 +55,7 @@
      op_req_ready = 0;
      op_rsp_valid = 0;
      op_rsp_data = '0;
@@ -704,7 +883,7 @@ diff --git a/tb/gemm_tb_opmem.sv b/tb/gemm_tb_opmem.sv
      requests = 0;
      first_request_cycle = -1;
      outstanding = 0;
-@@ -141,8 +145,18 @@ module gemm_tb_opmem
+@@ -141,8 +145,18 @@
        op_rsp_data <= pending[0].data;
        void'(pending.pop_front());
      end

@@ -149,9 +149,11 @@ eco-handoff-check: $(ECO_STAMPS)/views.done $(ENGINE_STAMPS)/views.done
 	$(MAKE) --no-print-directory -k check-models check-clock-latency CHECKS_OUT=$(ECO_CHECKS_OUT) \
 		$(call checks_view_inputs,$(TILE_VIEWS),$(ECO_VIEWS))
 
-# The patched testbench's runs in the simulator that sign-off uses, each a few seconds long
-ECO_BENCH_NEW_RUNS := stray_idle stray_walk stray_reset stray_start stray_fabric_reset
+# The patched testbench's runs in the simulator that sign-off uses, each a few seconds long, as the
+# ECO's design lists them. The latency run plays latency_min and latency_max in one simulation.
+ECO_BENCH_NEW_RUNS := latency stray
 $(foreach run,$(ECO_BENCH_NEW_RUNS),$(eval BENCH_ARGS_$(run) := +test=$(run)))
+ECO_BENCH_RUNS = $(filter-out latency_min latency_max,$(BENCH_RUNS)) $(ECO_BENCH_NEW_RUNS)
 ECO_BENCH_FILES = $(shell $(PYTHON) -c \
 	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
 
@@ -159,7 +161,7 @@ ECO_BENCH_FILES = $(shell $(PYTHON) -c \
 eco-bench: $(ECO_STAMPS)/sources.done
 	$(MAKE) --no-print-directory bench-verilator BENCH_DIR=build/eco/bench \
 		"BENCH_RTL=$(patsubst $(PROJECT_ROOT)/%,%,$(ECO_RTL_ALL))" "BENCH_TB=$(ECO_BENCH_FILES)" \
-		"BENCH_RUNS=$(BENCH_RUNS) $(ECO_BENCH_NEW_RUNS)"
+		"BENCH_RUNS=$(ECO_BENCH_RUNS)"
 
 # Sign-off's lock, design and testbench groups on the ECO's configuration, for CI
 .PHONY: eco-function
