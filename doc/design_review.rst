@@ -114,7 +114,7 @@ Release 1.2 change
 
 Release 1.2 adds ``STATUS.ERR_RETURN`` and the new ``ID`` as an ECO on release 1.1's routed engine (``eco/README.rst``).
 A pass over the change hunted failures at limits, errors and mode changes by reading the released interface, RTL and flow, before the change was written.
-The parts named below belong to the ``stray`` run of the patched testbench (``eco/bench.patch``; a part plays alone as ``+test=`` its name), which CI runs in Verilator (``make eco-bench``) and sign-off runs in every group of ``signoff/gemm_engine_eco.toml``.
+The parts named below belong to the ``stray`` run of the patched testbench (``eco/bench.patch``; a part plays alone as ``+test=`` its name), which CI runs through sign-off's testbench group (``make eco-function``) and sign-off runs in every group of ``signoff/gemm_engine_eco.toml``.
 
 .. list-table::
    :header-rows: 1

@@ -8,17 +8,19 @@ The RTL, testbench and scripts in the rest of the repository are release 1.1's a
 Files
 -----
 
-=================  ==========================================================================================
-File               Contents
-=================  ==========================================================================================
-``rtl.patch``      the RTL change: the flag in ``operand_port``, one more bit in the bridge's held word and
-                   snapshot, the ``STATUS`` register in ``ahb_regs``, the new ``ID``
-``bench.patch``    the engine testbench of release 1.2: the new ``ID``, ``STATUS`` bit 7 checked in every run,
-                   a run of five parts on stray returns, and the two latency runs as one, which
-                   keeps the bench to sign-off's twelve runs
-``err_return.tcl`` the layout change on release 1.1's routed engine
-``eco.mk``         the make targets below
-=================  ==========================================================================================
+===================  ==========================================================================================
+File                 Contents
+===================  ==========================================================================================
+``rtl.patch``        the RTL change: the flag in ``operand_port``, one more bit in the bridge's held word and
+                     snapshot, the ``STATUS`` register in ``ahb_regs``, the new ``ID``
+``bench.patch``      the engine testbench of release 1.2: the new ``ID``, ``STATUS`` bit 7 checked in every run,
+                     a run of five parts on stray returns, and the two latency runs as one, which
+                     keeps the bench to sign-off's twelve runs
+``err_return.tcl``   the layout change on release 1.1's routed engine
+``eco.mk``           the make targets below
+``net_changes.py``   the nets whose routing differs between the start and the changed DEF, and those
+                     among them that the script did not open for routing
+===================  ==========================================================================================
 
 Make applies both patches to a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src``, and the ECO's sign-off configuration (``signoff/gemm_engine_eco.toml``, design ``designs/gemm_engine_eco.json``) reads the copy.
 The reference model has no ``STATUS`` register, so it needs no patch.
@@ -46,7 +48,8 @@ Target                 Result
 ``eco-views``          release 1.2's hand-off views, in ``build/eco/views``
 ``eco-checks``         the project's own checks on the changed engine
 ``eco-handoff-check``  the view checks, and the LEF and pin order against 1.1's
-``eco-bench``          the patched testbench's short runs (CI)
+``eco-bench``          the patched testbench's twelve runs in Verilator, by hand
+``eco-function``       sign-off's lock, design and testbench groups on the ECO's configuration (CI)
 =====================  ============================================================
 
 ``make signoff`` runs all of them after release 1.1's own sign-off, and sign-off itself on ``signoff/gemm_engine_eco.toml``.
