@@ -56,7 +56,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  All twelve runs take about 11 s together in Verilator, 5 s of it in ``errors``.
 -They also pass on the synthesized netlist (with the tiles as RTL) in the four-state simulator, from unknown and from random register states.
 +Release 1.1's runs, in which ``latency_min`` and ``latency_max`` were two runs, also passed on its synthesized netlist (with the tiles as RTL) in the four-state simulator, from unknown and from random register states.
-+The ``latency`` and ``stray`` runs have been run on the RTL only.
++The ``latency`` and ``stray`` runs have not been run in the four-state simulator; sign-off's gate-level group runs all twelve runs on the synthesized and the final netlist, from random states and from all ones.
  The two workload runs print 98.35% on the current RTL.
  
  The vector cases put at most 16 blocks on one expert, so the ``errors`` run adds a list of 256 words in which experts 63, 45 and 0 take 160, 40 and 33 words, in random arrival order.
