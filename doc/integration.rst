@@ -162,7 +162,7 @@ Clocks
 
 Both clocks are propagated inside the engine, and the views count their arcs from the clock pins.
 The figures below are from the flat latency check (``scripts/clock_latency.tcl``), which reads the routed engine and its 16 routed tiles as one netlist with their SPEF and takes each register's arrival midway between its early and late arrival.
-They come from release 1.1's run (``runs/2026-12-21_release_1.1.rst``, target ``check-clock-latency`` of ``make handoff``), and the ``core_clk`` counts include the clock pins of the two SRAMs.
+They come from release 1.2's run (``runs/2026-12-22_release_1.2.rst``, target ``check-clock-latency`` of ``make eco-handoff-check``) on the engine as changed by the ECO, with release 1.1's in brackets where they differ, and the ``core_clk`` counts include the clock pins of the two SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -176,24 +176,24 @@ They come from release 1.1's run (``runs/2026-12-21_release_1.1.rst``, target ``
      - Skew SS
    * - ``core_clk``, every register
      - north, M5
-     - 34,754
+     - 34,756 (34,754)
      - 350.0 / 369.5 / 385.1
      - 208.4 / 223.7 / 237.5
      - 35.1 ps
    * - ``core_clk``, the engine's own registers
      -
-     - 5,698
+     - 5,700 (5,698)
      - 350.0 / 361.5 / 371.7
      - 208.4 / 218.1 / 228.2
      - 21.7 ps
    * - ``fabric_clk``
      - north, M5
-     - 219
-     - 100.7 / 101.7 / 102.7
-     - 56.1 / 57.8 / 59.6
-     - 2.0 ps
+     - 221 (219)
+     - 100.8 / 101.9 / 103.7 (100.7 / 101.7 / 102.7)
+     - 56.1 / 57.9 / 60.3 (56.1 / 57.8 / 59.6)
+     - 3.0 ps (2.0)
 
-The skew at FF is 29.1 ps for ``core_clk`` and 3.5 ps for ``fabric_clk``.
+The skew at FF is 29.1 ps for ``core_clk`` and 4.2 ps for ``fabric_clk`` (3.5 ps in release 1.1).
 The 16 tile clock pins lie within 13.8 ps of each other at SS and 18.2 ps at FF (9.2 and 11.8 ps in release 1.0), within the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
 The limits are 595 ps of insertion delay at SS and 100 ps of skew, measured flat from the pin to every register.
 
@@ -202,7 +202,7 @@ Inside, one balanced tree reaches the 16 tile clock pins on one level, and leaf 
 Because abutted engines exchange the west and east streams register to register, any skew that the chip leaves between two neighbours' ``core_clk`` pins comes straight off the margins of those paths, and the chip must time each abutted pair with the views.
 
 ``fabric_clk`` has a small tree of its own in the north-east corner, fed from its pin at 268.332 um.
-It reaches the 213 flops of the AHB slave and the fabric end of the crossing bridge, and the six flops of the two synchronizers into the fabric domain.
+It reaches the 215 flops of the AHB slave and the fabric end of the crossing bridge (213 in release 1.1), and the six flops of the two synchronizers into the fabric domain.
 The two clocks are asynchronous and meet only in the crossings listed under Timing exceptions.
 
 Port budgets
@@ -210,7 +210,7 @@ Port budgets
 
 Each budget is the share of the period that the chip may use outside the engine.
 It counts from the mean clock arrival at the engine's own registers, as the SDC's ``at_mean_arrival`` sets it (the register nearest that mean is the reference pin).
-That mean is 361.5 ps at SS and 218.1 ps at FF for ``core_clk``, and 101.7 ps and 57.8 ps for ``fabric_clk`` (``check-clock-latency``, release 1.1's run).
+That mean is 361.5 ps at SS and 218.1 ps at FF for ``core_clk``, and 101.9 ps and 57.9 ps for ``fabric_clk`` (``check-clock-latency``, release 1.2's run; 101.7 and 57.8 ps in release 1.1).
 Sign-off, which times the tiles by their views, read 364.3 ps for ``core_clk`` at SS on the same layout.
 For example, at SS a ``west_act_data`` bit must be settled at its pin 361.5 + 500 = 861.5 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 361.5 ps after it.
 An output with a budget of 500 ps leaves the engine by 361.5 + 1250 - 500 = 1,111.5 ps after the edge at the pin, less the 38 ps of setup uncertainty.
@@ -274,7 +274,8 @@ Timing at hand-off
 ------------------
 
 The engine closes at both corners in both modes, with the SRAM paths as estimates.
-The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``), both from release 1.1's run.
+The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``), both from release 1.2's run (``runs/2026-12-22_release_1.2.rst``) on the engine as changed by the ECO.
+Release 1.1's figures differ only where the brackets give them.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +286,7 @@ The sign-off figures time the tiles by their views, and the flat figures time th
      - func, FF
      - shift, FF
    * - sign-off, setup
-     - +140.8
+     - +140.6 (+140.8)
      - +251.7
      - +1,133.3
    * - sign-off, hold
@@ -297,9 +298,9 @@ The sign-off figures time the tiles by their views, and the flat figures time th
      - +243.2 / +2.2
      - +1,132.3 / +2.2
    * - flat, ``fabric_clk`` setup / hold
-     - +367.0 / +27.0
-     - +631.7 / +6.7
-     - +1,163.9 / +6.7
+     - +302.8 / +29.8 (+367.0 / +27.0)
+     - +601.6 / +8.5 (+631.7 / +6.7)
+     - +1,157.9 / +8.5 (+1,163.9 / +6.7)
    * - flat, tile to tile hold
      -
      - +19.5
@@ -308,6 +309,7 @@ The sign-off figures time the tiles by their views, and the flat figures time th
 Flat setup at SS is lower than sign-off's because it sees the paths inside the tiles, whose own worst setup slack is +62.8 ps in the tile's sign-off.
 Hold at FF keeps 2 to 3 ps in hand by design: the layout flow repairs to 5 ps in the tile and 3 ps in the engine, and the flat reading of a tile's hold is about 1 ps worse than the tile's own (``runs/2026-12-21_release_1.1.rst``).
 In shift, the worst setup of each clock is set by the 1,250 ps bounds on the crossings, not by the 10 ns shift period.
+The ECO cost the flat ``fabric_clk`` figures at SS in two places: in ``func`` the worst path still runs from ``ahb_hsize[1]`` into the ``HRDATA`` register, but now ends at bit 1 through the OR gate that patches the new ``ID`` into that bit's input (``eco_err_return_29``), with 64.2 ps less slack than release 1.1's worst, which ended at bit 2; in ``shift`` the worst is the 1,250 ps bound from the core's reset synchronizer into the fabric, whose net now also drives one of the flag's inverters, 12.7 ps less.
 
 Resets
 ------
@@ -466,6 +468,7 @@ The specification's Power section gives the figures of the other bump models tha
      - 0.33%, 2.30 mV
 
 Figures without a run named are from release 1.1's run (``runs/2026-12-21_release_1.1.rst``).
+Release 1.2's run read the same drop, 1.93% and 1.73%, and 123.1 mW for the engine (123.07 against 123.06 mW; ``runs/2026-12-22_release_1.2.rst``).
 The two limits share the chip's 3% static drop, so that run leaves 2.21% on VDD and 2.06% on VSS in all.
 The drop is static, at TT, with ideal supplies at the feed points, and with the sustained row walk as activity.
 The grids of neighbouring engines, which join this one at its edges, are not in the model, and a chip whose bump grid is aligned to every engine's origin would see the lower figures of the aligned row.

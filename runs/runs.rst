@@ -301,8 +301,19 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,734 (96,037)
      - ``2026-12-21_release_1.1.rst``
+   * - engine (ECO)
+     - f545c79
+     - release 1.2: ECO on release 1.1's routed engine, sign-off under the release bars; 34 cells added, 0 moved, 102 nets rerouted
+     - +140.6
+     - 0
+     - +3.1
+     - 0
+     - clean
+     - 3,738 (96,037)
+     - ``2026-12-22_release_1.2.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.
 At commit fdd0e0b, with the script tests added and release 1.1's run sharing the machine, it passed in 1,057 s: model tests 29 s, script tests 2 s, unit benches 224 s, two-engine test 55 s, function groups 620 s, tile through placement 32 s, equivalence 8 s, and early runs 81 s.
 At commit dc1360f, release 1.1's, with its release run sharing the machine, it passed in 856 s: model tests 21 s, script tests 1 s, unit benches 146 s, two-engine test 34 s, function groups 546 s, tile through placement 27 s, equivalence 6 s, and early runs 72 s.
+At commit f545c79, release 1.2's, on another machine, with the ECO's function groups added and its release run sharing the machine, it passed in 971 s: model tests 20 s, script tests 2 s, unit benches 172 s, two-engine test 34 s, function groups 561 s, the ECO's function groups 57 s, tile through placement 29 s, equivalence 8 s, and early runs 81 s.
