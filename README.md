@@ -11,13 +11,14 @@ The engine is a hard macro of 16 identical hardened tiles, its own control and t
 Release 1.2 is commit f545c79.
 It adds `STATUS.ERR_RETURN`, a sticky flag for an operand return that reaches the engine with no request outstanding, and moves `ID` to 0x45524702 (`doc/interface.rst`, Stray operand returns).
 The change was taken as an ECO on release 1.1's routed engine, the way a block takes a late change after hand-off: `rtl/`, the testbenches and the layout scripts are release 1.1's and stay as they are, and the change is a patch of the RTL and of the testbench and a script on the routed database, all in `eco/` (`eco/README.rst`).
-The ECO added 34 logic cells, four of them registers, moved and removed no start cell but the fill under the new cells, and routed 102 nets again, with the outline, pins and clock tree unchanged but for the four new clock sinks.
+The ECO added 34 logic cells, four of them registers, moved and removed no start cell but the fill under the new cells, and routed 102 nets again (88 that its script opened and 14 whose wires the router moved beside them), with the outline, pins and clock tree unchanged but for the four new clock sinks.
 
 One `make signoff handoff RELEASE=1` from a clean clone of that commit rebuilt release 1.1's tile and engine from RTL to GDS, applied the ECO, ended SIGNOFF PASS at `gemm_tile`, `gemm_engine` and `gemm_engine_eco` under the release bars, passed every one of the project's own checks on both engines, and built and checked the hand-off views of both releases (`runs/2026-12-22_release_1.2.rst`).
 The commits after it change only documents, run records and `eco/net_changes.py`, which counted the rerouted nets for the run record and which no make target runs.
 
 Release 1.1 is commit dc1360f (`runs/2026-12-21_release_1.1.rst`), which recovered the area and power that hold repair took in release 1.0. Release 1.0 is commit 6ec663e (`runs/2026-12-21_release_1.0.rst`).
-`make signoff` at release 1.2 rebuilds release 1.1's databases on the way, in `build/gemm_engine`, and its views go to `build/gemm_engine/views`.
+To rebuild release 1.2, run that command in a clean clone of f545c79 with an empty build folder: it took 2 hours on 8 threads, and puts release 1.2's views in `build/eco/views`.
+On the way it rebuilds release 1.1's databases in `build/gemm_engine`, with release 1.1's views in `build/gemm_engine/views`.
 To rebuild release 1.1 or 1.0 on its own, check out its commit in a clean clone and run the same command with an empty build folder; at 1.0 the command runs the view and clock-latency checks twice.
 
 ## Targets and results
@@ -73,7 +74,7 @@ What is open or weaker than planned:
 
 - Release 1.2 changes the scan chains: the flag and the held word's new bit sit in chains 6 and 7, each right after the register it is loaded like, so chain 6 now arrives at `scan_out[6]` true and chain 7 inverted, the other way round from release 1.1, and chains 6, 7 and 8 are one, one and two registers longer. Scan patterns of release 1.1 do not fit release 1.2 (`doc/integration.rst`, Scan).
 - The ECO took 64.2 ps off the flat `fabric_clk` setup slack in `func` (367.0 to 302.8 ps): the worst path, from `ahb_hsize[1]`, now ends through the OR gate that patches the new `ID` into `HRDATA` bit 1. In `shift` it took 12.7 ps (1,082.0 to 1,069.3 ps) off the bound from the core's reset synchronizer into the fabric, whose net now also drives one of the flag's inverters, which also cost `op_req_valid` 12.3 ps of output setup in sign-off (+190.4 to +178.1 ps). Every one of these keeps over 170 ps.
-- The `latency` and `stray` runs of release 1.2's testbench each play several parts, one after another with both resets between them, because sign-off takes at most twelve runs; a part can be run alone (`tb/README.rst` as patched). Sign-off's gate-level simulation runs them on the ECO's synthesized netlist, but the project's four-state runs from unknown and random register states were made on release 1.1's netlist only.
+- The `latency` and `stray` runs of release 1.2's testbench each play several parts, one after another with both resets between them, because sign-off takes at most twelve runs; a part can be run alone (`tb/README.rst` as patched). Sign-off's gate-level group runs them on the ECO's synthesized and final netlists, from three random register states and from all ones; they were not run in the four-state simulator, in which release 1.1's runs had also passed on its netlist from unknown register states.
 - A stray return between the `CTRL` write's address phase and the third `core_clk` edge after it completes may or may not show in `ERR_RETURN` (review finding E3); the testbench sends none there.
 - The layout picture is release 1.1's: the ECO's 34 cells do not show at its scale.
 - The design is much smaller than the first estimate of 465,000 cells, because the PE came out at about half the estimated size, even at the largest allowed PE_COLS. The plan was corrected from the first synthesis, and nothing was added to reach the estimate (`doc/spec.rst`, Levels).
