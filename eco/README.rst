@@ -18,6 +18,7 @@ File                 Contents
                      keeps the bench to sign-off's twelve runs
 ``err_return.tcl``   the layout change on release 1.1's routed engine
 ``eco.mk``           the make targets below
+``picture.tcl``      the picture below, of the ECO's cells in the changed engine
 ``net_changes.py``   the nets whose routing differs between the start and the changed DEF, and those
                      among them that the script did not open for routing
 ===================  ==========================================================================================
@@ -35,6 +36,12 @@ The flag's own logic is built from the operand port's registers, the job sequenc
 Each new cell is placed in the free site nearest to the start cells it connects to, and only the fill cells under it are removed.
 The router then routes only the nets whose pins changed, the script extracts and times both corners, fills the gaps and writes the result as the flow variant ``eco``, from which the flow's own final stage writes the DEF, netlist, SPEF and GDS.
 
+.. image:: ../doc/images/gemm_engine_eco.png
+   :alt: The north strip of the changed engine, from 136 to 262 um across and 314 um up to the top edge, with the ECO's 34 cells highlighted among the engine's own cells; wires and fill are hidden
+
+The picture shows the part of the changed engine that holds the ECO's 34 logic cells, highlighted, with the wires and fill hidden: the flag and its logic at the left (x = 140 to 143 um), the held word's and the snapshot's new bits and the ``STATUS`` register along the top edge (x = 163 to 184 um), and the gates that patch ``ID`` and ``STATUS`` bit 7 into the ``HRDATA`` register's inputs further right (up to x = 246 um).
+``make eco-picture`` draws it from the changed DEF (``picture.tcl``); the committed one is from release 1.2's run.
+
 Targets
 -------
 
@@ -50,6 +57,7 @@ Target                 Result
 ``eco-handoff-check``  the view checks, and the LEF and pin order against 1.1's
 ``eco-bench``          the patched testbench's twelve runs in Verilator, by hand
 ``eco-function``       sign-off's lock, design and testbench groups on the ECO's configuration (CI)
+``eco-picture``        the picture of the ECO's cells, into ``doc/images/gemm_engine_eco.png``
 =====================  ============================================================
 
 ``make signoff`` runs all of them after release 1.1's own sign-off, and sign-off itself on ``signoff/gemm_engine_eco.toml``.

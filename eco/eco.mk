@@ -169,3 +169,11 @@ eco-function: $(ECO_STAMPS)/sources.done
 	mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/gemm_engine_eco.toml -j $(THREADS) --only lock,design,bench \
 		--out $(SIGNOFF_OUT)/gemm_engine_eco
+
+# Picture of the ECO's cells, highlighted in the changed engine, for eco/README.rst
+.PHONY: eco-picture
+eco-picture: $(ECO_STAMPS)/layout.done
+	PICTURE_LEFS="$(ENGINE_SYNTH_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+	PICTURE_PNG=$(ECO_BUILD)/eco.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit $(ECO_DIR)/picture.tcl
+	convert $(ECO_BUILD)/eco.png -resize 1600x -strip -colors 64 PNG8:doc/images/gemm_engine_eco.png

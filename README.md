@@ -76,7 +76,7 @@ What is open or weaker than planned:
 - The ECO took 64.2 ps off the flat `fabric_clk` setup slack in `func` (367.0 to 302.8 ps): the worst path, from `ahb_hsize[1]`, now ends through the OR gate that patches the new `ID` into `HRDATA` bit 1. In `shift` it took 12.7 ps (1,082.0 to 1,069.3 ps) off the bound from the core's reset synchronizer into the fabric, whose net now also drives one of the flag's inverters, which also cost `op_req_valid` 12.3 ps of output setup in sign-off (+190.4 to +178.1 ps). Every one of these keeps over 170 ps.
 - The `latency` and `stray` runs of release 1.2's testbench each play several parts, one after another with both resets between them, because sign-off takes at most twelve runs; a part can be run alone (`tb/README.rst` as patched). Sign-off's gate-level group runs them on the ECO's synthesized and final netlists, from three random register states and from all ones; they were not run in the four-state simulator, in which release 1.1's runs had also passed on its netlist from unknown register states.
 - A stray return between the `CTRL` write's address phase and the third `core_clk` edge after it completes may or may not show in `ERR_RETURN` (review finding E3); the testbench sends none there.
-- The layout picture is release 1.1's: the ECO's 34 cells do not show at its scale.
+- The layout picture above is release 1.1's: the ECO's 34 cells do not show at its scale. `eco/README.rst` shows them highlighted in the changed engine.
 - The design is much smaller than the first estimate of 465,000 cells, because the PE came out at about half the estimated size, even at the largest allowed PE_COLS. The plan was corrected from the first synthesis, and nothing was added to reach the estimate (`doc/spec.rst`, Levels).
 - The four weight slices reach their tile rows through the middle vertical channel instead of over the tiles on M7, as the plan had it. Timing closes with margin, so this was left as the router chose.
 - The SRAM macros have only a typical timing view, so their paths carry a 10% derate and their slack, power and drop are estimates. Each SRAM counts 1.5 mW on top of its Liberty power.
