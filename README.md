@@ -14,7 +14,7 @@ The change was taken as an ECO on release 1.1's routed engine, the way a block t
 The ECO added 34 logic cells, four of them registers, moved and removed no start cell but the fill under the new cells, and routed 102 nets again (88 that its script opened and 14 whose wires the router moved beside them), with the outline, pins and clock tree unchanged but for the four new clock sinks.
 
 One `make signoff handoff RELEASE=1` from a clean clone of that commit rebuilt release 1.1's tile and engine from RTL to GDS, applied the ECO, ended SIGNOFF PASS at `gemm_tile`, `gemm_engine` and `gemm_engine_eco` under the release bars, passed every one of the project's own checks on both engines, and built and checked the hand-off views of both releases (`runs/2026-12-22_release_1.2.rst`).
-The commits after it change only documents, run records, and `eco/net_changes.py` with its test, which counted the rerouted nets for the run record and which no build target runs.
+The commits after it change only documents, run records, `eco/net_changes.py` with its test, which counted the rerouted nets for the run record, and the picture of the ECO's cells with its script and make target (`make eco-picture`); none of them changes what `make signoff` and `make handoff` build or check.
 
 Release 1.1 is commit dc1360f (`runs/2026-12-21_release_1.1.rst`), which recovered the area and power that hold repair took in release 1.0. Release 1.0 is commit 6ec663e (`runs/2026-12-21_release_1.0.rst`).
 To rebuild release 1.2, run that command in a clean clone of f545c79 with an empty build folder: it took 2 hours on 8 threads, and puts release 1.2's views in `build/eco/views`.
