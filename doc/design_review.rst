@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by workin
 A second pass later looked at the configuration handshakes and resets.
 Every finding below has a fix in the plan or the specification and a test or run that shows it.
 The test names are the bench runs in ``tb/README.rst``, the project's checks in ``scripts/`` (run by ``tools/checks.mk``), sign-off's checks, and the benches in ``tests/``.
-CI (``make ci``) runs all twelve bench runs at both levels through sign-off's bench group, and the twelve runs of release 1.2's patched testbench in Verilator.
-The project's checks and sign-off's layout checks run under ``make signoff``, and the two-engine test (``make chain``) and the engine's smoke test (``make -C tests/unit/engine``) run outside CI, by hand.
+CI (``make ci``) runs all twelve bench runs at both levels through sign-off's bench group, the twelve runs of release 1.2's patched testbench through the same group on its configuration, the unit benches with the engine's smoke test (``make unit``), and the two-engine test (``make chain``).
+The project's checks and sign-off's layout checks run under ``make signoff``.
 
 First pass
 ----------
