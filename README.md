@@ -89,6 +89,7 @@ What is open or weaker than planned:
 - Hold margins are small by design: +3.4 ps in the tile, +3.1 ps in the engine and +2.2 ps flat at FF, because the flow read hold within 0.2 ps of sign-off in release 1.0 and flat timing reads a tile's hold about 1 ps worse than the tile alone. There is little room for a chip-level effect that neither check sees.
 - Most of the remaining hold-repair cells sit on the levels' inputs (239 of the tile's 285, 400 of the engine's 543), where the port budgets let an input change at the mean clock arrival.
 - The flow's port buffering leaves `east_act_ready` without a buffer, and the engine flow adds and keeps one after the tree (`flow/common/port_buffers.tcl`).
+- CI took 971 s and 1,137 s in its two runs after release 1.2 was added to it, so it has only 1 to 4 minutes in hand against its 20-minute limit.
 - No timing of two abutted engines has been run. The integration notes ask the chip team to time each abutted pair with the views.
 - The pin-offset check reads the routed DEF and compares the LEF and the pin order with it. The views' commit stamp is that of the build that last changed their inputs.
 
@@ -96,7 +97,7 @@ What is open or weaker than planned:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing, about 16 minutes: the model's tests, the script tests, the unit benches, the two-engine test, sign-off's lock, design, testbench, coverage and mutant groups at both levels, sign-off's lock, design and testbench groups on release 1.2's configuration with the patches applied, the tile through placement with its constraint, macro, supply, floorplan and scan checks, equivalence of the placed tile with the RTL, and sign-off's early run at both levels |
+| `make ci` | the checks of every landing, 16 to 19 minutes (`runs/runs.rst`), against a limit of 20: the model's tests, the script tests, the unit benches, the two-engine test, sign-off's lock, design, testbench, coverage and mutant groups at both levels, sign-off's lock, design and testbench groups on release 1.2's configuration with the patches applied, the tile through placement with its constraint, macro, supply, floorplan and scan checks, equivalence of the placed tile with the RTL, and sign-off's early run at both levels |
 | `make signoff` | release 1.1's tile and engine from RTL to GDS through the post-route ECO stage and the whole sign-off of each, then release 1.2's ECO on that engine and its whole sign-off, and the project's own checks on both engines (`RELEASE=1` applies the release bars) |
 | `make handoff` | the engine's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode, the pin order and a manifest, for release 1.2 in `build/eco/views` and for release 1.1 in `build/gemm_engine/views`, then their checks, and release 1.2's LEF and pin order against release 1.1's |
 | `make unit` | unit benches of the PE, the tile, the wrappers and the engine's control |
