@@ -9,19 +9,17 @@ include flow/gemm_tile/tile.mk
 include flow/gemm_engine/engine.mk
 include tools/checks.mk
 include tools/chain.mk
-include eco/eco.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test script-test cases unit signoff-function signoff-early signoff-early-tile \
-	signoff-early-engine ci-tile-flow ci-equivalence signoff signoff-tile signoff-engine signoff-eco own-checks handoff \
+	signoff-early-engine ci-tile-flow ci-equivalence signoff signoff-tile signoff-engine own-checks handoff \
 	handoff-check
 
 help:
 	@echo "make ci          the checks of every landing"
-	@echo "make signoff     both levels of release 1.1 from RTL to GDS, the release 1.2 ECO on its engine,"
-	@echo "                 then sign-off and the project's own checks (RELEASE=1 for the release bars)"
-	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both"
-	@echo "                 releases, then their checks"
+	@echo "make signoff     both levels from RTL to GDS, then sign-off and the project's own checks"
+	@echo "                 (RELEASE=1 for the release bars)"
+	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order, then their checks"
 
 # Reference model and vectors
 model-test:
@@ -74,7 +72,7 @@ signoff-early-engine: engine-synth-boxed
 		--out $(SIGNOFF_OUT)/gemm_engine.early
 
 # Every step in turn, with its time
-CI_STEPS := model-test script-test unit chain signoff-function eco-function ci-tile-flow ci-equivalence signoff-early
+CI_STEPS := model-test script-test unit chain signoff-function ci-tile-flow ci-equivalence signoff-early
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -96,15 +94,11 @@ signoff-tile: tile-all
 signoff-engine: signoff-tile engine-views
 	$(SIGNOFF) run signoff/gemm_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
 
-# Release 1.2, the ECO on release 1.1's routed engine, after that engine's own sign-off
-signoff-eco: signoff-engine eco-views eco-equiv
-	$(SIGNOFF) run signoff/gemm_engine_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
-
 # Project checks that sign-off does not make: the project's own checks, the tile's floorplan
-# and scan targets, and the engine's pin offsets and channels, on both releases' engines
-project-checks: own-checks tile-check engine-check eco-checks
+# and scan targets, and the engine's pin offsets and channels
+project-checks: own-checks tile-check engine-check
 
-signoff: signoff-eco project-checks
+signoff: signoff-engine project-checks
 
 # The README's layout picture, drawn from the routed engine
 picture:
@@ -112,12 +106,10 @@ picture:
 	convert $(ENGINE_BUILD)/engine.png -resize 480x480 -strip -colors 64 PNG8:doc/images/gemm_engine.png
 
 # The tile's views first, because the engine is built from them, and then the checks of the
-# engine's views on the same build, for release 1.1 and for release 1.2
+# engine's views on the same build
 handoff: tile-views
 	$(MAKE) --no-print-directory engine-views
 	$(MAKE) --no-print-directory handoff-check
-	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory eco-handoff-check
 
 handoff-check:
 	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS) $(ENGINE_VIEW_FILES) --design gemm_engine

@@ -70,14 +70,14 @@
       "+test=workload_col",
       "+test=random +seed=1",
       "+test=random +seed=7",
-      "+test=latency_min",
-      "+test=latency_max",
+      "+test=latency",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_outstanding",
       "+test=errors",
       "+test=ahb",
-      "+test=small"
+      "+test=small",
+      "+test=stray"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,7 +35,8 @@ module ahb_regs
   input  logic                   status_err_order,
   input  logic                   status_err_overflow,
   input  logic                   status_err_no_list,
-  input  logic [COUNT_WIDTH-1:0] status_blocks
+  input  logic [COUNT_WIDTH-1:0] status_blocks,
+  input  logic                   status_err_return
 );
 
   localparam logic [11:0] OFFSET_ID = 12'h000;
@@ -77,6 +78,7 @@ module ahb_regs
   logic                  err_order_q;
   logic                  err_overflow_q;
   logic                  err_no_list_q;
+  logic                  err_return_q;
   logic [COUNT_WIDTH-1:0] blocks_q;
 
   logic                  access;
@@ -194,6 +196,7 @@ module ahb_regs
       err_order_q <= 1'b0;
       err_overflow_q <= 1'b0;
       err_no_list_q <= 1'b0;
+      err_return_q <= 1'b0;
       blocks_q <= '0;
     end else if (start_accept) begin
       busy_q <= 1'b1;
@@ -205,11 +208,12 @@ module ahb_regs
       err_order_q <= status_err_order;
       err_overflow_q <= status_err_overflow;
       err_no_list_q <= status_err_no_list;
+      err_return_q <= status_err_return;
       blocks_q <= status_blocks;
     end
   end
 
-  assign status_word = {15'd0, blocks_q, 1'b0, err_no_list_q, err_overflow_q, err_order_q,
+  assign status_word = {15'd0, blocks_q, err_return_q, err_no_list_q, err_overflow_q, err_order_q,
                         list_valid_q, core_in_reset, done_q, busy};
 
   // Read data, with a write in its data phase already applied

@@ -24,6 +24,7 @@ module cdc_bridge
   output logic                   status_err_overflow,
   output logic                   status_err_no_list,
   output logic [COUNT_WIDTH-1:0] status_blocks,
+  output logic                   status_err_return,
 
   // Core domain
   input  logic                   core_clk,
@@ -40,10 +41,11 @@ module cdc_bridge
   input  logic                   core_err_order,
   input  logic                   core_err_overflow,
   input  logic                   core_err_no_list,
-  input  logic [COUNT_WIDTH-1:0] core_blocks
+  input  logic [COUNT_WIDTH-1:0] core_blocks,
+  input  logic                   core_err_return
 );
 
-  localparam int STATUS_WIDTH = COUNT_WIDTH + 7;
+  localparam int STATUS_WIDTH = COUNT_WIDTH + 8;
 
   // Fabric-side handshake registers
   logic                    start_request_q;
@@ -156,6 +158,7 @@ module cdc_bridge
   assign status_err_overflow = snapshot_q[5];
   assign status_err_no_list = snapshot_q[6];
   assign status_blocks = snapshot_q[7 +: COUNT_WIDTH];
+  assign status_err_return = snapshot_q[7 + COUNT_WIDTH];
 
   // Core side
   assign start_pending = (start_request_core != start_ack_q);
@@ -188,8 +191,8 @@ module cdc_bridge
       status_hold_q <= '0;
     end else if (snapshot_request_core != snapshot_ack_q) begin
       snapshot_ack_q <= !snapshot_ack_q;
-      status_hold_q <= {core_blocks, core_err_no_list, core_err_overflow, core_err_order,
-                        core_list_valid, core_done, core_busy, start_ack_q};
+      status_hold_q <= {core_err_return, core_blocks, core_err_no_list, core_err_overflow,
+                        core_err_order, core_list_valid, core_done, core_busy, start_ack_q};
     end
   end
 

@@ -83,6 +83,6 @@ package engine_pkg;
   localparam int EAST_DEPTH = 3 + CREDIT_RETURN_STAGES;
 
   // Configuration
-  localparam logic [31:0] ENGINE_ID = 32'h4552_4701;
+  localparam logic [31:0] ENGINE_ID = 32'h4552_4702;
 
 endpackage

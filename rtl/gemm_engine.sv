@@ -84,6 +84,7 @@ module gemm_engine
   logic                   status_err_overflow;
   logic                   status_err_no_list;
   logic [COUNT_WIDTH-1:0] status_blocks;
+  logic                   status_err_return;
 
   ahb_regs u_ahb_regs (
     .fabric_clk         (fabric_clk),
@@ -112,7 +113,8 @@ module gemm_engine
     .status_err_order   (status_err_order),
     .status_err_overflow(status_err_overflow),
     .status_err_no_list (status_err_no_list),
-    .status_blocks      (status_blocks)
+    .status_blocks      (status_blocks),
+    .status_err_return  (status_err_return)
   );
 
   logic                  start_pending;
@@ -128,6 +130,7 @@ module gemm_engine
   logic                  err_overflow;
   logic                  err_no_list;
   logic [COUNT_WIDTH-1:0] blocks;
+  logic                   err_return;
 
   cdc_bridge u_cdc_bridge (
     .fabric_clk         (fabric_clk),
@@ -146,6 +149,7 @@ module gemm_engine
     .status_err_overflow(status_err_overflow),
     .status_err_no_list (status_err_no_list),
     .status_blocks      (status_blocks),
+    .status_err_return  (status_err_return),
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .start_pending      (start_pending),
@@ -160,7 +164,8 @@ module gemm_engine
     .core_err_order     (err_order),
     .core_err_overflow  (err_overflow),
     .core_err_no_list   (err_no_list),
-    .core_blocks        (blocks)
+    .core_blocks        (blocks),
+    .core_err_return    (err_return)
   );
 
   // Job sequencing
@@ -327,6 +332,7 @@ module gemm_engine
     .core_clk     (core_clk),
     .rst_n        (core_reset_n),
     .walk_start   (walk_start),
+    .start_take   (start_take),
     .request_valid(request_valid),
     .request_addr (request_addr),
     .request_ready(request_ready),
@@ -339,7 +345,8 @@ module gemm_engine
     .return_valid (return_valid),
     .return_column(return_column),
     .return_bank  (return_bank),
-    .return_data  (return_data)
+    .return_data  (return_data),
+    .err_return   (err_return)
   );
 
   logic [TILE_ROWS*SLICE_WIDTH-1:0] wt_data;

@@ -2,6 +2,7 @@
 // Requests from the walker pass a two-entry skid buffer whose output stage
 // drives the pins, so op_req_ready only steers one register load. Returns are
 // captured every cycle, and a return is kept only with a request outstanding.
+// A return that finds nothing outstanding is dropped and flagged.
 // Each kept return is numbered by its position in the block and its bank.
 module operand_port
   import gemm_pkg::*;
@@ -11,6 +12,7 @@ module operand_port
   input  logic                         rst_n,
 
   input  logic                         walk_start,
+  input  logic                         start_take,
 
   input  logic                         request_valid,
   input  logic [ADDR_WIDTH-1:0]        request_addr,
@@ -27,7 +29,9 @@ module operand_port
   output logic                         return_valid,
   output logic [COLUMN_WIDTH-1:0]      return_column,
   output logic                         return_bank,
-  output logic [BEAT_WIDTH-1:0]        return_data
+  output logic [BEAT_WIDTH-1:0]        return_data,
+
+  output logic                         err_return
 );
 
   // Skid buffer and pin registers
@@ -133,6 +137,21 @@ module operand_port
       end
     end
   end
+
+  // Stray returns
+  // A return that arrives with nothing outstanding is still dropped, but it
+  // sets a flag that stays until the next accepted start or a core reset.
+  logic err_return_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || start_take) begin
+      err_return_q <= 1'b0;
+    end else if (rsp_valid_q && (outstanding_q == 0)) begin
+      err_return_q <= 1'b1;
+    end
+  end
+
+  assign err_return = err_return_q;
 
   assign return_valid = keep;
   assign return_column = column_q;

@@ -47,4 +47,4 @@ files = ["rtl/engine_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/sram_
          "rtl/ahb_regs.sv", "rtl/cdc_bridge.sv", "rtl/job_ctrl.sv", "rtl/gemm_engine.sv",
          "tb/gemm_tb_pkg.sv", "tb/gemm_tb_opmem.sv", "tb/gemm_tb_west.sv", "tb/gemm_tb_asg.sv",
          "tb/gemm_tb_south.sv", "tb/gemm_tb_east.sv", "tb/gemm_engine_tb.sv"]
-plusargs = ["+test=workload_row", "+test=random +seed=1", "+test=latency_max", "+test=core_reset", "+test=small"]
+plusargs = ["+test=workload_row", "+test=random +seed=1", "+test=latency", "+test=core_reset", "+test=small"]

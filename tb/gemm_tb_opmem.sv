@@ -23,7 +23,10 @@ module gemm_tb_opmem
   input  int           walk_order,
   input  int           walk_rotate,
   input  int           spurious,
+  input  int           stray_from,
+  input  int           stray_to,
 
+  output int           strays,
   output int           requests,
   output int           first_request_cycle,
   output int           outstanding,
@@ -52,6 +55,7 @@ module gemm_tb_opmem
     op_req_ready = 0;
     op_rsp_valid = 0;
     op_rsp_data = '0;
+    strays = 0;
     requests = 0;
     first_request_cycle = -1;
     outstanding = 0;
@@ -141,8 +145,18 @@ module gemm_tb_opmem
       op_rsp_data <= pending[0].data;
       void'(pending.pop_front());
     end
+    else if (cycle >= stray_from && cycle <= stray_to) begin
+      if (pending.size() != 0)
+        fail($sformatf("bench: stray return planned at core edge %0d with %0d returns due", cycle, pending.size()));
+      else begin
+        strays++;
+        op_rsp_valid <= 1;
+        op_rsp_data <= {8{16'h7F80}};
+      end
+    end
     else if (spurious != spurious_sent && pending.size() == 0 && outstanding == 0) begin
       spurious_sent++;
+      strays++;
       op_rsp_valid <= 1;
       op_rsp_data <= {8{16'h7F80}};
     end

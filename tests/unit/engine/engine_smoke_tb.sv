@@ -521,7 +521,7 @@ module engine_smoke_tb;
 
     // Registers
     ahb_read(12'h000, value);
-    check(value == 32'h4552_4701, $sformatf("ID %h", value));
+    check(value == 32'h4552_4702, $sformatf("ID %h", value));
     ahb_write(12'h010, BASE_ROW[31:0], 1'b0, 0);
     ahb_write(12'h014, 32'(BASE_ROW[39:32]) | 32'hFFFF_FF00, 1'b0, 0);
     ahb_write(12'h018, BASE_COL[31:0], 1'b0, 0);
@@ -534,7 +534,7 @@ module engine_smoke_tb;
     check(value == 32'd0, "unused offset reads 0");
     ahb_write(12'h000, 32'h1234_5678, 1'b0, 0);
     ahb_read(12'h000, value);
-    check(value == 32'h4552_4701, "ID ignores writes");
+    check(value == 32'h4552_4702, "ID ignores writes");
 
     // Responses that change nothing
     begin

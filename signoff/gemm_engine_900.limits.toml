@@ -1,4 +1,6 @@
-# Erythrite-GEMM engine after its first functional ECO: the engine's limits from the specification, unchanged.
+# Erythrite-GEMM engine, 900 MHz grade: the specification's limits with core_clk at 1.111 ns in
+# functional mode. Port budgets stay in ns because the delays outside the engine are physical and
+# do not scale with its clock. The grade shares the 800 MHz grade's layout and outline.
 
 kind = "block"
 kit = "asap7"
@@ -17,11 +19,16 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram7_256x32 = 1.5 }
 
+# The crossings and the core reset are bounded by one functional core_clk period, so at this
+# grade by 1.111 ns.
+[timing]
+max_delay_ns = 1.111
+
 # Clocks
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.25
+period_ns = 1.111
 uncertainty_ns = [0.008, 0.038]
 
 [[timing.clock]]

@@ -1,35 +1,35 @@
 {
   "top": "gemm_engine",
   "files": [
-    "build/eco/src/rtl/gemm_pkg.sv",
-    "build/eco/src/rtl/engine_pkg.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/sram_256x32.sv",
-    "build/eco/src/rtl/leading_zeros.sv",
-    "build/eco/src/rtl/lza.sv",
-    "build/eco/src/rtl/pe.sv",
-    "build/eco/src/rtl/gemm_tile.sv",
-    "build/eco/src/rtl/asg_intake.sv",
-    "build/eco/src/rtl/csr_builder.sv",
-    "build/eco/src/rtl/block_walker.sv",
-    "build/eco/src/rtl/operand_port.sv",
-    "build/eco/src/rtl/weight_distributor.sv",
-    "build/eco/src/rtl/act_ingress.sv",
-    "build/eco/src/rtl/act_skew.sv",
-    "build/eco/src/rtl/psum_egress.sv",
-    "build/eco/src/rtl/ahb_regs.sv",
-    "build/eco/src/rtl/cdc_bridge.sv",
-    "build/eco/src/rtl/job_ctrl.sv",
-    "build/eco/src/rtl/gemm_engine.sv"
+    "rtl/gemm_pkg.sv",
+    "rtl/engine_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/leading_zeros.sv",
+    "rtl/lza.sv",
+    "rtl/pe.sv",
+    "rtl/gemm_tile.sv",
+    "rtl/asg_intake.sv",
+    "rtl/csr_builder.sv",
+    "rtl/block_walker.sv",
+    "rtl/operand_port.sv",
+    "rtl/weight_distributor.sv",
+    "rtl/act_ingress.sv",
+    "rtl/act_skew.sv",
+    "rtl/psum_egress.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/cdc_bridge.sv",
+    "rtl/job_ctrl.sv",
+    "rtl/gemm_engine.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111,
+      "target_ns": 1.111
     },
     {
       "port": "fabric_clk",
@@ -52,13 +52,13 @@
   "bench": {
     "top": "gemm_engine_tb",
     "files": [
-      "build/eco/src/tb/gemm_tb_pkg.sv",
-      "build/eco/src/tb/gemm_tb_opmem.sv",
-      "build/eco/src/tb/gemm_tb_west.sv",
-      "build/eco/src/tb/gemm_tb_asg.sv",
-      "build/eco/src/tb/gemm_tb_south.sv",
-      "build/eco/src/tb/gemm_tb_east.sv",
-      "build/eco/src/tb/gemm_engine_tb.sv"
+      "tb/gemm_tb_pkg.sv",
+      "tb/gemm_tb_opmem.sv",
+      "tb/gemm_tb_west.sv",
+      "tb/gemm_tb_asg.sv",
+      "tb/gemm_tb_south.sv",
+      "tb/gemm_tb_east.sv",
+      "tb/gemm_engine_tb.sv"
     ],
     "inc": [],
     "data": [
