@@ -18,20 +18,20 @@ BENCH_MODELS := tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_L.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
 # Runs, with the plusargs that design.json lists for each
-BENCH_RUNS := workload_row workload_col random random_b latency_min latency_max \
-	core_reset fabric_reset reset_outstanding errors ahb small
+BENCH_RUNS := workload_row workload_col random random_b latency \
+	core_reset fabric_reset reset_outstanding errors ahb small stray
 BENCH_ARGS_workload_row := +test=workload_row
 BENCH_ARGS_workload_col := +test=workload_col
 BENCH_ARGS_random := +test=random +seed=1
 BENCH_ARGS_random_b := +test=random +seed=7
-BENCH_ARGS_latency_min := +test=latency_min
-BENCH_ARGS_latency_max := +test=latency_max
+BENCH_ARGS_latency := +test=latency
 BENCH_ARGS_core_reset := +test=core_reset
 BENCH_ARGS_fabric_reset := +test=fabric_reset
 BENCH_ARGS_reset_outstanding := +test=reset_outstanding
 BENCH_ARGS_errors := +test=errors
 BENCH_ARGS_ahb := +test=ahb
 BENCH_ARGS_small := +test=small
+BENCH_ARGS_stray := +test=stray
 
 # A run passes when it exits 0, prints no failure and its last line of its own is BENCH PASS.
 bench_verdict = test $$rc -eq 0 && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1) \
