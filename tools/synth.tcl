@@ -11,6 +11,7 @@ array set arg {
     slvt_pattern *_ASAP7_75t_SL
     slvt_share 0.28
     leak_price 0.04
+    aim 1
     signoff_home {}
 }
 foreach word $argv {
@@ -56,7 +57,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -per_port
-set_layout_estimate -figures [list leak_price $arg(leak_price)]
+set_layout_estimate -figures [list leak_price $arg(leak_price) aim $arg(aim)]
 
 # Constraints
 set signoff_home $arg(signoff_home)
