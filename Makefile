@@ -17,8 +17,8 @@ include tools/chain.mk
 
 help:
 	@echo "make ci          the checks of every landing"
-	@echo "make signoff     both levels from RTL to GDS, then sign-off and the project's own checks"
-	@echo "                 (RELEASE=1 for the release bars)"
+	@echo "make signoff     both levels from RTL to GDS, then sign-off of both speed grades and the"
+	@echo "                 project's own checks (RELEASE=1 for the release bars)"
 	@echo "make handoff     the engine's GDS, LEF, Liberty, netlist, SPEF, SDC and pin order, then their checks"
 
 # Reference model and vectors
@@ -51,6 +51,14 @@ signoff-function:
 	$(SIGNOFF) run signoff/gemm_engine.toml -j 7 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_engine; \
 	engine=$$?; wait $$tile; tile=$$?; cat $(SIGNOFF_OUT).gemm_tile.log; \
 	test $$engine -eq 0 -a $$tile -eq 0
+	$(MAKE) --no-print-directory signoff-function-900
+
+# The 900 MHz grade reads the same sources and bench, so its configurations add the lock and
+# their design files (the bench's period among them).
+signoff-function-900:
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/gemm_tile_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_tile_900
+	$(SIGNOFF) run signoff/gemm_engine_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_engine_900
 
 # The tile's flow through detailed placement, then its constraints, placement, supply pins,
 # floorplan and scan chains
@@ -61,11 +69,16 @@ ci-equivalence: tile-equiv-place
 
 # Constraints and taps of each level before routing
 # The engine is synthesized with the tile as a black box, because the tile is not routed here.
-signoff-early: signoff-early-tile signoff-early-engine
+# The placed tile, laid out at 1.111 ns, is judged at both grades.
+signoff-early: signoff-early-tile signoff-early-tile-900 signoff-early-engine
 
 signoff-early-tile: tile-placed
 	$(SIGNOFF) run signoff/gemm_tile.toml -j $(THREADS) --early $(TILE_RESULTS)/3_place.def \
 		--out $(SIGNOFF_OUT)/gemm_tile.early
+
+signoff-early-tile-900: tile-placed
+	$(SIGNOFF) run signoff/gemm_tile_900.toml -j $(THREADS) --early $(TILE_RESULTS)/3_place.def \
+		--out $(SIGNOFF_OUT)/gemm_tile_900.early
 
 signoff-early-engine: engine-synth-boxed
 	$(SIGNOFF) run signoff/gemm_engine.toml -j $(THREADS) --early $(ENGINE_BOXED)/gemm_engine.v \
@@ -82,23 +95,46 @@ ci:
 		echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	done
 
-# Whole sign-off, tile first
+# Whole sign-off of both grades on the one layout of each level, tiles first
+# Each engine configuration reads the tile's run of its own grade, so the tiles' runs come first.
+# The two grades' runs of a level go side by side, on 7 cores each.
 # RELEASE=1 applies the release bars, at which only each level's own testbench counts and
 # nothing may stand open. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 7
 SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release) $(SIGNOFF_FLAGS)
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
+
+# $(call signoff_pair,NAME,NAME): two configurations side by side, the first's log after the second's
+signoff_pair = mkdir -p build; $(call signoff_run,$(1)) > build/signoff.$(1).log 2>&1 & first=$$!; \
+	$(call signoff_run,$(2)); second=$$?; wait $$first; first=$$?; cat build/signoff.$(1).log; \
+	echo "sign-off: $(1) exit $$first, $(2) exit $$second"; test $$first -eq 0 -a $$second -eq 0
+
+.PHONY: signoff-tile signoff-tile-900 signoff-engine signoff-engine-900 signoff-tiles signoff-engines \
+	signoff-function-900 signoff-early-tile-900
 
 signoff-tile: tile-all
-	$(SIGNOFF) run signoff/gemm_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
+	$(call signoff_run,gemm_tile)
+
+signoff-tile-900: tile-all
+	$(call signoff_run,gemm_tile_900)
 
 signoff-engine: signoff-tile engine-views
-	$(SIGNOFF) run signoff/gemm_engine.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS)
+	$(call signoff_run,gemm_engine)
+
+signoff-engine-900: signoff-tile-900 engine-views
+	$(call signoff_run,gemm_engine_900)
+
+signoff-tiles: tile-all
+	$(call signoff_pair,gemm_tile,gemm_tile_900)
+
+signoff-engines: signoff-tiles engine-views
+	$(call signoff_pair,gemm_engine,gemm_engine_900)
 
 # Project checks that sign-off does not make: the project's own checks, the tile's floorplan
 # and scan targets, and the engine's pin offsets and channels
 project-checks: own-checks tile-check engine-check
 
-signoff: signoff-engine project-checks
+signoff: signoff-engines project-checks
 
 # The README's layout picture, drawn from the routed engine
 picture:
@@ -112,8 +148,11 @@ handoff: tile-views
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-check:
-	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS) $(ENGINE_VIEW_FILES) --design gemm_engine
+	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS) $(ENGINE_VIEW_FILES) --design gemm_engine \
+		--grades $(ENGINE_GRADES)
+	$(PYTHON) $(ENGINE_MANIFEST) same $(ENGINE_VIEWS) gemm_engine.lef gemm_engine.pins --design gemm_engine \
+		--reference views/release_1.2
 	$(PYTHON) scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE_LEF) \
 		--pins $(ENGINE_VIEWS)/gemm_engine.pins --lef $(ENGINE_VIEWS)/gemm_engine.lef
-	$(MAKE) --no-print-directory -k check-models check-clock-latency \
-		$(call checks_view_inputs,$(TILE_VIEWS),$(ENGINE_VIEWS))
+	@status=0; $(foreach grade,$(GRADES),$(call checks_at_grade,$(grade),check-models check-clock-latency,\
+		$(call checks_view_inputs,$(TILE_VIEWS),$(ENGINE_VIEWS))) || status=1;) exit $$status

@@ -14,7 +14,9 @@ if {$mode ni {func shift}} {
 }
 
 # core_clk
-set core_period [dict get {func 1250 shift 10000} $mode]
+# The functional period is the grade's (signoff_sdc.tcl); scan shift runs at 100 MHz in both.
+set core_func_period [grade_core_period]
+set core_period [dict get [list func $core_func_period shift 10000] $mode]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -151,16 +153,18 @@ if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
 # Core reset
 # core_rst_n is asserted asynchronously, so it has no clock and no hold check. It is bounded
 # instead, so that its assertion reaches the reset synchronizers of both domains and the output
-# gating within one core_clk period.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+# gating within one functional core_clk period of the grade, in both modes.
+set_max_delay $core_func_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Domain crossings
 # core_clk and fabric_clk are asynchronous, and they meet only in the CDC bridge's handshakes and
-# the reset synchronizers. Each crossing is bounded by one core_clk period, so that a snapshot or
-# start word is settled before the toggle that announces it has passed its synchronizer. Hold is
+# the reset synchronizers. Each crossing is bounded by one functional core_clk period of the grade,
+# in both modes, so that a snapshot or start word is settled before the toggle that announces it
+# has passed its synchronizer: a toggle caught just before a core edge is through the
+# synchronizer one period after launch, so the word must settle within that period. Hold is
 # meaningless between unrelated clocks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -14,7 +14,8 @@ if {$mode ni {func shift}} {
 }
 
 # core_clk
-set period [dict get {func 1250 shift 10000} $mode]
+# The functional period is the grade's (signoff_sdc.tcl); scan shift runs at 100 MHz in both.
+set period [dict get [list func [grade_core_period] shift 10000] $mode]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -25,3 +25,22 @@ if {![file isfile $signoff_sdc]} {
     error "no sign-off helper at $signoff_sdc"
 }
 source $signoff_sdc
+
+# The functional core_clk period of the grade, in ps
+# The 800 MHz grade runs core_clk at 1250 ps and the 900 MHz grade at 1111 ps. Every sign-off
+# configuration sets CORE_PERIOD_FUNC among its mode's variables, and the flow, the views and the
+# project's checks set it in the environment, so that both grades read the same constraint lines.
+# An unset or unknown value stops the SDC rather than falling back to one grade.
+proc grade_core_period {} {
+    if {[info exists ::CORE_PERIOD_FUNC]} {
+        set period $::CORE_PERIOD_FUNC
+    } elseif {[info exists ::env(CORE_PERIOD_FUNC)]} {
+        set period $::env(CORE_PERIOD_FUNC)
+    } else {
+        error "CORE_PERIOD_FUNC is not set: 1250 for the 800 MHz grade, 1111 for the 900 MHz grade"
+    }
+    if {$period ni {1250 1111}} {
+        error "CORE_PERIOD_FUNC is $period ps: a grade runs core_clk at 1250 or 1111 ps"
+    }
+    return $period
+}

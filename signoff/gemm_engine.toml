@@ -1,74 +1,27 @@
-include = ["signoff/gemm_engine.limits.toml", "signoff/gemm_engine.bumps.toml"]
+# gemm_engine, 800 MHz grade (core_clk at 1.25 ns), the product of record
+include = ["signoff/gemm_engine.limits.toml", "signoff/gemm_engine.shared.toml", "signoff/gemm_engine.bumps.toml"]
 design = "designs/gemm_engine.json"
 patience = 4
 
-[files]
-synth = "build/gemm_engine/synth/gemm_engine.v"
-def = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.def"
-gds = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.gds"
-
-# Activity for power and drop: the sustained workload, as the specification states
-[power]
-workload = "test=workload_row"
-
 # Modes
+# One constraint file serves both modes and both grades. CORE_PERIOD_FUNC is the grade's
+# functional core_clk period in ps, which also bounds the crossings and core_rst_n
+# (constraints/signoff_sdc.tcl).
 [[mode]]
 name = "func"
 sdc = ["constraints/gemm_engine.sdc"]
+vars = { CORE_PERIOD_FUNC = "1250" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gemm_engine.sdc"]
+vars = { CORE_PERIOD_FUNC = "1250" }
 
-# Macros
-[[macro]]
-name = "fakeram7_256x32"
-
+# The hardened tile, one layout for both grades, with the tile's sign-off run of this grade:
+# its verdict for the levels check and its power at this grade's workload
 [[macro]]
 name = "gemm_tile"
 lef = "build/gemm_tile/views/gemm_tile.lef"
 gds = "build/gemm_tile/views/gemm_tile.gds"
 lib = { slow = "build/gemm_tile/views/gemm_tile_slow.lib", typical = "build/gemm_tile/views/gemm_tile_typical.lib", fast = "build/gemm_tile/views/gemm_tile_fast.lib" }
-
-# Inputs read by design only in part
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "asg_data[22]", "asg_data[23]", "asg_data[24]", "asg_data[25]", "asg_data[26]", "asg_data[27]", "asg_data[28]", "asg_data[29]", "asg_data[30]"]
-reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and bits 30:22 of an assignment word are reserved and ignored"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc_bridge.start_request_q", "u_cdc_bridge.start_ack_q", "u_cdc_bridge.snapshot_request_q", "u_cdc_bridge.snapshot_ack_q"]
-reason = "start and snapshot request and acknowledge toggles, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "asynchronous core reset, released through the reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stages[1]"]
-modes = ["func"]
-reason = "the core's synchronized reset, carried into the fabric domain through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_bridge.held_build_q", "u_cdc_bridge.held_walk_q", "u_cdc_bridge.held_order_q", "u_cdc_bridge.held_opbase_q"]
-to = ["u_cdc_bridge.cfg_build", "u_cdc_bridge.cfg_walk", "u_cdc_bridge.cfg_order", "u_cdc_bridge.cfg_opbase"]
-reason = "configuration held in the fabric from the start write until the core acknowledges, captured when the synchronized start toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_bridge.status_hold_q"]
-to = ["u_cdc_bridge.snapshot_q"]
-reason = "status word held in the core until the fabric has the acknowledge, captured when the synchronized acknowledge toggle changes"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the engine's own flops join the chains after the first global placement"
+report = "build/signoff/gemm_tile/report.json"

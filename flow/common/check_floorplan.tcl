@@ -36,9 +36,14 @@ if {$target eq "NULL"} {
     fail "no tile_cell_area on the block; floorplan.tcl did not size this core"
 } else {
     set planned [expr {100.0 * [$target getValue] / $core_area}]
-    if {abs($planned - $::env(TILE_UTILIZATION)) > 1.0} {
-        fail [format "core sized at %.1f%% of the netlist's area, not %s%%" $planned $::env(TILE_UTILIZATION)]
+    if {$planned > $::env(TILE_MAX_UTILIZATION)} {
+        fail [format "the netlist fills %.1f%% of the core, over %s%%" $planned $::env(TILE_MAX_UTILIZATION)]
     }
+    lappend notes [format "netlist with scan flops at %.1f%% of the core" $planned]
+}
+lassign $::env(TILE_CORE_SIZE) core_width core_height
+if {abs([um [$core dx]] - $core_width) > 1e-6 || abs([um [$core dy]] - $core_height) > 1e-6} {
+    fail [format "core is %.3f x %.3f um, not the released %s" [um [$core dx]] [um [$core dy]] $::env(TILE_CORE_SIZE)]
 }
 set cell_area 0.0
 set slvt 0

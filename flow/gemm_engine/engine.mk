@@ -3,6 +3,7 @@
 ENGINE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_ROOT ?= $(abspath $(ENGINE_FLOW)/../..)
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/common/grade.mk
 
 ENGINE_BUILD ?= $(PROJECT_ROOT)/build/gemm_engine
 override ENGINE_BUILD := $(abspath $(ENGINE_BUILD))
@@ -42,6 +43,7 @@ ENGINE_SYNTH_LEFS = $(ENGINE_KIT_LEFS) $(ENGINE_TILE_LEF)
 # overwrites DONT_USE_CELLS, so it goes on make's command line.
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLLx* \
 	DFF*_ASAP7_75t_SL
+ENGINE_SYNTH_MORE ?= leak_price=0.04 aim=1
 
 # Layout flow
 ENGINE_LAYOUT = $(ORFS) DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk WORK_HOME=$(ENGINE_BUILD) \
@@ -57,12 +59,13 @@ $(ENGINE_STAMPS)/synth.in: FORCE
 	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
 		--files $(ENGINE_RTL) $(TOOLS_DIR)/synth.tcl $(ENGINE_SDC) $(ENGINE_SDC_HELPER) $(ENGINE_SYNTH_LIBS) \
 		$(ENGINE_MACRO_LIBS) $(ENGINE_SYNTH_LEFS) \
-		--words "$(shell $(SYNTH) --version)" "dont_use=$(ENGINE_DONT_USE)"
+		--words "$(shell $(SYNTH) --version)" "core_period=$(CORE_PERIOD_FUNC)" "dont_use=$(ENGINE_DONT_USE)" \
+		"$(ENGINE_SYNTH_MORE)"
 
 $(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.in
 	mkdir -p $(ENGINE_SYNTH) $(ENGINE_RESULTS)
 	printf '%s\n' $(ENGINE_RTL) > $(ENGINE_SYNTH)/files.f
-	$(call synthesize,gemm_engine,$(ENGINE_SYNTH)/files.f,$(ENGINE_SDC),$(ENGINE_SYNTH),$(ENGINE_SYNTH_LIBS),$(ENGINE_SYNTH_LEFS),$(ENGINE_DONT_USE),"macro_libs=$(ENGINE_MACRO_LIBS)") \
+	$(call synthesize,gemm_engine,$(ENGINE_SYNTH)/files.f,$(ENGINE_SDC),$(ENGINE_SYNTH),$(ENGINE_SYNTH_LIBS),$(ENGINE_SYNTH_LEFS),$(ENGINE_DONT_USE),"macro_libs=$(ENGINE_MACRO_LIBS)" $(ENGINE_SYNTH_MORE)) \
 		> $(ENGINE_SYNTH)/synth.log 2>&1 || (tail -20 $(ENGINE_SYNTH)/synth.log; exit 1)
 	cp $(ENGINE_SYNTH)/gemm_engine.v $(ENGINE_RESULTS)/1_2_yosys.v
 	echo 'source $(ENGINE_SDC)' > $(ENGINE_SYNTH)/flow.sdc
@@ -78,7 +81,7 @@ $(ENGINE_STAMPS)/synth_boxed.in: FORCE
 	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
 		--files $(ENGINE_SOURCES) $(TOOLS_DIR)/synth.tcl $(ENGINE_SDC) $(ENGINE_SDC_HELPER) $(ENGINE_SYNTH_LIBS) \
 		$(ENGINE_SRAM_LIB) $(ENGINE_KIT_LEFS) \
-		--words "$(shell $(SYNTH) --version)" "dont_use=$(ENGINE_DONT_USE)"
+		--words "$(shell $(SYNTH) --version)" "core_period=$(CORE_PERIOD_FUNC)" "dont_use=$(ENGINE_DONT_USE)"
 
 $(ENGINE_STAMPS)/synth_boxed.done: $(ENGINE_STAMPS)/synth_boxed.in
 	mkdir -p $(ENGINE_BOXED)
@@ -134,11 +137,15 @@ $(eval $(call engine_stage,final,eco,final,\
 # driving cell, so that the clock port's driver is not counted into every arc. The router's own
 # timer settings for the views stand in the tools folder. The views are built in a folder of
 # their own and replace the old set whole, as the tile's do.
-ENGINE_VERSION = 1.1
+ENGINE_VERSION = 1.3
 ENGINE_VIEW_TIMING ?= $(TOOLS_DIR)/view_timing.tcl
 ENGINE_MANIFEST = $(ENGINE_FLOW)/manifest.py
+# One layout serves both speed grades, so one set of views does, with each mode's SDC for each
+# grade (flow/common/grade.mk). The manifest names the grades.
+ENGINE_VIEW_SDCS = $(foreach grade,$(GRADES),$(foreach mode,func shift,_$(mode)_$(grade).sdc))
 ENGINE_VIEW_FILES = $(addprefix gemm_engine,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \
-	_func.sdc _shift.sdc .pins)
+	$(ENGINE_VIEW_SDCS) .pins)
+ENGINE_GRADES = $(foreach grade,$(GRADES),$(grade)=$(GRADE_PERIOD_NS_$(grade)))
 
 # The typical corner serves the views alone. The session reads the platform's TT list, and the
 # digest the same files.
@@ -151,7 +158,7 @@ $(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
 		--files $(addprefix $(ENGINE_RESULTS)/6_final.,odb gds v spef) $(ENGINE_SDC) $(ENGINE_SDC_HELPER) \
 		$(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_TIMING) $(ENGINE_MANIFEST) $(ENGINE_TILE_FILES) \
 		$(TILE_VIEWS)/gemm_tile_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) \
-		--words "version=$(ENGINE_VERSION)" "views=$(ENGINE_VIEW_FILES)"
+		--words "version=$(ENGINE_VERSION)" "views=$(ENGINE_VIEW_FILES)" "grades=$(ENGINE_GRADES)"
 
 # $(call engine_views,LAYOUT,RESULTS,VIEWS,VERSION): the views of the routed engine in RESULTS,
 # LAYOUT being the flow's command for that database's variant
@@ -160,10 +167,11 @@ define engine_views
 	mkdir -p $(3).part
 	$(1) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_abstract \
 		ENGINE_VIEW=abstract ENGINE_VIEWS=$(3).part
-	for mode in func shift; do \
-		$(1) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
-			ENGINE_VIEW=$$mode $(ENGINE_ALL_CORNERS) ENGINE_VIEWS=$(3).part || exit 1; \
-	done
+	$(foreach grade,$(GRADES),for mode in func shift; do \
+		$(1) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$(grade) \
+			ENGINE_VIEW=$$mode ENGINE_GRADE=$(grade) CORE_PERIOD_FUNC=$(GRADE_PERIOD_$(grade)) \
+			$(ENGINE_ALL_CORNERS) ENGINE_VIEWS=$(3).part || exit 1; \
+	done;)
 	for corner in slow typical fast; do \
 		$(1) run RUN_SCRIPT=$(ENGINE_FLOW)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			ENGINE_VIEW=$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$(ENGINE_TYPICAL_LIBS)' \
@@ -172,8 +180,9 @@ define engine_views
 	done
 	for kind in gds v spef; do cp $(2)/6_final.$$kind $(3).part/gemm_engine.$$kind; done
 	$(PYTHON) $(ENGINE_MANIFEST) write $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
-		--version $(4) --root $(PROJECT_ROOT)
-	$(PYTHON) $(ENGINE_MANIFEST) check $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine
+		--version $(4) --root $(PROJECT_ROOT) --grades $(ENGINE_GRADES)
+	$(PYTHON) $(ENGINE_MANIFEST) check $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
+		--grades $(ENGINE_GRADES)
 	rm -rf $(3)
 	mv $(3).part $(3)
 endef

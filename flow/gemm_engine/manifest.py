@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Version headers and checksum manifest of a folder of hand-off views, the check of both, and the
-comparison of views with another release's apart from that header."""
+comparison of views with another release's apart from that header.
+
+The other release's view may stand as itself or as NAME.sha256, the digest of its lines without
+the header, which 'digest' writes: a view whose text the project does not keep, such as a LEF,
+is compared by that digest."""
 
 import argparse
 import hashlib
@@ -65,13 +69,29 @@ def digest(path):
     return sha.hexdigest()
 
 
-def write(folder, design, version, commit, views):
+def parse_grades(words):
+    """Grades given as NAME=PERIOD_NS, such as 800=1.25."""
+    grades = []
+    for word in words or []:
+        match = re.fullmatch(r"(\d+)=(\d+(?:\.\d+)?)", word)
+        if not match:
+            sys.exit(f"view_manifest: grade '{word}' is not NAME=PERIOD_NS")
+        grades.append((match.group(1), match.group(2)))
+    return grades
+
+
+def write(folder, design, version, commit, views, grades=()):
     header = header_text(design, version, commit)
     for name in views:
         if os.path.splitext(name)[1] in COMMENTS:
             add_header(os.path.join(folder, name), comment_line(name, header))
     lines = [f"# Hand-off views of {header}", f"design {design}", f"version {version}",
-             f"commit {commit}", "# sha256, bytes, file"]
+             f"commit {commit}"]
+    if grades:
+        lines.append("# speed grades: name in MHz and the functional core_clk period in ns; "
+                     "each grade's SDC files end in _NAME.sdc")
+        lines.extend(f"grade {name} {period}" for name, period in grades)
+    lines.append("# sha256, bytes, file")
     for name in views:
         path = os.path.join(folder, name)
         lines.append(f"{digest(path)} {os.path.getsize(path)} {name}")
@@ -80,8 +100,9 @@ def write(folder, design, version, commit, views):
     print(f"view_manifest: {len(views)} views of {header}")
 
 
-def check(folder, design, views):
+def check(folder, design, views, grades=()):
     faults = []
+    found_grades = []
     manifest = os.path.join(folder, f"{design}.manifest")
     fields = {}
     listed = {}
@@ -93,6 +114,8 @@ def check(folder, design, views):
                     continue
                 if words[0] in ("design", "version", "commit") and len(words) == 2:
                     fields[words[0]] = words[1]
+                elif words[0] == "grade" and len(words) == 3:
+                    found_grades.append((words[1], words[2]))
                 elif len(words) == 3 and len(words[0]) == 64 and words[1].isdigit():
                     listed[words[2]] = (words[0], int(words[1]))
                 else:
@@ -104,6 +127,8 @@ def check(folder, design, views):
             faults.append(f"the manifest has no {key}")
     if fields.get("design", design) != design:
         faults.append(f"the manifest is of {fields['design']}, not {design}")
+    if list(grades) != found_grades:
+        faults.append(f"the manifest names the grades {found_grades}, not {list(grades)}")
 
     header = header_text(design, fields.get("version", "?"), fields.get("commit", "?"))
     for name in views:
@@ -148,24 +173,63 @@ def body_lines(path, design, name):
     return lines[:headers[0]] + lines[headers[0] + 1:]
 
 
+def body_digest(body):
+    return hashlib.sha256(("\n".join(body) + "\n").encode()).hexdigest()
+
+
+def digest_file(folder, design, name, out):
+    """Writes the digest of a view's lines without its version header."""
+    body = body_lines(os.path.join(folder, name), design, name)
+    if body is None:
+        sys.exit(f"view_manifest: {name} has no single version header")
+    with open(out, "w") as handle:
+        handle.write(f"{body_digest(body)}  {name} without its version header\n")
+    print(f"view_manifest: wrote the digest of {name} to {out}")
+
+
+def reference_body(reference, design, name, faults):
+    """The reference's body, or its digest from NAME.sha256; None where it can't be read."""
+    path = os.path.join(reference, name)
+    if os.path.isfile(path):
+        body = body_lines(path, design, name)
+        if body is None:
+            faults.append(f"{path} has no single version header")
+        return body
+    digest_path = path + ".sha256"
+    if os.path.isfile(digest_path):
+        with open(digest_path) as handle:
+            words = handle.read().split()
+        if not words or not re.fullmatch(r"[0-9a-f]{64}", words[0]):
+            faults.append(f"{digest_path} holds no sha256 digest")
+            return None
+        return words[0]
+    faults.append(f"{path} is missing, and so is {digest_path}")
+    return None
+
+
 def same(folder, reference, design, views):
     faults = []
     for name in views:
         if os.path.splitext(name)[1] not in COMMENTS:
             faults.append(f"{name} carries no version header to leave out")
             continue
-        bodies = []
-        for path in (os.path.join(folder, name), os.path.join(reference, name)):
-            if not os.path.isfile(path):
-                faults.append(f"{path} is missing")
-                continue
+        path = os.path.join(folder, name)
+        body = None
+        if not os.path.isfile(path):
+            faults.append(f"{path} is missing")
+        else:
             body = body_lines(path, design, name)
             if body is None:
                 faults.append(f"{path} has no single version header")
-            bodies.append(body)
-        if len(bodies) == 2 and None not in bodies and bodies[0] != bodies[1]:
-            line = next((index for index, pair in enumerate(zip(*bodies)) if pair[0] != pair[1]),
-                        min(len(bodies[0]), len(bodies[1])))
+        other = reference_body(reference, design, name, faults)
+        if body is None or other is None:
+            continue
+        if isinstance(other, str):
+            if body_digest(body) != other:
+                faults.append(f"{name} differs from {reference}'s digest without the header")
+        elif body != other:
+            line = next((index for index, pair in enumerate(zip(body, other)) if pair[0] != pair[1]),
+                        min(len(body), len(other)))
             faults.append(f"{name} differs from {reference}'s at line {line + 2} without the header")
     for fault in faults:
         print(f"  {fault}")
@@ -177,24 +241,31 @@ def same(folder, reference, design, views):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=["write", "check", "same"])
+    parser.add_argument("action", choices=["write", "check", "same", "digest"])
     parser.add_argument("folder")
     parser.add_argument("views", nargs="+", help="file names in the folder, in the manifest's order")
     parser.add_argument("--design", required=True)
     parser.add_argument("--version", help="for write")
     parser.add_argument("--root", help="the checkout the views were built from, for write")
+    parser.add_argument("--grades", nargs="*", help="for write and check: speed grades as NAME=PERIOD_NS")
     parser.add_argument("--reference", help="for same: the other release's folder of views")
+    parser.add_argument("--out", help="for digest: the file to write")
     args = parser.parse_args()
+    grades = parse_grades(args.grades)
     if args.action == "write":
         if not args.version or not args.root:
             parser.error("write needs --version and --root")
-        write(args.folder, args.design, args.version, source_commit(args.root), args.views)
+        write(args.folder, args.design, args.version, source_commit(args.root), args.views, grades)
     elif args.action == "same":
         if not args.reference:
             parser.error("same needs --reference")
         same(args.folder, args.reference, args.design, args.views)
+    elif args.action == "digest":
+        if not args.out or len(args.views) != 1:
+            parser.error("digest needs one view and --out")
+        digest_file(args.folder, args.design, args.views[0], args.out)
     else:
-        check(args.folder, args.design, args.views)
+        check(args.folder, args.design, args.views, grades)
 
 
 if __name__ == "__main__":

@@ -54,7 +54,8 @@ if {$view eq "abstract"} {
     exit
 }
 
-# One mode's constraints, as sign-off reads them
+# One mode's constraints at one speed grade, as sign-off reads them
+# ENGINE_GRADE names the grade, and CORE_PERIOD_FUNC gives its functional core_clk period.
 # Sign-off holds scan_en by case analysis in each mode and leaves out the flow's multicycle
 # paths from it. The session loads every corner of the views, so that the reference pin of
 # the port budgets sits at the mean clock arrival at each of them.
@@ -63,7 +64,7 @@ if {$view in {func shift}} {
     set ::clock_tree_built 1
     set ::SIGNOFF_MODE $view
     source $::env(ENGINE_SDC)
-    write_sdc $views/gemm_engine_$view.sdc
+    write_sdc $views/gemm_engine_${view}_$::env(ENGINE_GRADE).sdc
     exit
 }
 

@@ -26,7 +26,10 @@ export TILE_SDC = $(SDC_FILE)
 export ADDER_MAP_FILE =
 
 # Floorplan
-export TILE_UTILIZATION = 58
+# The released outline: die 59.454 x 59.670 um, the core 0.54 um inside it. The synthesized
+# netlist, with each flop counted as its scan twin, must fill at most 62% of the core.
+export TILE_CORE_SIZE = 58.374 58.590
+export TILE_MAX_UTILIZATION = 62
 export TILE_CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl

@@ -1,4 +1,4 @@
-# Near-square core sized from the netlist and its scan flops
+# The tile's fixed core, and the netlist's share of it with its scan flops
 
 source $::env(FLOW_COMMON)/scan_lib.tcl
 
@@ -27,11 +27,22 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-set core [expr {$area * 100.0 / $::env(TILE_UTILIZATION)}]
-set rows [expr {int(ceil(sqrt($core) / $row_height))}]
+# The outline is the tile's released one (core 58.374 x 58.590 um inside a 0.54 um margin), which
+# release 1.0 sized at 58% of its netlist. The engine places the tiles on it and the pin plan
+# follows from it, so it stays fixed while the netlist changes; the netlist must fit it under
+# TILE_MAX_UTILIZATION.
+lassign $::env(TILE_CORE_SIZE) core_width core_height
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
 set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
+if {abs($height - $core_height) > 1e-6 || abs($width - $core_width) > 1e-6} {
+    error [format "floorplan: core %s is not a whole number of rows and sites" $::env(TILE_CORE_SIZE)]
+}
+set utilization [expr {100.0 * $area / $width / $height}]
+if {$utilization > $::env(TILE_MAX_UTILIZATION)} {
+    error [format "floorplan: the netlist fills %.1f%% of the core, over %s%%" $utilization $::env(TILE_MAX_UTILIZATION)]
+}
 set margin $::env(TILE_CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]

@@ -3,6 +3,7 @@
 TILE_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 TILE_ROOT := $(abspath $(dir $(TILE_MK))/../..)
 include $(TILE_ROOT)/tools/tools.mk
+include $(TILE_ROOT)/flow/common/grade.mk
 
 TILE_FLOW_DIR := $(TILE_ROOT)/flow/gemm_tile
 FLOW_COMMON := $(TILE_ROOT)/flow/common
@@ -36,7 +37,12 @@ TILE_LEFS := $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(TILE_KIT)/lef/asap7sc7p5
 # The flow's platform file overwrites DONT_USE_CELLS, so it goes on make's command line.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* \
 	DFF*_ASAP7_75t_SL
-TILE_SYNTH_MORE ?= leak_price=0.04
+# Synthesis aims at 92% of the period, because layout has lengthened the tile's paths beyond
+# synthesis's estimate of them: built for 1.25 ns, the FP32 add of each PE came out with its
+# product exponent on a ripple of 20 full adders and missed 1.111 ns by 85 ps after layout
+# (runs/2026-12-22_tile_900_synthesis.rst). A leak price of 0.025 lets synthesis take SLVT
+# on those paths; the synthesized netlist stays under the 28% share that the script enforces.
+TILE_SYNTH_MORE ?= leak_price=0.025 aim=0.92
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \
 	'DONT_USE_CELLS=$(TILE_DONT_USE)'
@@ -53,7 +59,7 @@ FORCE:
 $(TILE_STAMPS)/synth.in: FORCE
 	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
 		--files $(TILE_RTL) $(TOOLS_DIR)/synth.tcl $(TILE_SDC) $(TILE_SDC_HELPER) $(TILE_LIBS) \
-		--words "$(shell $(SYNTH) --version)" "dont_use=$(TILE_DONT_USE)" "$(TILE_SYNTH_MORE)"
+		--words "$(shell $(SYNTH) --version)" "core_period=$(CORE_PERIOD_FUNC)" "dont_use=$(TILE_DONT_USE)" "$(TILE_SYNTH_MORE)"
 
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.in
 	mkdir -p $(TILE_SYNTH) $(TILE_RESULTS)

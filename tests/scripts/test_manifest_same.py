@@ -67,3 +67,57 @@ def test_missing_view_fails(tmp_path):
     result = run(tmp_path / "new", tmp_path / "old")
     assert result.returncode == 1
     assert "missing" in result.stdout
+
+
+def digest(folder, name, out):
+    return subprocess.run([sys.executable, SCRIPT, "digest", str(folder), name, "--design", "gemm_engine",
+                           "--out", str(out)], capture_output=True, text=True)
+
+
+def test_digest_of_reference_passes(tmp_path):
+    views(tmp_path / "new", "1.3", "b" * 40)
+    views(tmp_path / "old", "1.2", "a" * 40)
+    os.makedirs(tmp_path / "kept")
+    assert digest(tmp_path / "old", "gemm_engine.lef", tmp_path / "kept" / "gemm_engine.lef.sha256").returncode == 0
+    os.rename(tmp_path / "old" / "gemm_engine.pins", tmp_path / "kept" / "gemm_engine.pins")
+    result = run(tmp_path / "new", tmp_path / "kept")
+    assert result.returncode == 0, result.stdout
+
+
+def test_digest_of_reference_catches_change(tmp_path):
+    views(tmp_path / "new", "1.3", "b" * 40, lef=LEF.replace("334.8", "335.0"))
+    views(tmp_path / "old", "1.2", "a" * 40)
+    os.makedirs(tmp_path / "kept")
+    assert digest(tmp_path / "old", "gemm_engine.lef", tmp_path / "kept" / "gemm_engine.lef.sha256").returncode == 0
+    os.rename(tmp_path / "old" / "gemm_engine.pins", tmp_path / "kept" / "gemm_engine.pins")
+    result = run(tmp_path / "new", tmp_path / "kept")
+    assert result.returncode == 1
+    assert "gemm_engine.lef differs" in result.stdout
+
+
+def test_bad_digest_file_fails(tmp_path):
+    views(tmp_path / "new", "1.3", "b" * 40)
+    views(tmp_path / "old", "1.2", "a" * 40)
+    os.remove(tmp_path / "old" / "gemm_engine.lef")
+    with open(tmp_path / "old" / "gemm_engine.lef.sha256", "w") as handle:
+        handle.write("not a digest\n")
+    result = run(tmp_path / "new", tmp_path / "old")
+    assert result.returncode == 1
+    assert "holds no sha256 digest" in result.stdout
+
+
+def manifest(folder, action, grades):
+    return subprocess.run([sys.executable, SCRIPT, action, str(folder), "gemm_engine.lef", "--design",
+                           "gemm_engine", "--version", "1.3", "--root", ROOT, "--grades", *grades],
+                          capture_output=True, text=True)
+
+
+def test_manifest_names_grades(tmp_path):
+    os.makedirs(tmp_path / "v")
+    with open(tmp_path / "v" / "gemm_engine.lef", "w") as handle:
+        handle.write(LEF)
+    assert manifest(tmp_path / "v", "write", ["800=1.25", "900=1.111"]).returncode == 0
+    assert manifest(tmp_path / "v", "check", ["800=1.25", "900=1.111"]).returncode == 0
+    result = manifest(tmp_path / "v", "check", ["800=1.25"])
+    assert result.returncode == 1
+    assert "names the grades" in result.stdout
