@@ -65,13 +65,30 @@ checks_run = mkdir -p $(dir $(1)); ( $(3) ) > $(1) 2>&1; status=$$?; \
 .PHONY: own-checks check-all check-flat-timing check-clock-latency check-vt check-models check-scan \
 	check-xprop
 
-# With make signoff handoff in one command, the view and clock checks run once, in handoff-check,
-# on the files that are handed off (copies of the same routed results).
-CHECKS_IN_HANDOFF := $(if $(filter handoff,$(MAKECMDGOALS)),check-models check-clock-latency)
-CHECKS_OWN := $(filter-out $(CHECKS_IN_HANDOFF),check-vt check-scan check-xprop check-models check-clock-latency \
-	check-flat-timing)
+# Speed grades
+# One layout serves both grades, so the checks that time it run once for each grade's functional
+# core_clk period (flow/common/grade.mk), each grade in a folder of its own under CHECKS_OUT; the
+# simulations and the threshold count run once.
+include flow/common/grade.mk
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-own-checks check-all: $(CHECKS_OWN)
+# $(call checks_at_grade,GRADE,TARGETS,MORE): the targets at that grade, with further variables
+checks_at_grade = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k $(2) CHECKS_OUT=$(CHECKS_OUT)/grade_$(1) \
+	CORE_PERIOD_FUNC=$(GRADE_PERIOD_$(1)) $(3)
+
+# With make signoff handoff in one command, the view and clock checks run once a grade, in
+# handoff-check, on the files that are handed off (copies of the same routed results).
+CHECKS_IN_HANDOFF := $(if $(filter handoff,$(MAKECMDGOALS)),check-models check-clock-latency)
+CHECKS_TIMED := $(filter-out $(CHECKS_IN_HANDOFF),check-models check-clock-latency check-flat-timing)
+CHECKS_ONCE := check-vt check-scan check-xprop
+CHECKS_GRADE_RUNS := $(addprefix own-checks-grade-,$(GRADES))
+.PHONY: $(CHECKS_GRADE_RUNS)
+
+own-checks check-all: $(CHECKS_ONCE) $(CHECKS_GRADE_RUNS)
+
+$(CHECKS_GRADE_RUNS): own-checks-grade-%:
+	@echo "checks at the $* MHz grade (core_clk $(GRADE_PERIOD_$*) ps):"
+	@$(call checks_at_grade,$*,$(CHECKS_TIMED))
 
 # Flat timing, one session a mode and corner
 CHECKS_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,check-flat-timing-$(mode)-$(corner)))
