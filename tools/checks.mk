@@ -72,9 +72,11 @@ checks_run = mkdir -p $(dir $(1)); ( $(3) ) > $(1) 2>&1; status=$$?; \
 include flow/common/grade.mk
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-# $(call checks_at_grade,GRADE,TARGETS,MORE): the targets at that grade, with further variables
-checks_at_grade = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k $(2) CHECKS_OUT=$(CHECKS_OUT)/grade_$(1) \
-	CORE_PERIOD_FUNC=$(GRADE_PERIOD_$(1)) $(3)
+# $(call checks_at_grade,GRADE,TARGETS,MORE): the targets at that grade, with further variables,
+# CHECKS_JOBS at a time. A flat timing session holds about 6 GB.
+CHECKS_JOBS ?= 4
+checks_at_grade = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_JOBS) $(2) \
+	CHECKS_OUT=$(CHECKS_OUT)/grade_$(1) CORE_PERIOD_FUNC=$(GRADE_PERIOD_$(1)) $(3)
 
 # With make signoff handoff in one command, the view and clock checks run once a grade, in
 # handoff-check, on the files that are handed off (copies of the same routed results).
