@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
-A second pass later looked at the configuration handshakes and resets.
+A second pass later looked at the configuration handshakes and resets, a third at release 1.2's change, and a fourth at release 1.3's plan for a 900 MHz grade.
 Every finding below has a fix in the plan or the specification and a test or run that shows it.
 The test names are the bench runs in ``tb/README.rst``, the project's checks in ``scripts/`` (run by ``tools/checks.mk``), sign-off's checks, and the benches in ``tests/``.
-CI (``make ci``) runs all twelve bench runs at both levels through sign-off's bench group, the twelve runs of release 1.2's patched testbench through the same group on its configuration, the unit benches with the engine's smoke test (``make unit``), and the two-engine test (``make chain``).
+CI (``make ci``) runs all twelve bench runs at both levels through sign-off's bench group, the lock and design groups of the 900 MHz configurations, the unit benches with the engine's smoke test (``make unit``), and the two-engine test (``make chain``).
 The project's checks and sign-off's layout checks run under ``make signoff``.
 
 First pass
@@ -112,9 +112,11 @@ Second pass
 Release 1.2 change
 ------------------
 
-Release 1.2 adds ``STATUS.ERR_RETURN`` and the new ``ID`` as an ECO on release 1.1's routed engine (``eco/README.rst``).
+Release 1.2 added ``STATUS.ERR_RETURN`` and the new ``ID`` as an ECO on release 1.1's routed engine (described at its commit, f545c79, in ``eco/README.rst``).
+Release 1.3 folds the same change into the RTL and the testbench, and the ECO's patches, script and configuration left the tree with it.
 A pass over the change hunted failures at limits, errors and mode changes by reading the released interface, RTL and flow, before the change was written.
-The parts named below belong to the ``stray`` run of the patched testbench (``eco/bench.patch``; a part plays alone as ``+test=`` its name), which CI runs through sign-off's testbench group (``make eco-function``) and sign-off runs in every group of ``signoff/gemm_engine_eco.toml``.
+The parts named below belong to the ``stray`` run of the engine testbench (a part plays alone as ``+test=`` its name), which CI runs through sign-off's testbench group and sign-off runs in every group of ``signoff/gemm_engine.toml`` and ``signoff/gemm_engine_900.toml``.
+E4 and E5 name the checks of release 1.2's own run; E4's check stands in release 1.3 against release 1.2's views.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +146,50 @@ The parts named below belong to the ``stray`` run of the patched testbench (``ec
      - "LEF and pin order identical to release 1.1" checked by a plain comparison. Every view begins with its version and commit, so the files always differ.
      - minor
      - The views are compared without that line (``flow/gemm_engine/manifest.py same``).
-     - ``make eco-handoff-check`` in the release run, and ``tests/scripts/test_manifest_same.py``, which fails on a moved pin, a changed size and a missing header.
+     - ``make eco-handoff-check`` in release 1.2's run; in release 1.3, ``make handoff-check`` against ``views/release_1.2`` (release 1.2's pin order and a digest of its LEF without the header), and ``tests/scripts/test_manifest_same.py``, which fails on a moved pin, a changed size, a missing header and a LEF that differs from the digest.
    * - E5
      - The ECO's configuration includes the engine's locked limits, but sign-off's lock check wants a locked limits file of the configuration's own name.
      - minor
      - A locked ``signoff/gemm_engine_eco.limits.toml`` that repeats the engine's limits.
-     - ``signoff run signoff/gemm_engine_eco.toml --only lock,design`` in CI (``make eco-function``).
+     - ``signoff run signoff/gemm_engine_eco.toml --only lock,design`` in release 1.2's CI. The ECO's limits left the lock at release 1.3.
 
 The same pass found these cases sound, and the patched bench's ``stray`` run plays them, in the parts named: a return one cycle after its request is kept and a stray return at the edge that accepts a request is flagged (``stray_walk``), a stray return during a walk, once every return is in, is flagged (``stray_walk``), and nothing is flagged during a core reset (``stray_reset``).
+
+Release 1.3 plan: a 900 MHz grade on the same layout
+---------------------------------------------------
+
+Release 1.3 closes one layout per level at a ``core_clk`` period of 1.111 ns and signs it off under both the 800 MHz grade's limits (``gemm_tile``, ``gemm_engine``) and the 900 MHz grade's (``gemm_tile_900``, ``gemm_engine_900``), with port budgets unchanged in ns.
+A pass over the plan hunted failures at limits, in mode changes and against the budgets, by reading the plan, the released constraints, run records and sign-off's help; it ran no tool.
+The runs named below are in ``runs/``; the release run is ``runs/2026-12-22_release_1.3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The 900 MHz engine's ``levels`` check reads the tile's run of the tile's own name, the 800 MHz one on the same GDS. A tile short of 1.111 ns would still read PASS there, and each tile would count at its 800 MHz power (about 125 mW for the engine instead of about 138 mW, a static drop of 1.97% instead of 2.17%).
+     - serious
+     - ``signoff/gemm_engine_900.toml`` points its ``gemm_tile`` macro at ``build/signoff/gemm_tile_900/report.json``, and ``make signoff`` runs the tiles' sign-off before the engines'. ``signoff/gemm_engine.toml`` names the 800 MHz tile run in the same way.
+     - ``levels`` and ``power`` of ``gemm_engine_900`` in the release run, which read the 900 MHz tile run and its power.
+   * - F2
+     - A 900 MHz configuration on the 800 MHz design file runs its bench at 1.25 ns, so ``power`` and ``ir`` fail on a 12.5% period mismatch, and the target check never looks at 900 MHz.
+     - serious
+     - The design files ``designs/gemm_tile_900.json`` and ``designs/gemm_engine_900.json``, equal to the 800 MHz ones but for a ``core_clk`` period and target of 1.111 ns.
+     - ``power``, ``ir`` and ``bench`` of both 900 MHz configurations in the release run, and their ``design`` groups in CI.
+   * - F3
+     - The crossings and ``core_rst_n`` were bounded at 1,250 ps for one ``core_clk`` period. At 1.111 ns a start toggle caught just before a core edge has passed the synchronizer 1,211 ps after launch, while a held configuration bit could still settle until 1,250 ps.
+     - serious
+     - The bounds come from the grade's functional core period, ``CORE_PERIOD_FUNC``, in both modes (``constraints/gemm_engine.sdc``); the 900 MHz limits cap the longest ``set_max_delay`` at 1.111 ns.
+     - ``sdc`` of ``gemm_engine_900`` in the release run, and the project's flat timing of the bounded paths at both grades (``make own-checks``, folders ``grade_800`` and ``grade_900``).
+   * - F4
+     - Skew as a closure lever. Flat skew had 64.9 ps left, under the 83 ps gap then expected, and delaying one tile's clock pin by 12 ps would widen the tile pin spread to 30.2 ps, past the 20 ps on which the tile's 0 ps minimum input budget rests.
+     - serious
+     - No useful skew between tiles: the tiles' clock pins stay within 20 ps of each other at every corner. The layout closed at 1.111 ns without any skew change, by the tile's synthesis (``runs/2026-12-22_tile_900_synthesis.rst``).
+     - The project's clock latency check (tile pin spread at most 20 ps, slow and fast) and flat tile-to-tile hold at the fast corner, at both grades, in the release run.
+
+The same pass recomputed the inside shares at 1.111 ns (west and east 611 ps, south 551, assignment stream 486, operand port 296), the expected slacks and a static drop of about 2.17% of 2.5%, and found them sound.

@@ -102,7 +102,7 @@ The engine does not require an input valid to stay raised until its transfer.
 ====================  ===  =====  ======  ================================================================================
 Port                  Dir  Width  Clock   Meaning
 ====================  ===  =====  ======  ================================================================================
-``core_clk``          in   1              core clock, 800 MHz
+``core_clk``          in   1              core clock, 800 MHz or 900 MHz by speed grade
 ``core_rst_n``        in   1      async   core reset, asserted asynchronously
 ``fabric_clk``        in   1              configuration clock, 500 MHz, asynchronous to core
 ``fabric_rst_n``      in   1      fabric  configuration reset, synchronous like HRESETn
@@ -144,6 +144,40 @@ The operand memory answers every accepted request with exactly one ``op_rsp_vali
 The engine never has more than 20 (4C) requests outstanding.
 A return that arrives while the core is in reset, or with no request outstanding, is dropped.
 A dropped return that arrived with no request outstanding also sets ``STATUS.ERR_RETURN`` (see Stray operand returns).
+
+Clocks, speed grades and port timing
+------------------------------------
+
+One layout of the engine, and of its tile, is signed off in two speed grades, which differ only in the functional ``core_clk`` period and in what follows from it:
+
+=================================  ============================  ============================
+Figure                             800 MHz grade                 900 MHz grade
+=================================  ============================  ============================
+``core_clk`` in ``func``           1.25 ns                       1.111 ns
+``fabric_clk`` in ``func``         2.0 ns                        2.0 ns
+both clocks in ``shift``           10 ns                         10 ns
+crossing and ``core_rst_n`` bound  1.25 ns                       1.111 ns
+scan port budgets                  40% of the clock's period     40% of the clock's period
+=================================  ============================  ============================
+
+The 800 MHz grade is the product of record; the 900 MHz grade is a faster bin of the same GDS, LEF and Liberty views, with its own SDC files.
+Every cycle count on this page, and every behaviour at the ports, is the same in both grades.
+
+The port budgets are the time outside the engine, from the mean clock arrival at the engine's registers, and are the same in ns in both grades, because the delays outside (a neighbour's output stage, the bank multiplexer and its route, the router's logic) do not shrink with the engine's clock.
+The time left inside therefore shrinks by 139 ps at 900 MHz:
+
+=================================  ============  ================  ================
+Ports                              Outside       Inside, 800 MHz   Inside, 900 MHz
+=================================  ============  ================  ================
+``op_*``                           815 ps        435 ps            296 ps
+``asg_*``                          625 ps        625 ps            486 ps
+``west_act_*``, ``east_act_*``     500 ps        750 ps            611 ps
+``south_psum_*``                   560 ps        690 ps            551 ps
+``ahb_*``, ``fabric_rst_n``        1.0 ns        1.0 ns            1.0 ns
+=================================  ============  ================  ================
+
+Minimum input and output delays are 0 ps in both grades.
+``core_rst_n`` is asynchronous; its assertion reaches the reset synchronizers of both domains and the gating of the engine's outputs within one functional ``core_clk`` period of the grade.
 
 Configuration registers
 -----------------------

@@ -90,9 +90,11 @@ Clocks and resets
 =================  =======================  ============  =================================================
 Clock              Period (func / shift)    Uncertainty   Registers
 =================  =======================  ============  =================================================
-``core_clk``       1.25 ns / 10 ns          38 ps setup   array, control, SRAMs, operand and stream ports
+``core_clk``       1.25 ns / 10 ns (*)      38 ps setup   array, control, SRAMs, operand and stream ports
 ``fabric_clk``     2.0 ns / 10 ns           60 ps setup   AHB-Lite slave, configuration, fabric end of the CDC bridge
 =================  =======================  ============  =================================================
+
+(*) 1.25 ns in the 800 MHz grade, the product of record, and 1.111 ns in the 900 MHz grade (Speed grades, below).
 
 Hold uncertainty is 8 ps on both clocks, and OCV is 5% on cells and nets (10% on the SRAMs, which have only a typical view).
 The two clocks are asynchronous.
@@ -108,8 +110,8 @@ In the ``shift`` mode it is 1, both clocks run at 100 MHz, and both resets are r
 Timing budgets
 --------------
 
-The budgets outside the block are the requirements'.
-What is left inside the block at 1.25 ns is:
+The budgets outside the block are the requirements', in ns, and the same in both speed grades.
+What is left inside the block at 1.25 ns is below; at 1.111 ns each ``core_clk`` share inside is 139 ps shorter (``doc/interface.rst``, Clocks, speed grades and port timing).
 
 =========================  ============  ===========  ==========================================
 Interface                  Outside       Inside       First or last register
@@ -122,7 +124,7 @@ AHB-Lite (2.0 ns)          1.0 ns        1.0 ns       slave registers in the nor
 =========================  ============  ===========  ==========================================
 
 Inside the tile, the edge registers take their inputs from a neighbour tile or from a channel register across a 12 um channel.
-The tile's own budgets give 0.40 ns to the outside on each side of a tile-to-tile path, so that the driving tile, the channel and the receiving tile fit in 1.25 ns.
+The tile's own budgets give 0.40 ns to the outside on each side of a tile-to-tile path, so that the driving tile, the channel and the receiving tile fit in one period of either grade.
 Their minimum input delays are 0 ps: an input may change from the mean clock arrival at the tile's registers on, and each tile pads its own inputs to that.
 Every input leaves a register at the sender's edge through an output buffer, which at FF gives at least 36 ps after the sender's clock; the engine clocks its registers and the tiles' within 20 ps of the mean, and the 5% derates part the unshared clock path of sender and receiver by at most 15 ps more, so the earliest change comes at least 1 ps after the mean (derivation in ``constraints/gemm_tile.sdc``).
 Release 1.0 counted -20 ps here, which cost each input about two more hold cells, and flat timing then read the tile-to-tile hold at +54.2 ps.
@@ -135,7 +137,8 @@ Floorplan
 
 The tile is near-square at 58% utilization.
 At the planned size (about 1,700 scan flops at 0.36 um2 and 26,000 other cells at 0.09 um2, about 2,950 um2 of cells) the core would be about 5,100 um2, about 72 um on a side.
-The tile as built has 14,453 cells at synthesis and 1,851 um2 of cells with its scan flops, so at 58% its core is 58.374 x 58.590 um and its die 59.454 x 59.670 um (3,548 um2).
+The tile as first built had 14,453 cells at synthesis and 1,851 um2 of cells with its scan flops, so at 58% its core is 58.374 x 58.590 um and its die 59.454 x 59.670 um (3,548 um2).
+That outline is fixed from then on, since the engine places the tiles on it: release 1.3's tile, synthesized for 1.111 ns, has 15,550 cells and 2,085.5 um2 with its scan flops, 61.0% of the same core, and the floorplan stops a netlist that fills more than 62%.
 Its west and east pins are on M4 and its north and south pins on M5, with every output at the offset of its input partner, so neighbouring tiles connect with straight wires across a channel.
 
 The engine is drawn with north up.
@@ -202,7 +205,7 @@ The last row is the model of the earlier sign-off runs, which leaves out the VSS
 Its VSS figure is higher than at any phase that we scanned, because its first VSS pads are centred 50 um in from the west edge, where a uniform grid always has a pad over a VSS strap within 35 um of it.
 A tile's own drop, with ideal supplies on its M6 pins and the activity of the tile testbench's workload run, is 0.28% on VDD and 0.33% on VSS (release 1.1's run).
 
-Power comes from the sustained workload of each level's testbench at 1.25 ns, the run ``workload_row`` of the engine testbench and the run ``workload`` of the tile testbench.
+Power comes from the sustained workload of each level's testbench at the grade's period, the run ``workload_row`` of the engine testbench and the run ``workload`` of the tile testbench.
 The tile's run plays the engine's row walk as tile (1, 0) sees it, with running sums on ``psum_in``, and gives 6.45 mW (6.63 mW in release 1.0), against 5.27 mW for tile (0, 0) in an earlier layout, whose ``psum_in`` is always zero.
 Every tile counts at 6.45 mW, so the engine draws 123.1 mW, of which 103.3 mW is in its 16 tiles (release 1.1's run; 126.5 and 106.0 mW in release 1.0).
 Of the tile's power, 26.2 uW is leakage at TT, against 22.4 uW in release 1.0: hold repair no longer trades SLVT cells for LVT ones on hold-failing paths (``runs/2026-12-21_release_1.1.rst``).
@@ -228,12 +231,33 @@ Clock gates take ``scan_en`` as their test enable.
 Release 1.2
 -----------
 
-Release 1.2 adds ``STATUS.ERR_RETURN``, so that firmware can tell an operand return that reached an engine with no request outstanding from a healthy run, and moves ``ID`` to 0x45524702 (``doc/interface.rst``).
-It was taken as an ECO on release 1.1's routed engine, as a block takes a late change after hand-off, and the tile is unchanged.
-
+Release 1.2 added ``STATUS.ERR_RETURN``, so that firmware can tell an operand return that reached an engine with no request outstanding from a healthy run, and moved ``ID`` to 0x45524702 (``doc/interface.rst``).
+It was taken as an ECO on release 1.1's routed engine, as a block takes a late change after hand-off, and the tile was unchanged.
 The flag is one register in the operand port, set by exactly the returns that the port already dropped outside reset and cleared by the start's take and the core reset.
 It reaches ``STATUS`` the way ``ERR_NO_LIST`` does, through one more bit of the core's held status word and of the fabric's snapshot, and a register in the slave that is reset and loaded like ``ERR_NO_LIST``'s, so that a fabric reset blanks it with the other fields.
-That makes four new registers, each on the clock leaf net and in the scan chain of the register it is loaded like.
+The review finding for each hazard of the change is in ``doc/design_review.rst`` (E1 to E5); the ECO's patches and script are described at release 1.2's commit, f545c79.
 
-The ECO's own targets are at most 60 logic cells added, no start cell moved or removed but the fill under new cells, at most 300 nets routed again, and every target above still met with the same outline, pins and clock tree.
-The review finding for each hazard of the change is in ``doc/design_review.rst`` (E1 to E5), and the patches and the layout script are described in ``eco/README.rst``.
+Speed grades (release 1.3)
+--------------------------
+
+Release 1.3 folds release 1.2's change into the RTL, so that ``rtl/`` is release 1.1's RTL with release 1.2's patch applied, and adds a 900 MHz grade of the same engine for a higher-clocked chip.
+A speed grade is a bin of one design: each level has one layout, closed at 1.111 ns, and it is signed off under the 800 MHz grade's limits and under the 900 MHz grade's.
+The chip team gets one GDS, one LEF and one set of Liberty views, with an SDC for each mode and grade.
+
+=======================================  =========================  =========================
+Item                                     800 MHz grade              900 MHz grade
+=======================================  =========================  =========================
+``core_clk`` in ``func``                 1.25 ns                    1.111 ns
+``fabric_clk``, scan shift, uncertainty  as above                   the same
+port budgets                             as above, in ns            the same in ns
+crossing and ``core_rst_n`` bounds       1.25 ns                    1.111 ns
+insertion delay, skew                    at most 595 ps, 100 ps     the same
+outline, pins, layers, tile outline      as release 1.2             the same layout
+SLVT share, static drop, throughput      28%; 0.5% and 2.5%; 90%    the same, the drop at the 900 MHz workload
+=======================================  =========================  =========================
+
+Sign-off configurations: ``gemm_tile`` and ``gemm_engine`` for the 800 MHz grade, ``gemm_tile_900`` and ``gemm_engine_900`` for the 900 MHz grade.
+Both grades read the same constraint files, with the functional ``core_clk`` period set by the variable ``CORE_PERIOD_FUNC``, and the 900 MHz engine reads the 900 MHz tile's sign-off run for its tile macro.
+The tile's outline and pin plan, and the engine's LEF and pin order, are release 1.2's.
+The tile's synthesis now aims at 92% of the period; its netlist fills 61% of the tile's core, where release 1.0 sized the core at 58% of its netlist (``runs/2026-12-22_tile_900_synthesis.rst``).
+The review findings of the plan are F1 to F4 in ``doc/design_review.rst``.
