@@ -9,9 +9,11 @@ Every figure names the run record in ``runs/`` or the make target that produced 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.2's views into ``build/eco/views`` from the engine as changed by the ECO (``eco/README.rst``), and release 1.1's into ``build/gemm_engine/views`` from the routed engine that the ECO starts from.
-Release 1.2's LEF and pin order equal release 1.1's apart from their version line (``make eco-handoff-check``), so the floorplan, pins and power connections of the chip need no change.
-Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.1's.
+``make handoff`` builds release 1.3's views into ``build/gemm_engine/views`` from the routed engine.
+Release 1.3 comes in two speed grades of one layout, 800 MHz (the product of record) and 900 MHz, which differ only in the functional ``core_clk`` period (``doc/interface.rst``, Clocks, speed grades and port timing).
+So there is one GDS, one LEF, one netlist, one SPEF and one set of Liberty views for both grades, and an SDC for each mode and grade.
+Release 1.3's LEF and pin order equal release 1.2's apart from their version line (``make handoff-check`` against ``views/release_1.2``), so the floorplan, pins and power connections of the chip need no change.
+Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.2's.
 The timing corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The kit has one set of RC rules, so one SPEF serves every corner.
 
@@ -43,18 +45,18 @@ The kit has one set of RC rules, so one SPEF serves every corner.
      - all
      - extraction of the routed layout
      - sign-off's ``parasitics`` check, which found every loaded net annotated at SS, TT and FF (``runs/2026-12-21_engine_signoff.rst``), and the flat timing and latency checks, which stop when a net of the SPEF does not fit the netlist
-   * - ``gemm_engine_func.sdc``, ``gemm_engine_shift.sdc``
-     - func, shift
-     - written from the routed database with the SPEF read, with ``scan_en`` held by case analysis as sign-off's modes hold it (0 in func, 1 in shift) and without the layout flow's ``scan_en`` multicycle paths; unlike the timing views they keep ``set_driving_cell``, and the port budgets are written against fixed reference pins
-     - sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks on ``constraints/gemm_engine.sdc`` in both modes; no committed check compares the written files with sign-off's reading of the source SDC
+   * - ``gemm_engine_func_800.sdc``, ``gemm_engine_shift_800.sdc``, ``gemm_engine_func_900.sdc``, ``gemm_engine_shift_900.sdc``
+     - func, shift, at each grade
+     - written from the routed database with the SPEF read, one session for each mode and grade with that grade's ``CORE_PERIOD_FUNC``, with ``scan_en`` held by case analysis as sign-off's modes hold it (0 in func, 1 in shift) and without the layout flow's ``scan_en`` multicycle paths; unlike the timing views they keep ``set_driving_cell``, and the port budgets are written against fixed reference pins
+     - sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks on ``constraints/gemm_engine.sdc`` in both modes of both grades (``gemm_engine``, ``gemm_engine_900``); no committed check compares the written files with sign-off's reading of the source SDC
    * - ``gemm_engine.pins``
      - none
      - the pin order, with each signal pin's direction, edge, layer, offset and width; the offset is the middle of the pin along its edge from the die's lower-left corner, and the width its extent along that edge (power pins are in the LEF only)
      - the abutment check above, which also compares every pin of this table and of the LEF with the routed DEF
    * - ``gemm_engine.manifest``
      - none
-     - version 1.2 (1.1 for release 1.1's folder), the commit the views were built from, and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
-     - ``make handoff-check`` recomputes every checksum
+     - version 1.3, the commit the views were built from, the two grades with their ``core_clk`` periods (``grade 800 1.25``, ``grade 900 1.111``), and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
+     - ``make handoff-check`` recomputes every checksum and reads the grades
 
 The timing views must not be written with the SDC's driving cell.
 A driver on the clock port adds about 25 ps to every arc and shows the top's hold 23 ps too kindly (``doc/design_review.rst``, R4).
@@ -162,7 +164,8 @@ Clocks
 
 Both clocks are propagated inside the engine, and the views count their arcs from the clock pins.
 The figures below are from the flat latency check (``scripts/clock_latency.tcl``), which reads the routed engine and its 16 routed tiles as one netlist with their SPEF and takes each register's arrival midway between its early and late arrival.
-They come from release 1.2's run (``runs/2026-12-22_release_1.2.rst``, target ``check-clock-latency`` of ``make eco-handoff-check``) on the engine as changed by the ECO, with release 1.1's in brackets where they differ, and the ``core_clk`` counts include the clock pins of the two SRAMs.
+They come from release 1.3's run (``runs/2026-12-22_release_1.3.rst``, target ``check-clock-latency`` of ``make handoff-check``), with release 1.2's in brackets, and the ``core_clk`` counts include the clock pins of the two SRAMs.
+The clock tree is the same for both grades, so the figures are too.
 
 .. list-table::
    :header-rows: 1
@@ -176,25 +179,26 @@ They come from release 1.2's run (``runs/2026-12-22_release_1.2.rst``, target ``
      - Skew SS
    * - ``core_clk``, every register
      - north, M5
-     - 34,756 (34,754)
-     - 350.0 / 369.5 / 385.1
-     - 208.4 / 223.7 / 237.5
-     - 35.1 ps
+     - 34,756
+     - 332.2 / 363.1 / 372.9 (350.0 / 369.5 / 385.1)
+     - 193.4 / 216.2 / 224.9 (208.4 / 223.7 / 237.5)
+     - 40.7 ps (35.1)
    * - ``core_clk``, the engine's own registers
      -
-     - 5,700 (5,698)
-     - 350.0 / 361.5 / 371.7
-     - 208.4 / 218.1 / 228.2
-     - 21.7 ps
+     - 5,700
+     - 332.2 / 348.9 / 356.8 (350.0 / 361.5 / 371.7)
+     - 193.4 / 208.1 / 216.7 (208.4 / 218.1 / 228.2)
+     - 24.6 ps (21.7)
    * - ``fabric_clk``
      - north, M5
-     - 221 (219)
-     - 100.8 / 101.9 / 103.7 (100.7 / 101.7 / 102.7)
-     - 56.1 / 57.9 / 60.3 (56.1 / 57.8 / 59.6)
-     - 3.0 ps (2.0)
+     - 221
+     - 76.5 / 80.1 / 82.3 (100.8 / 101.9 / 103.7)
+     - 40.7 / 44.6 / 47.0 (56.1 / 57.9 / 60.3)
+     - 5.7 ps (3.0)
 
-The skew at FF is 29.1 ps for ``core_clk`` and 4.2 ps for ``fabric_clk`` (3.5 ps in release 1.1).
-The 16 tile clock pins lie within 13.8 ps of each other at SS and 18.2 ps at FF (9.2 and 11.8 ps in release 1.0), within the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
+The skew at FF is 31.5 ps for ``core_clk`` and 6.3 ps for ``fabric_clk`` (29.1 and 4.2 ps in release 1.2).
+The 16 tile clock pins lie within 4.3 ps of each other at SS and 9.2 ps at FF (13.8 and 18.2 ps in release 1.2), within the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
+No useful skew is taken between tiles at either grade (``doc/design_review.rst``, F4).
 The limits are 595 ps of insertion delay at SS and 100 ps of skew, measured flat from the pin to every register.
 
 The chip balances ``core_clk`` at the engines' ``core_clk`` pins, which sit at the centre of each north edge.
@@ -202,18 +206,18 @@ Inside, one balanced tree reaches the 16 tile clock pins on one level, and leaf 
 Because abutted engines exchange the west and east streams register to register, any skew that the chip leaves between two neighbours' ``core_clk`` pins comes straight off the margins of those paths, and the chip must time each abutted pair with the views.
 
 ``fabric_clk`` has a small tree of its own in the north-east corner, fed from its pin at 268.332 um.
-It reaches the 215 flops of the AHB slave and the fabric end of the crossing bridge (213 in release 1.1), and the six flops of the two synchronizers into the fabric domain.
+It reaches the 215 flops of the AHB slave and the fabric end of the crossing bridge, and the six flops of the two synchronizers into the fabric domain.
 The two clocks are asynchronous and meet only in the crossings listed under Timing exceptions.
 
 Port budgets
 ------------
 
-Each budget is the share of the period that the chip may use outside the engine.
+Each budget is the time that the chip may use outside the engine, the same in ns in both grades, so the engine's share is 139 ps shorter at 900 MHz.
 It counts from the mean clock arrival at the engine's own registers, as the SDC's ``at_mean_arrival`` sets it (the register nearest that mean is the reference pin).
-That mean is 361.5 ps at SS and 218.1 ps at FF for ``core_clk``, and 101.9 ps and 57.9 ps for ``fabric_clk`` (``check-clock-latency``, release 1.2's run; 101.7 and 57.8 ps in release 1.1).
-Sign-off, which times the tiles by their views, read 364.3 ps for ``core_clk`` at SS on the same layout.
-For example, at SS a ``west_act_data`` bit must be settled at its pin 361.5 + 500 = 861.5 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 361.5 ps after it.
-An output with a budget of 500 ps leaves the engine by 361.5 + 1250 - 500 = 1,111.5 ps after the edge at the pin, less the 38 ps of setup uncertainty.
+That mean is 348.9 ps at SS and 208.1 ps at FF for ``core_clk``, and 80.1 ps and 44.6 ps for ``fabric_clk`` (``check-clock-latency``, release 1.3's run; 361.5, 218.1, 101.9 and 57.9 ps in release 1.2).
+Sign-off, which times the tiles by their views, read 350.8 ps for ``core_clk`` at SS on the same layout.
+For example, at SS a ``west_act_data`` bit must be settled at its pin 348.9 + 500 = 848.9 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 348.9 ps after it, in either grade.
+An output with a budget of 500 ps leaves the engine by 348.9 + 1250 - 500 = 1,098.9 ps after the edge at the pin in the 800 MHz grade, and by 348.9 + 1111 - 500 = 959.9 ps in the 900 MHz grade, less the 38 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -223,32 +227,32 @@ An output with a budget of 500 ps leaves the engine by 361.5 + 1250 - 500 = 1,11
      - Ports
      - Clock
      - Outside
-     - Engine's share
+     - Engine's share, 800 MHz / 900 MHz
    * - west stream
      - ``west_act_valid``, ``west_act_last``, ``west_act_data`` in, ``west_act_ready`` out
      - ``core_clk``
      - 500 ps
-     - 750 ps
+     - 750 / 611 ps
    * - east stream
      - ``east_act_valid``, ``east_act_last``, ``east_act_data`` out, ``east_act_ready`` in
      - ``core_clk``
      - 500 ps
-     - 750 ps
+     - 750 / 611 ps
    * - south sums
      - ``south_psum_valid``, ``south_psum_last``, ``south_psum_data`` out
      - ``core_clk``
      - 560 ps
-     - 690 ps
+     - 690 / 551 ps
    * - assignment stream
      - ``asg_valid``, ``asg_data`` in, ``asg_ready`` out
      - ``core_clk``
      - 625 ps
-     - 625 ps
+     - 625 / 486 ps
    * - operand port
      - ``op_req_valid``, ``op_req_addr`` out, ``op_req_ready``, ``op_rsp_valid``, ``op_rsp_data`` in
      - ``core_clk``
      - 815 ps
-     - 435 ps
+     - 435 / 296 ps
    * - AHB slave
      - ``ahb_*``, ``fabric_rst_n``
      - ``fabric_clk``
@@ -257,7 +261,7 @@ An output with a budget of 500 ps leaves the engine by 361.5 + 1250 - 500 = 1,11
    * - core scan chains
      - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``core_clk``
-     - 40%, 500 ps
+     - 40%, 500 / 444 ps
      - 60%
    * - fabric scan chain
      - ``scan_in[8]``, ``scan_out[8]``
@@ -273,43 +277,52 @@ The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 4 fF on every
 Timing at hand-off
 ------------------
 
-The engine closes at both corners in both modes, with the SRAM paths as estimates.
-The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``), both from release 1.2's run (``runs/2026-12-22_release_1.2.rst``) on the engine as changed by the ECO.
-Release 1.1's figures differ only where the brackets give them.
+The engine closes at both grades, at both corners, in both modes, with the SRAM paths as estimates.
+The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``, once for each grade), all from release 1.3's run (``runs/2026-12-22_release_1.3.rst``).
+Only setup in ``func`` depends on the grade; hold, and the ``shift`` figures but for the crossing bounds, are the same in both.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Worst slack (ps)
-     - func, SS
-     - func, FF
-     - shift, FF
-   * - sign-off, setup
-     - +140.6 (+140.8)
-     - +251.7
-     - +1,133.3
-   * - sign-off, hold
-     - +15.6
-     - +3.1
-     - +3.1
+     - 800 MHz, func, SS
+     - 900 MHz, func, SS
+     - both, func, FF
+   * - sign-off, engine setup
+     - +172.0
+     - +33.0
+     - +268.2 / +129.2
+   * - sign-off, engine output setup
+     - +233.3
+     - +94.3
+     - +320.3 / +181.3
+   * - sign-off, engine hold
+     - +8.7
+     - +8.7
+     - +0.2
+   * - sign-off, tile setup / hold
+     - +232.0 / +12.1
+     - +93.0 / +12.1
+     - setup +627.5 / +488.5, hold +2.2
    * - flat, ``core_clk`` setup / hold
-     - +55.9 / +15.6
-     - +243.2 / +2.2
-     - +1,132.3 / +2.2
+     - +151.6 / +10.1
+     - +12.6 / +10.1
+     - +256.3 / +117.3, hold +1.7
    * - flat, ``fabric_clk`` setup / hold
-     - +302.8 / +29.8 (+367.0 / +27.0)
-     - +601.6 / +8.5 (+631.7 / +6.7)
-     - +1,157.9 / +8.5 (+1,163.9 / +6.7)
+     - +346.9 / +24.0
+     - +346.9 / +24.0
+     - +623.3, hold +7.3
    * - flat, tile to tile hold
      -
-     - +19.5
-     - +36.1
+     -
+     - +38.9 (``shift``: +52.0)
 
-Flat setup at SS is lower than sign-off's because it sees the paths inside the tiles, whose own worst setup slack is +62.8 ps in the tile's sign-off.
-Hold at FF keeps 2 to 3 ps in hand by design: the layout flow repairs to 5 ps in the tile and 3 ps in the engine, and the flat reading of a tile's hold is about 1 ps worse than the tile's own (``runs/2026-12-21_release_1.1.rst``).
-In shift, the worst setup of each clock is set by the 1,250 ps bounds on the crossings, not by the 10 ns shift period.
-The ECO cost the flat ``fabric_clk`` figures at SS in two places: in ``func`` the worst path still runs from ``ahb_hsize[1]`` into the ``HRDATA`` register, but now ends at bit 1 through the OR gate that patches the new ``ID`` into that bit's input (``eco_err_return_29``), with 64.2 ps less slack than release 1.1's worst, which ended at bit 2; in ``shift`` the worst is the 1,250 ps bound from the core's reset synchronizer into the fabric, whose net now also drives one of the flag's inverters, 12.7 ps less.
+Where the FF column gives two setup figures, they are the 800 MHz and the 900 MHz grade's.
+The worst setup path at 900 MHz, in sign-off and flat, is the operand port's input ``op_req_ready`` into the address registers of ``u_operand_port``, with 296 ps inside the engine; inside the tiles the worst is the PE's product exponent, +93.0 ps in the tile's own sign-off.
+In ``shift`` the worst setup of each grade is set by the crossing bounds, which are one functional ``core_clk`` period of the grade: +855.0 ps at 800 MHz and +716.0 ps at 900 MHz flat, from the core's reset synchronizer into the fabric.
+Hold at FF keeps little in hand by design: the layout flow repairs to 5 ps in the tile and 3 ps in the engine before routing, and the engine's worst, +0.2 ps in sign-off, is ``scan_in[2]`` into a tile's scan input, with the input's minimum delay of 0 ps at the mean clock arrival; flat timing, which sees inside the tile, reads that path's end +1.7 ps.
+Release 1.2's figures at 800 MHz were: sign-off engine setup +140.6 ps and hold +3.1 ps, tile setup +62.8 ps and hold +3.4 ps, flat ``core_clk`` setup +55.9 ps and hold +2.2 ps (``runs/2026-12-22_release_1.2.rst``).
 
 Resets
 ------
@@ -368,9 +381,9 @@ It must be 0 in functional use, because it opens the weight banks' clock gates.
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``core_clk``
-     - 4,343
-     - chain 1 of tiles (0, 0) to (3, 0), then 711 of the engine's own flops
-     - inverted
+     - 4,344
+     - chain 1 of tiles (0, 0) to (3, 0), then 712 of the engine's own flops
+     - true
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``core_clk``
@@ -392,21 +405,21 @@ It must be 0 in functional use, because it opens the weight banks' clock gates.
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``core_clk``
-     - 4,343
-     - chain 1 of tiles (0, 2) to (3, 2), then 711 of the engine's own flops
-     - inverted
+     - 4,344
+     - chain 1 of tiles (0, 2) to (3, 2), then 712 of the engine's own flops
+     - true
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``core_clk``
-     - 4,344
-     - chain 0 of tiles (0, 3) to (3, 3), then 712 of the engine's own flops
-     - true
+     - 4,343
+     - chain 0 of tiles (0, 3) to (3, 3), then 711 of the engine's own flops
+     - inverted
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 4,345
-     - chain 1 of tiles (0, 3) to (3, 3), then 713 of the engine's own flops
-     - inverted
+     - 4,344
+     - chain 1 of tiles (0, 3) to (3, 3), then 712 of the engine's own flops
+     - true
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``fabric_clk``
@@ -416,8 +429,9 @@ It must be 0 in functional use, because it opens the weight banks' clock gates.
 
 Each tile chain holds 908 flops.
 The engine's own ``core_clk`` flops are cut into eight slices from west to east, and slice k closes chain k between the last tile and ``scan_out[k]`` (``flow/gemm_engine/scan_chains.tcl``).
-Release 1.2's ECO put each of its four registers into the chain of the register it sits beside, right after it: the stray-return flag into chain 6, the held word's new bit into chain 7, and the snapshot's bit and the ``STATUS`` register into chain 8 (``eco/err_return.tcl``).
-In release 1.1, chains 6, 7 and 8 held 4,343, 4,344 and 213 registers, and chains 6 and 7 arrived at ``scan_out`` inverted and true, so scan patterns of release 1.1 do not fit release 1.2.
+Release 1.3 builds release 1.2's four new registers from the RTL, so the chains are stitched anew by location and differ from release 1.2's, whose ECO had put each new register beside the one it is loaded like: in release 1.2, chains 0 to 8 held 4,343, 4,343, 4,343, 4,344, 4,343, 4,343, 4,344, 4,345 and 215 registers, and chains 3 and 6 alone arrived at ``scan_out`` true.
+Scan patterns of release 1.2 (or 1.1) do not fit release 1.3; patterns must be made again from the release 1.3 netlist.
+The chains are the same in both grades.
 No chain passes through a reset synchronizer or the two-flop synchronizers, so six ``core_clk`` and six ``fabric_clk`` flops are off the chains.
 The lengths and polarities were traced from the routed netlist, and 64 bits were shifted through every chain in simulation with both resets held high (``check-scan-engine``, part of ``make own-checks``).
 
@@ -449,27 +463,27 @@ The specification's Power section gives the figures of the other bump models tha
      - (25 + 50i, 25 + 50j) um
      - (50i, 50j) um
    * - Power, one tile, TT, tile testbench's ``workload``
-     - 6.45 mW, 26.2 uW of it leakage
+     - 6.67 mW at 800 MHz, 7.50 mW at 900 MHz; 33.4 uW of it leakage in both
      -
    * - Power, engine, TT, engine testbench's ``workload_row``
-     - 123.1 mW, of which 103.3 mW in the 16 tiles at 6.45 mW each and 7.6 mW in the two SRAMs; the engine's own cells leak 0.30 mW
+     - 126.5 mW at 800 MHz, 141.6 mW at 900 MHz, with each of the 16 tiles at its grade's tile power and 3.78 mW in each SRAM; the engine's own cells leak 0.30 mW in both
      -
    * - SRAM power assumed
      - 1.5 mW each on top of the 2.28 mW that the SRAM's typical Liberty gives on the workload
      -
    * - Static drop, engine grid, binding model (limit 2.5%)
-     - 1.93%, 13.5 mV, at a clock buffer in the west strip
-     - 1.73%, 12.1 mV, at the descriptor SRAM
+     - 1.95% at 800 MHz, 2.19% (15.4 mV) at 900 MHz, at a clock buffer in the west strip
+     - 1.73% at 800 MHz, 1.86% (13.0 mV) at 900 MHz, at the descriptor SRAM
    * - Static drop, engine grid, aligned grid (study, tiles at 5.27 mW)
      - 1.35%
      - 0.97%
    * - Static drop, tile grid (limit 0.5%)
-     - 0.28%, 1.97 mV
-     - 0.33%, 2.30 mV
+     - 0.32% at 800 MHz, 0.36% at 900 MHz
+     - 0.34% at 800 MHz, 0.38% at 900 MHz
 
-Figures without a run named are from release 1.1's run (``runs/2026-12-21_release_1.1.rst``).
-Release 1.2's run read the same drop, 1.93% and 1.73%, and 123.1 mW for the engine (123.07 against 123.06 mW; ``runs/2026-12-22_release_1.2.rst``).
-The two limits share the chip's 3% static drop, so that run leaves 2.21% on VDD and 2.06% on VSS in all.
+Power and drop figures are from release 1.3's run (``runs/2026-12-22_release_1.3.rst``), each grade's own sign-off; the aligned-grid row is from the bump study (``runs/2026-12-21_ir_activity_and_bumps.rst``).
+Release 1.2 read 123.1 mW and 1.93% / 1.73% at 800 MHz.
+The two limits share the chip's 3% static drop, so the engine and a tile together take 2.27% on VDD and 2.07% on VSS at 800 MHz, and 2.55% and 2.24% at 900 MHz.
 The drop is static, at TT, with ideal supplies at the feed points, and with the sustained row walk as activity.
 The grids of neighbouring engines, which join this one at its edges, are not in the model, and a chip whose bump grid is aligned to every engine's origin would see the lower figures of the aligned row.
 
@@ -489,20 +503,20 @@ Timing exceptions
    * - ``set_multicycle_path 8 -setup`` and ``7 -hold`` from ``scan_en``
      - the layout flow only, where ``scan_en`` is left free so that the scan hops get hold repair
      - ``scan_en`` changes only with the clocks at the shift rate, eight ``core_clk`` periods
-   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``core_rst_n``
-     - every mode
+   * - ``set_max_delay`` of one functional ``core_clk`` period (1,250 ps at 800 MHz, 1,111 ps at 900 MHz) ``-ignore_clock_latency`` from ``core_rst_n``
+     - every mode of the grade
      - the asynchronous assertion must reach both reset synchronizers and the output gating within one period
    * - ``set_false_path -hold`` from ``core_rst_n``
      - every mode
      - an asynchronous assertion has no hold check
-   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``core_clk`` to ``fabric_clk`` and back
-     - every mode
+   * - ``set_max_delay`` of one functional ``core_clk`` period (1,250 or 1,111 ps) ``-ignore_clock_latency`` from ``core_clk`` to ``fabric_clk`` and back
+     - every mode of the grade
      - a start or snapshot word must settle before the toggle that announces it has passed its synchronizer
    * - ``set_false_path -hold`` from ``core_clk`` to ``fabric_clk`` and back
      - every mode
      - hold has no meaning between asynchronous clocks
 
-Sign-off checks the crossings against these entries of ``signoff/gemm_engine.toml``:
+Sign-off checks the crossings against these entries of ``signoff/gemm_engine.shared.toml``, which both grades' configurations include:
 
 .. list-table::
    :header-rows: 1
