@@ -41,14 +41,16 @@ unit:
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff-ci
 
-# The two levels run side by side, on 7 cores each, because their mutants take most of the time.
+# The two levels run side by side, because their mutants take most of the time. The engine's
+# take about five times the tile's (800 s against 164 s on 7 cores each in CI at commit 0a0e075),
+# so the engine gets 11 of the 15 cores and the tile 4.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-function:
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/gemm_tile.toml -j 7 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_tile \
+	$(SIGNOFF) run signoff/gemm_tile.toml -j 4 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_tile \
 		> $(SIGNOFF_OUT).gemm_tile.log 2>&1 & tile=$$!; \
-	$(SIGNOFF) run signoff/gemm_engine.toml -j 7 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_engine; \
+	$(SIGNOFF) run signoff/gemm_engine.toml -j 11 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_engine; \
 	engine=$$?; wait $$tile; tile=$$?; cat $(SIGNOFF_OUT).gemm_tile.log; \
 	test $$engine -eq 0 -a $$tile -eq 0
 	$(MAKE) --no-print-directory signoff-function-900
