@@ -311,6 +311,46 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,738 (96,037)
      - ``2026-12-22_release_1.2.rst``
+   * - tile
+     - b1b46ed
+     - 900 MHz attempt 1: release 1.2's tile timed at 1.111 ns, then synthesis at 1.111 ns aiming at 92% (leak price 0.025), final, outline from the netlist
+     - -84.9 before, +88.4 after (at 1.111)
+     - -20,864 before, 0 after
+     - +3.9
+     - 0
+     -
+     - 60.804 x 61.290 um die, off the outline
+     - ``2026-12-22_tile_900_synthesis.rst``
+   * - tile
+     - 30a74d5
+     - the same netlist on the released outline, final; sign-off at both grades
+     - +232.0 / +93.0 (1.25 / 1.111)
+     - 0
+     - +2.2
+     - 0
+     - clean
+     - 2,181 (3,548)
+     - ``2026-12-22_tile_900_synthesis.rst``
+   * - tile
+     - 0a0e075
+     - release 1.3: clean rebuild, sign-off at both grades under the release bars; 233 hold-repair cells
+     - +232.0 / +93.0 (1.25 / 1.111)
+     - 0
+     - +2.2
+     - 0
+     - clean
+     - 2,181 (3,548)
+     - ``2026-12-22_release_1.3.rst``
+   * - engine
+     - 0a0e075
+     - release 1.3: clean rebuild, sign-off at both grades under the release bars; 477 hold-repair cells
+     - +172.0 / +33.0 (1.25 / 1.111)
+     - 0
+     - +0.2
+     - 0
+     - clean
+     - 3,738 (96,037)
+     - ``2026-12-22_release_1.3.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.
