@@ -175,21 +175,21 @@ The runs named below are in ``runs/``; the release run is ``runs/2026-12-22_rele
      - The 900 MHz engine's ``levels`` check reads the tile's run of the tile's own name, the 800 MHz one on the same GDS. A tile short of 1.111 ns would still read PASS there, and each tile would count at its 800 MHz power (about 125 mW for the engine instead of about 138 mW, a static drop of 1.97% instead of 2.17%).
      - serious
      - ``signoff/gemm_engine_900.toml`` points its ``gemm_tile`` macro at ``build/signoff/gemm_tile_900/report.json``, and ``make signoff`` runs the tiles' sign-off before the engines'. ``signoff/gemm_engine.toml`` names the 800 MHz tile run in the same way.
-     - ``levels`` and ``power`` of ``gemm_engine_900`` in the release run, which read the 900 MHz tile run and its power.
+     - ``levels`` and ``power`` of ``gemm_engine_900`` in the release run: ``levels`` read ``build/signoff/gemm_tile_900/report.json`` (PASS), and ``power`` counted each tile at that run's 7.496 mW, for 141.6 mW and a drop of 2.19% on VDD (the 800 MHz engine: 6.672 mW a tile, 126.5 mW, 1.95%).
    * - F2
      - A 900 MHz configuration on the 800 MHz design file runs its bench at 1.25 ns, so ``power`` and ``ir`` fail on a 12.5% period mismatch, and the target check never looks at 900 MHz.
      - serious
      - The design files ``designs/gemm_tile_900.json`` and ``designs/gemm_engine_900.json``, equal to the 800 MHz ones but for a ``core_clk`` period and target of 1.111 ns.
-     - ``power``, ``ir`` and ``bench`` of both 900 MHz configurations in the release run, and their ``design`` groups in CI.
+     - ``power``, ``ir`` and ``bench`` of both 900 MHz configurations in the release run, whose power check read the workload at 1.112 ns against 1.111 ns, and their ``design`` groups in CI; ``sdc`` read a target of 1.111 ns.
    * - F3
      - The crossings and ``core_rst_n`` were bounded at 1,250 ps for one ``core_clk`` period. At 1.111 ns a start toggle caught just before a core edge has passed the synchronizer 1,211 ps after launch, while a held configuration bit could still settle until 1,250 ps.
      - serious
      - The bounds come from the grade's functional core period, ``CORE_PERIOD_FUNC``, in both modes (``constraints/gemm_engine.sdc``); the 900 MHz limits cap the longest ``set_max_delay`` at 1.111 ns.
-     - ``sdc`` of ``gemm_engine_900`` in the release run, and the project's flat timing of the bounded paths at both grades (``make own-checks``, folders ``grade_800`` and ``grade_900``).
+     - ``sdc`` of ``gemm_engine_900`` in the release run (longest ``set_max_delay`` 1.111 ns), and the project's flat timing of the bounded paths at both grades (``make own-checks``, folders ``grade_800`` and ``grade_900``): in ``shift``, where the bounds set the worst setup, +855.0 ps at 800 MHz and +716.0 ps at 900 MHz.
    * - F4
      - Skew as a closure lever. Flat skew had 64.9 ps left, under the 83 ps gap then expected, and delaying one tile's clock pin by 12 ps would widen the tile pin spread to 30.2 ps, past the 20 ps on which the tile's 0 ps minimum input budget rests.
      - serious
      - No useful skew between tiles: the tiles' clock pins stay within 20 ps of each other at every corner. The layout closed at 1.111 ns without any skew change, by the tile's synthesis (``runs/2026-12-22_tile_900_synthesis.rst``).
-     - The project's clock latency check (tile pin spread at most 20 ps, slow and fast) and flat tile-to-tile hold at the fast corner, at both grades, in the release run.
+     - The project's clock latency check (tile pin spread at most 20 ps, slow and fast) and flat tile-to-tile hold at the fast corner, at both grades, in the release run: the pins lie within 4.3 ps at SS and 9.2 ps at FF, and tile-to-tile hold is +38.9 ps in ``func`` and +52.0 ps in ``shift``. The layout has one clock tree, built once, so the check ran on that one tree at each grade.
 
 The same pass recomputed the inside shares at 1.111 ns (west and east 611 ps, south 551, assignment stream 486, operand port 296), the expected slacks and a static drop of about 2.17% of 2.5%, and found them sound.
