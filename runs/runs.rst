@@ -358,3 +358,5 @@ At commit fdd0e0b, with the script tests added and release 1.1's run sharing the
 At commit dc1360f, release 1.1's, with its release run sharing the machine, it passed in 856 s: model tests 21 s, script tests 1 s, unit benches 146 s, two-engine test 34 s, function groups 546 s, tile through placement 27 s, equivalence 6 s, and early runs 72 s.
 At commit f545c79, release 1.2's, on another machine, with the ECO's function groups added and its release run sharing the machine, it passed in 971 s: model tests 20 s, script tests 2 s, unit benches 172 s, two-engine test 34 s, function groups 561 s, the ECO's function groups 57 s, tile through placement 29 s, equivalence 8 s, and early runs 81 s.
 At commit 1ba5db9, after release 1.2 (script tests for the net count added), alone on the machine but for a picture run, it passed in 1,137 s: model tests 22 s, script tests 2 s, unit benches 232 s, two-engine test 48 s, function groups 617 s, the ECO's function groups 77 s, tile through placement 36 s, equivalence 9 s, and early runs 90 s; that is within 2 minutes of the 20-minute limit.
+At commit 0a0e075, release 1.3's, beside its release run on 15 shared cores, it passed in 1,394 s, over the limit (``2026-12-22_release_1.3.rst``).
+At commit e79e243, after release 1.3, with the engine's function groups on 11 cores and the tile's on 4, alone on a newly set-up machine, it passed in 946 s: model tests 20 s, script tests 3 s, unit benches 201 s, two-engine test 47 s, function groups 489 s (the engine's mutants 470 s), tile through placement 46 s, equivalence 11 s, and early runs 122 s.
