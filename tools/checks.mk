@@ -78,10 +78,10 @@ CHECKS_JOBS ?= 4
 checks_at_grade = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHECKS_JOBS) $(2) \
 	CHECKS_OUT=$(CHECKS_OUT)/grade_$(1) CORE_PERIOD_FUNC=$(GRADE_PERIOD_$(1)) $(3)
 
-# With make signoff handoff in one command, the view and clock checks run once a grade, in
+# With make signoff handoff in one command, the view, clock and abutment checks run once a grade, in
 # handoff-check, on the files that are handed off (copies of the same routed results).
-CHECKS_IN_HANDOFF := $(if $(filter handoff,$(MAKECMDGOALS)),check-models check-clock-latency)
-CHECKS_TIMED := $(filter-out $(CHECKS_IN_HANDOFF),check-models check-clock-latency check-flat-timing)
+CHECKS_IN_HANDOFF := $(if $(filter handoff,$(MAKECMDGOALS)),check-models check-clock-latency check-abutment)
+CHECKS_TIMED := $(filter-out $(CHECKS_IN_HANDOFF),check-models check-clock-latency check-abutment check-flat-timing)
 CHECKS_ONCE := check-vt check-scan check-xprop
 CHECKS_GRADE_RUNS := $(addprefix own-checks-grade-,$(GRADES))
 .PHONY: $(CHECKS_GRADE_RUNS)
@@ -155,9 +155,24 @@ check-models-$(1)-$(2):
 endef
 $(foreach level,tile engine,$(foreach corner,$(CHECKS_MODEL_CORNERS),$(eval $(call checks_model_run,$(level),$(corner)))))
 
+# Two engines abutted in a row, from the engine's timing view and pin order, at SS and FF
+CHECKS_ENGINE_PINS ?= build/gemm_engine/views/gemm_engine.pins
+CHECKS_ABUTMENT_RUNS := $(foreach corner,slow fast,check-abutment-$(corner))
+.PHONY: check-abutment $(CHECKS_ABUTMENT_RUNS)
+check-abutment: $(CHECKS_ABUTMENT_RUNS)
+
+define checks_abutment_run
+check-abutment-$(1):
+	@$$(call checks_run,$$(CHECKS_OUT)/abutment/$(1).log,abutment,\
+		LIB=$$(CHECKS_ENGINE_LIB_$(1)) PINS=$$(CHECKS_ENGINE_PINS) CORNER=$(1) \
+		RESULTS=$$(CHECKS_OUT)/abutment/$(1) $$(CHECKS_TIMER) scripts/abutment_timing.tcl)
+endef
+$(foreach corner,slow fast,$(eval $(call checks_abutment_run,$(corner))))
+
 # Inputs of the model and clock checks from two folders of hand-off views:
 # $(call checks_view_inputs,TILE_VIEWS,ENGINE_VIEWS)
 checks_view_inputs = CHECKS_TILE_NETLIST=$(1)/gemm_tile.v CHECKS_ENGINE_NETLIST=$(2)/gemm_engine.v \
+	CHECKS_ENGINE_PINS=$(2)/gemm_engine.pins \
 	$(foreach corner,$(CHECKS_MODEL_CORNERS),CHECKS_TILE_SPEF_$(corner)=$(1)/gemm_tile.spef \
 	CHECKS_ENGINE_SPEF_$(corner)=$(2)/gemm_engine.spef CHECKS_TILE_LIB_$(corner)=$(1)/gemm_tile_$(corner).lib \
 	CHECKS_ENGINE_LIB_$(corner)=$(2)/gemm_engine_$(corner).lib)
