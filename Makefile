@@ -156,5 +156,5 @@ handoff-check:
 		--reference views/release_1.2
 	$(PYTHON) scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE_LEF) \
 		--pins $(ENGINE_VIEWS)/gemm_engine.pins --lef $(ENGINE_VIEWS)/gemm_engine.lef
-	@status=0; $(foreach grade,$(GRADES),$(call checks_at_grade,$(grade),check-models check-clock-latency,\
+	@status=0; $(foreach grade,$(GRADES),$(call checks_at_grade,$(grade),check-models check-clock-latency check-abutment,\
 		$(call checks_view_inputs,$(TILE_VIEWS),$(ENGINE_VIEWS))) || status=1;) exit $$status

@@ -205,6 +205,43 @@ The chip balances ``core_clk`` at the engines' ``core_clk`` pins, which sit at t
 Inside, one balanced tree reaches the 16 tile clock pins on one level, and leaf trees serve the strips, the SRAMs and the channel registers.
 Because abutted engines exchange the west and east streams register to register, any skew that the chip leaves between two neighbours' ``core_clk`` pins comes straight off the margins of those paths, and the chip must time each abutted pair with the views.
 
+The project times one abutted pair from the hand-off views (``scripts/abutment_timing.tcl``, target ``check-abutment`` of ``make handoff-check``, once for each grade at SS and FF): engine b east of engine a, a's 130 east-stream outputs into b's west inputs and b's ``west_act_ready`` into a's ``east_act_ready``, with no wire between the abutted pins, an ideal clock edge at both ``core_clk`` pins, and the SDC's uncertainty (38 ps setup, 8 ps hold) and derates.
+The worst slacks, in ps, from the views of release 1.3's layout (``runs/2026-12-22_abutment_timing.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14
+
+   * - Grade, corner
+     - a to b setup
+     - a to b hold
+     - b to a setup
+     - b to a hold
+   * - 800 MHz, SS
+     - +379.2
+     - +295.9
+     - +343.3
+     - +320.7
+   * - 800 MHz, FF
+     - +770.2
+     - +148.3
+     - +733.8
+     - +183.5
+   * - 900 MHz, SS
+     - +240.2
+     - +295.9
+     - +204.3
+     - +320.7
+   * - 900 MHz, FF
+     - +631.2
+     - +148.3
+     - +594.8
+     - +183.5
+
+A neighbour's clock arriving late eats the hold margin of the paths into it and the setup margin of the paths out of it, and early the reverse.
+So the pair closes with the eastern engine's ``core_clk`` up to 148.3 ps later than its western neighbour's (hold into b at FF binds, in both grades) or up to 183.5 ps earlier (hold into a at FF), less whatever skew the chip's own wiring between the pins adds.
+The check models no wire between the pins, and does not replace the chip's timing of its rows with its own clock arrivals.
+
 ``fabric_clk`` has a small tree of its own in the north-east corner, fed from its pin at 268.332 um.
 It reaches the 215 flops of the AHB slave and the fabric end of the crossing bridge, and the six flops of the two synchronizers into the fabric domain.
 The two clocks are asynchronous and meet only in the crossings listed under Timing exceptions.

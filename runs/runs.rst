@@ -351,6 +351,26 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,738 (96,037)
      - ``2026-12-22_release_1.3.rst``
+   * - engine
+     - e79e243
+     - release 1.3 rebuilt on a newly set-up machine: sign-off at both grades under the release bars, every figure equal to the release run's
+     - +172.0 / +33.0 (1.25 / 1.111)
+     - 0
+     - +0.2
+     - 0
+     - clean
+     - 3,738 (96,037)
+     - ``2026-12-22_rebuild_1.3.rst``
+   * - engine pair
+     - e79e243
+     - two abutted engines timed from the views at SS and FF, both grades
+     - +240.2 / +204.3 (a to b / b to a, 1.111)
+     -
+     - +148.3
+     -
+     -
+     -
+     - ``2026-12-22_abutment_timing.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.

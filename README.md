@@ -18,6 +18,7 @@ The tile is now synthesized at 1.111 ns aiming at 92% of the period, with a lowe
 No RTL changed for timing, no useful skew was taken between tiles, and the engine's own synthesis and layout settings are release 1.2's.
 
 One `make signoff handoff RELEASE=1` from a clean clone of commit 0a0e075, with an empty build folder, built both levels from RTL to GDS, ended SIGNOFF PASS at all four configurations under the release bars, passed every one of the project's own checks at both grades, and built and checked the hand-off views.
+The same command at commit e79e243, on a newly set-up machine, gave the same sign-off record and the same own-check figures (`runs/2026-12-22_rebuild_1.3.rst`); the two-engine abutment check was first run on that rebuild's views (`runs/2026-12-22_abutment_timing.rst`).
 
 Earlier releases, each rebuilt by the same command in a clean clone of its commit with an empty build folder:
 
@@ -86,7 +87,7 @@ What is open or weaker than planned:
 - The post-route ECO stage of the layout flow found nothing to fix in release 1.3's builds. It was shown on a routed engine with 285 hold misses, which it cleared, but its setup, slew, capacitance and fanout repair have not met a real violation (`runs/2026-12-21_post_route_eco.rst`).
 - Most of the remaining hold-repair cells sit on the levels' inputs (216 of the tile's 233, 330 of the engine's 477), where the port budgets let an input change at the mean clock arrival.
 - The flow's port buffering leaves `east_act_ready` without a buffer, and the engine flow adds and keeps one after the tree (`flow/common/port_buffers.tcl`).
-- No timing of two abutted engines has been run. The integration notes ask the chip team to time each abutted pair with the views.
+- Two abutted engines are timed only from the hand-off views (`check-abutment`): they close with up to 148.3 ps of clock skew between neighbours one way and 183.5 ps the other, at both grades (`doc/integration.rst`, Clocks). No flat timing of two engines' netlists with their SPEF has been run, and the chip still times its rows with its own clock arrivals.
 - The pin-offset check reads the routed DEF and compares the LEF and the pin order with it. The views' commit stamp is that of the build that last changed their inputs.
 - The release 1.2 comparison rests on its pin order and a digest of its LEF kept in `views/release_1.2`, not on the LEF itself.
 
@@ -121,7 +122,7 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), t
 | `tb/`, `tests/` | the engine testbench, the tile testbench, the two-engine bench, unit benches, and the vector cases in `tests/cases` |
 | `constraints/` | the SDC of each level, for the `func` and `shift` modes of both speed grades |
 | `flow/` | synthesis, floorplan, pins, power grid, scan, clock tree, routing, post-route ECO and view scripts of each level |
-| `scripts/` | the project's own checks: flat timing, clock latency, Vt share, views against routed timing, scan shift, unknown outputs, pin offsets, the bump feed points, and the count of hold-repair cells by class (`make hold-cells`) |
+| `scripts/` | the project's own checks: flat timing, clock latency, Vt share, views against routed timing, the timing of two abutted engines from the views, scan shift, unknown outputs, pin offsets, the bump feed points, and the count of hold-repair cells by class (`make hold-cells`) |
 | `signoff/` | sign-off's configuration of each level at each grade, the parts the grades share, the locked limits, and the list of open items (`signoff/pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
