@@ -4,6 +4,7 @@ Timing of two abutted engines from the hand-off views
 Check: ``scripts/abutment_timing.tcl`` (``make -f tools/checks.mk check-abutment``, part of ``make handoff-check`` at each grade from the commit after e79e243), in OpenSTA, on the views of the rebuild of commit e79e243 (``2026-12-22_rebuild_1.3.rst``), whose layout equals release 1.3's.
 The check builds a netlist of two engines, a west of b, joins a's 130 east-stream outputs to b's west inputs and b's ``west_act_ready`` to a's ``east_act_ready`` with no wire between the abutted pins, reads one corner's Liberty view, and drives both ``core_clk`` pins with the same ideal edge, with the engine SDC's uncertainty (38 ps setup, 8 ps hold) and cell derates (0.95 / 1.05).
 It passes when all 131 receiving pins are timed in each direction and no slack is negative.
+The figures below came first from the check run by hand on those views, and again, equal, from ``make handoff-check`` at commit f9b4454 on the rebuild's build folder, which passed whole (manifest, LEF and pins against release 1.2's, pin offsets, views against routed timing, clock latency, and the abutment check, at both grades) in 12 minutes.
 
 Worst slacks in ps:
 
