@@ -47,7 +47,8 @@ CHECKS_ENGINE_RTL ?= rtl/gemm_pkg.sv rtl/engine_pkg.sv \
 # Kit views at SS for slow, TT for typical and FF for fast
 # The SRAM has only its typical view, which stands in every corner.
 CHECKS_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CHECKS_VTS ?= LVT SLVT
+# The tile uses RVT too, which its tree stage gives cells with slack.
+CHECKS_VTS ?= LVT SLVT RVT
 CHECKS_CORNER_slow := SS
 CHECKS_CORNER_fast := FF
 CHECKS_CORNER_typical := TT

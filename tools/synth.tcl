@@ -3,6 +3,8 @@
 # Arguments
 array set arg {
     effort high
+    goal balanced
+    tries 1
     threads 8
     libs {}
     macro_libs {}
@@ -12,6 +14,7 @@ array set arg {
     slvt_share 0.28
     leak_price 0.04
     aim 1
+    paths {}
     signoff_home {}
 }
 foreach word $argv {
@@ -67,6 +70,13 @@ if {$signoff_home ne ""} {
 }
 read_sdc {*}$sdc_dirs $arg(sdc)
 
+# Synthesis's own budgets for parts of the design, such as a path margin on the cones that
+# layout has shown to be critical. They shape the netlist only; the layout and sign-off read
+# the SDC alone.
+if {$arg(paths) ne ""} {
+    source $arg(paths)
+}
+
 # Instantiated clock gates
 # A gate whose enable is constant would go, so every instantiated one is held.
 set gates {}
@@ -80,7 +90,7 @@ if {[llength $gates]} {
 }
 
 # Build
-synthesize -effort $arg(effort) -stages $arg(out)/stages
+synthesize -effort $arg(effort) -goal $arg(goal) -tries $arg(tries) -stages $arg(out)/stages
 
 # Results
 write_netlist $arg(out)/$arg(top).v
