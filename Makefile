@@ -27,7 +27,7 @@ model-test:
 
 # The project's own measurement scripts, on small inputs and on inputs they must refuse
 script-test:
-	$(PYTHON) -m pytest -q tests/scripts
+	PNR_EXE=$(PNR_EXE) $(PYTHON) -m pytest -q tests/scripts
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -10,19 +10,24 @@
 #   at global route, with the margin at 10 ps, it inserted 1,683 cells where the misses alone took
 #   385, and it left tile-to-engine paths 30 to 50 ps over the margin after routing
 #   (runs/2026-12-21_hold_repair_baseline.rst).
-# - The kit's delay cells HB1xp67 to HB4xp67 (LVT) may be used. The dont-use list bars every
+# - The kit's delay cells HB1xp67 to HB4xp67 (LVT, and RVT where the level uses it) may be used. The dont-use list bars every
 #   cell of fractional drive ('*xp*'), these with them, so each fix took buffers: up to four
 #   BUFx2 of about 10 ps each at the fast corner, where one HB cell gives 12 to 31 ps in less or
 #   the same area. They are freed for hold repair alone and barred again after it, so that no
 #   setup or electrical repair uses a delay cell.
 
 proc project_hold_cells {} {
-    set cells [get_lib_cells -quiet {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
-        HB4xp67_ASAP7_75t_L}]
+    # RVT where the level's libraries have it: the same footprints with more delay
+    set wanted {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set rvt {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    if {[llength [get_lib_cells -quiet [lindex $rvt 0]]]} {
+        lappend wanted {*}$rvt
+    }
+    set cells [get_lib_cells -quiet $wanted]
     # One of each for every corner's libraries
     set names [lsort -unique [lmap cell $cells { get_name $cell }]]
-    if {[llength $names] != 4} {
-        error "hold_repair: found [llength $names] of the four HB delay cells in the libraries"
+    if {[llength $names] != [llength $wanted]} {
+        error "hold_repair: found [llength $names] of the [llength $wanted] HB delay cells in the libraries"
     }
     return $cells
 }

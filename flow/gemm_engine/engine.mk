@@ -137,7 +137,7 @@ $(eval $(call engine_stage,final,eco,final,\
 # driving cell, so that the clock port's driver is not counted into every arc. The router's own
 # timer settings for the views stand in the tools folder. The views are built in a folder of
 # their own and replace the old set whole, as the tile's do.
-ENGINE_VERSION = 1.3
+ENGINE_VERSION = 1.4
 ENGINE_VIEW_TIMING ?= $(TOOLS_DIR)/view_timing.tcl
 ENGINE_MANIFEST = $(ENGINE_FLOW)/manifest.py
 # One layout serves both speed grades, so one set of views does, with each mode's SDC for each

@@ -10,8 +10,10 @@ export DESIGN_NAME = gemm_tile
 export DESIGN_NICKNAME = gemm_tile
 
 # Libraries
-# The first flavour named gives the flops, tie cells and clock buffers.
-export ASAP7_USE_VT = LVT SLVT
+# The first flavour named gives the flops, tie cells and clock buffers. Synthesis takes LVT and
+# SLVT (flow/gemm_tile/tile.mk); RVT serves the tree stage's leakage recovery, which moves cells
+# with slack to it (flow/common/vt_recover.tcl), and hold repair.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
@@ -27,9 +29,11 @@ export ADDER_MAP_FILE =
 
 # Floorplan
 # The released outline: die 59.454 x 59.670 um, the core 0.54 um inside it. The synthesized
-# netlist, with each flop counted as its scan twin, must fill at most 62% of the core.
+# netlist, with each flop counted as its scan twin, must fill at most 58% of the core, as the
+# specification sizes the tile. Release 1.3's netlist filled 61.0% under a ceiling of 62%, which
+# stood while release 1.4's attempts ran (doc/design_review.rst, G1).
 export TILE_CORE_SIZE = 58.374 58.590
-export TILE_MAX_UTILIZATION = 62
+export TILE_MAX_UTILIZATION = 58
 export TILE_CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
@@ -57,6 +61,9 @@ export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+# Leakage recovery keeps this much setup slack at the slow corner on every path it slows. Routed
+# slack came out 2 to 5 ps above the tree stage's estimate in the synthesis trials of release 1.4.
+export VT_SETUP_MARGIN = 25
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 

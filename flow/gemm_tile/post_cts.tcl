@@ -8,6 +8,12 @@ estimate_parasitics -placement
 # Setup, then hold on the ends that miss the margin, with the delay cells free
 source $::env(FLOW_COMMON)/hold_repair.tcl
 repair_timing_helper
+
+# Leakage: cells with slack move to a slower flavour of the same footprint, on the propagated
+# clocks of the built tree, and hold at the fast corner is repaired again after the moves.
+source $::env(FLOW_COMMON)/vt_recover.tcl
+project_recover_vt
+project_repair_hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

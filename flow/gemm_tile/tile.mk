@@ -25,30 +25,34 @@ else
 TILE_RTL ?= $(addprefix $(TILE_ROOT)/rtl/,gemm_pkg.sv clock_gate.sv leading_zeros.sv lza.sv pe.sv gemm_tile.sv)
 endif
 
-# Kit views for synthesis: the slow corner, LVT and SLVT
+# Kit views for synthesis: the slow corner of LVT and SLVT. RVT is left to the layout, which moves
+# cells with slack to it; synthesis with RVT as well came out larger (58.8% against 58.0% at aim 1.1).
 TILE_KIT := $(FLOW_HOME)/platforms/asap7
+TILE_VTS ?= LVT SLVT
 TILE_LIBS := $(filter-out %_FAKE.lib,\
-	$(foreach vt,LVT SLVT,$(sort $(wildcard $(TILE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
-TILE_LEFS := $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(TILE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(TILE_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+	$(foreach vt,$(TILE_VTS),$(sort $(wildcard $(TILE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
+TILE_LEFS := $(TILE_KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TILE_VTS),$(TILE_KIT)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
 # Cells kept out
 # The platform's list, flops without a scan twin (DFFHQx4 above all), latches, and SLVT flops.
 # The flow's platform file overwrites DONT_USE_CELLS, so it goes on make's command line.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx* \
 	DFF*_ASAP7_75t_SL
-# Synthesis aims at 92% of the period, because layout has lengthened the tile's paths beyond
-# synthesis's estimate of them: built for 1.25 ns, the FP32 add of each PE came out with its
-# product exponent on a ripple of 20 full adders and missed 1.111 ns by 85 ps after layout
-# (runs/2026-12-22_tile_900_synthesis.rst). A leak price of 0.025 lets synthesis take SLVT
-# on those paths; the synthesized netlist stays under the 28% share that the script enforces.
-TILE_SYNTH_MORE ?= leak_price=0.025 aim=0.92
+# Synthesis builds for 1.2 times the period at its highest effort. Its estimate of the tile's
+# paths is pessimistic, and the tree stage's repair sizes the few cones that need it: in the trials
+# of release 1.4, aims from 1 to 1.3 all routed with 21 to 33 ps of setup at 1.111 ns, while the
+# netlist shrank from 59.0% to 57.4% of the core, 57.4% at this setting
+# (runs/2026-12-22_tile_area_attempts.rst). Release 1.3 aimed at 0.92 and filled 61.0%.
+# A leak price of 0.025 lets synthesis take SLVT on the critical cones; the tree stage moves cells
+# with slack to slower flavours afterwards (flow/common/vt_recover.tcl).
+TILE_SYNTH_MORE ?= leak_price=0.025 aim=1.2 effort=max
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \
 	'DONT_USE_CELLS=$(TILE_DONT_USE)'
 TILE_RUN = $(TILE_ORFS) run RUN_SCRIPT
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds \
+.PHONY: tile-area tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds \
 	tile-views tile-image tile-check tile-check-placed tile-placed tile-equiv tile-equiv-place tile-all FORCE
 
 tile-all: tile-gds tile-views tile-image
@@ -97,7 +101,7 @@ $(eval $(call tile_stage,place,floorplan,place,\
 	$(FLOW_COMMON)/check_floorplan.tcl,do-place))
 $(eval $(call tile_stage,cts,place,cts,\
 	$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl \
-	$(TILE_ROOT)/tools/hold_repair.mk,do-cts))
+	$(FLOW_COMMON)/vt_recover.tcl $(TILE_ROOT)/tools/hold_repair.mk,do-cts))
 $(eval $(call tile_stage,grt,cts,grt,\
 	$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_ROOT)/tools/hold_repair.mk,do-5_1_grt))
 $(eval $(call tile_stage,route,grt,route,\
@@ -209,3 +213,21 @@ tile-check:
 tile-check-placed:
 	$(TILE_RUN)=$(FLOW_COMMON)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed CHECK_DB=$(TILE_CHECK_DB) \
 		CHECK_SDC=$(or $(CHECK_SDC),$(TILE_SDC))
+
+# Area by cell class and endpoint group of the synthesized and routed netlists, and the setup and
+# hold slack of each endpoint group after the tree (estimated parasitics) and routed (SPEF), at
+# the layout's period: measurements for the run records, in TILE_BUILD/area.
+TILE_AREA_LEFS := $(foreach vt,L SL R,$(TILE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: tile-area
+tile-area: $(TILE_STAMPS)/final.done
+	mkdir -p $(TILE_BUILD)/area
+	$(PYTHON) $(TILE_ROOT)/scripts/area_by_class.py --netlist $(TILE_SYNTH)/gemm_tile.v \
+		$(addprefix --lef ,$(TILE_AREA_LEFS)) --label synthesized --out $(TILE_BUILD)/area/synth.txt > /dev/null
+	$(PYTHON) $(TILE_ROOT)/scripts/area_by_class.py --netlist $(TILE_RESULTS)/6_final.v \
+		$(addprefix --lef ,$(TILE_AREA_LEFS)) --label routed --out $(TILE_BUILD)/area/final.txt > /dev/null
+	$(TILE_RUN)=$(TILE_ROOT)/scripts/group_slack.tcl RUN_LOG_NAME_STEM=group_slack_cts \
+		DB=$(TILE_RESULTS)/4_cts.odb BUILT=1 OUT=$(TILE_BUILD)/area/slack_cts.txt > /dev/null
+	$(TILE_RUN)=$(TILE_ROOT)/scripts/group_slack.tcl RUN_LOG_NAME_STEM=group_slack_final \
+		DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef BUILT=1 \
+		OUT=$(TILE_BUILD)/area/slack_final.txt > /dev/null
+	@tail -n 1 $(TILE_BUILD)/area/slack_cts.txt $(TILE_BUILD)/area/slack_final.txt
