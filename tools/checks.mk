@@ -47,7 +47,7 @@ CHECKS_ENGINE_RTL ?= rtl/gemm_pkg.sv rtl/engine_pkg.sv \
 # Kit views at SS for slow, TT for typical and FF for fast
 # The SRAM has only its typical view, which stands in every corner.
 CHECKS_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-# The tile uses RVT too, which its tree stage gives cells with slack.
+# RVT as well, so that a tile built with RVT cells (tried in release 1.4, not released) is timed.
 CHECKS_VTS ?= LVT SLVT RVT
 CHECKS_CORNER_slow := SS
 CHECKS_CORNER_fast := FF
