@@ -1,7 +1,7 @@
 # Leakage recovery by threshold flavour, after the clock tree and its setup repair
 #
 # Each logic cell with slack moves to the next slower flavour of the same footprint (SLVT to LVT,
-# then LVT to RVT), so that no placement or wire changes. A move stands only if the worst setup
+# then LVT to RVT where the level's libraries have RVT), so that no placement or wire changes. A move stands only if the worst setup
 # slack at the slow corner, over the cell's own pins and the output pins of the cells that drive
 # it, stays at least VT_SETUP_MARGIN ps; otherwise the cell goes back. Cells are taken with the
 # most slack first, so that a path's spare time goes to as many cells as it can pay for.
@@ -116,6 +116,11 @@ proc project_recover_vt {} {
     set report {}
     foreach {from to} {SLVT LVT LVT RVT} {
         set suffix [dict get {SLVT _ASAP7_75t_SL LVT _ASAP7_75t_L} $from]
+        set target [dict get {LVT INVx1_ASAP7_75t_L RVT INVx1_ASAP7_75t_R} $to]
+        if {[llength [get_lib_cells -quiet $target]] == 0} {
+            puts "vt_recover: $from to $to: the level's libraries have no $to cells"
+            continue
+        }
         set candidates {}
         foreach inst [get_cells *] {
             set master [get_property $inst ref_name]

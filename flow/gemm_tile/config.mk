@@ -10,10 +10,12 @@ export DESIGN_NAME = gemm_tile
 export DESIGN_NICKNAME = gemm_tile
 
 # Libraries
-# The first flavour named gives the flops, tie cells and clock buffers. Synthesis takes LVT and
-# SLVT (flow/gemm_tile/tile.mk); RVT serves the tree stage's leakage recovery, which moves cells
-# with slack to it (flow/common/vt_recover.tcl), and hold repair.
-export ASAP7_USE_VT = LVT SLVT RVT
+# The first flavour named gives the flops, tie cells and clock buffers. RVT stays out: a tile with
+# RVT cells leaked 16.1 uW against 24.8 here, but its abstract gains RVTN and RVTP obstructions,
+# so the tile's LEF and the engine's would no longer equal the released ones that the chip's
+# floorplan fixes (runs/2026-12-22_tile_area_attempts.rst). The tree stage moves cells with slack
+# from SLVT to LVT instead (flow/common/vt_recover.tcl).
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
@@ -61,8 +63,8 @@ export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
-# Leakage recovery keeps this much setup slack at the slow corner on every path it slows. Routed
-# slack came out 2 to 5 ps above the tree stage's estimate in the synthesis trials of release 1.4.
+# Leakage recovery keeps this much setup slack (ps) at the slow corner on every path it slows. In
+# release 1.4's trials routed setup came out within 4 ps of the tree stage's figure.
 export VT_SETUP_MARGIN = 25
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0

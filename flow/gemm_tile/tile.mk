@@ -25,8 +25,9 @@ else
 TILE_RTL ?= $(addprefix $(TILE_ROOT)/rtl/,gemm_pkg.sv clock_gate.sv leading_zeros.sv lza.sv pe.sv gemm_tile.sv)
 endif
 
-# Kit views for synthesis: the slow corner of LVT and SLVT. RVT is left to the layout, which moves
-# cells with slack to it; synthesis with RVT as well came out larger (58.8% against 58.0% at aim 1.1).
+# Kit views for synthesis: the slow corner of the flavours the tile uses, LVT and SLVT (see
+# flow/gemm_tile/config.mk for RVT). Synthesis with RVT as well came out larger (58.8% against
+# 58.0% at aim 1.1).
 TILE_KIT := $(FLOW_HOME)/platforms/asap7
 TILE_VTS ?= LVT SLVT
 TILE_LIBS := $(filter-out %_FAKE.lib,\
@@ -45,7 +46,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 # netlist shrank from 59.0% to 57.4% of the core, 57.4% at this setting
 # (runs/2026-12-22_tile_area_attempts.rst). Release 1.3 aimed at 0.92 and filled 61.0%.
 # A leak price of 0.025 lets synthesis take SLVT on the critical cones; the tree stage moves cells
-# with slack to slower flavours afterwards (flow/common/vt_recover.tcl).
+# with slack from SLVT to LVT afterwards (flow/common/vt_recover.tcl).
 TILE_SYNTH_MORE ?= leak_price=0.025 aim=1.2 effort=max
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) FLOW_VARIANT=base \
