@@ -69,6 +69,9 @@ proc unannotated_drivers {} {
             } else {
                 set nets [get_nets -quiet -of_objects $pin]
             }
+            # A driver pin on no net (an output that the netlist leaves open) has no loads; the
+            # timer hands back a NULL net for it.
+            set nets [lsearch -all -inline -not -exact $nets NULL]
             set others 0
             foreach net $nets {
                 with_output_to_variable text [list report_net [get_full_name $net]]
