@@ -371,6 +371,96 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      -
      -
      - ``2026-12-22_abutment_timing.rst``
+   * - tile
+     - f545c79
+     - release 1.2's tile laid out again, timed at 1.111 ns; 58.0% of the core
+     - -89.1 (1.111)
+     -
+     - +3.8
+     -
+     -
+     - 2,083 (3,548)
+     - ``2026-12-22_tile_area_attempts.rst``
+   * - tile
+     - 0df6f21
+     - release 1.3's tile laid out again at 1.111 ns; 61.0% of the core
+     - +86.4 (1.111)
+     - 0
+     - +2.9
+     -
+     -
+     - 2,181 (3,548)
+     - ``2026-12-22_tile_area_attempts.rst``
+   * - tile
+     - 6052de5
+     - attempt 1, synthesis aims 1 to 1.3 (six layouts); 59.0% to 57.7%
+     - +25.4 to +31.4 (1.111)
+     - 0
+     - +3.1 to +4.6
+     -
+     -
+     - 2,104 to 2,154
+     - ``2026-12-22_tile_area_attempts.rst``
+   * - tile
+     - 6052de5
+     - attempt 2, aim 1.2 and 100 ps of synthesis margin on three cones; 58.1%
+     - +27.7 (1.111)
+     - 0
+     - +3.9
+     -
+     -
+     - 2,115 (3,548)
+     - ``2026-12-22_tile_area_attempts.rst``
+   * - tile
+     - 6052de5
+     - attempt 3, aim 1.2 at the highest effort (chosen); 57.4%
+     - +32.7 (1.111)
+     - 0
+     - +3.2
+     -
+     -
+     - 2,118 (3,548)
+     - ``2026-12-22_tile_area_attempts.rst``
+   * - tile
+     - 1588e13
+     - RVT and the tree stage's recovery at 25 ps; 16.1 uW; sign-off PASS but record, the LEF changed
+     - +21.1 (1.111)
+     - 0
+     - +6.3
+     -
+     -
+     - 2,106 (3,548)
+     - ``2026-12-22_tile_area_attempts.rst``
+   * - tile
+     - fcceb0a
+     - LVT and SLVT, recovery from SLVT to LVT at 25 ps (released); 24.8 uW; sign-off PASS at both grades
+     - +24.8 (1.111)
+     - 0
+     - +3.1
+     -
+     -
+     - 2,118 (3,548)
+     - ``2026-12-22_tile_area_attempts.rst``
+   * - tile
+     - 0d51fff
+     - release 1.4: clean rebuild, sign-off at both grades under the release bars; 57.4% of the core; 265 hold-repair cells
+     - +170.6 / +31.6 (1.25 / 1.111)
+     - 0
+     - +3.8
+     - 0
+     - clean
+     - 2,118 (3,548)
+     - ``2026-12-22_release_1.4.rst``
+   * - engine
+     - 0d51fff
+     - release 1.4: clean rebuild, sign-off at both grades under the release bars; 659 hold-repair cells
+     - +183.5 / +44.5 (1.25 / 1.111)
+     - 0
+     - +0.8
+     - 0
+     - clean
+     - 3,749 (96,037)
+     - ``2026-12-22_release_1.4.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.
@@ -380,3 +470,4 @@ At commit f545c79, release 1.2's, on another machine, with the ECO's function gr
 At commit 1ba5db9, after release 1.2 (script tests for the net count added), alone on the machine but for a picture run, it passed in 1,137 s: model tests 22 s, script tests 2 s, unit benches 232 s, two-engine test 48 s, function groups 617 s, the ECO's function groups 77 s, tile through placement 36 s, equivalence 9 s, and early runs 90 s; that is within 2 minutes of the 20-minute limit.
 At commit 0a0e075, release 1.3's, beside its release run on 15 shared cores, it passed in 1,394 s, over the limit (``2026-12-22_release_1.3.rst``).
 At commit e79e243, after release 1.3, with the engine's function groups on 11 cores and the tile's on 4, alone on a newly set-up machine, it passed in 946 s: model tests 20 s, script tests 3 s, unit benches 201 s, two-engine test 47 s, function groups 489 s (the engine's mutants 470 s), tile through placement 46 s, equivalence 11 s, and early runs 122 s.
+At commit 2077cd1, after release 1.4's run (the tile synthesized at the highest effort, and the floorplan's script test added), alone on the machine, it passed in 912 s: model tests 32 s, script tests 4 s, unit benches 199 s, two-engine test 37 s, function groups 455 s, tile through placement 57 s, equivalence 9 s, and early runs 112 s. Only documents and records changed after it.
