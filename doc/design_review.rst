@@ -156,7 +156,7 @@ E4 and E5 name the checks of release 1.2's own run; E4's check stands in release
 The same pass found these cases sound, and the patched bench's ``stray`` run plays them, in the parts named: a return one cycle after its request is kept and a stray return at the edge that accepts a request is flagged (``stray_walk``), a stray return during a walk, once every return is in, is flagged (``stray_walk``), and nothing is flagged during a core reset (``stray_reset``).
 
 Release 1.3 plan: a 900 MHz grade on the same layout
----------------------------------------------------
+----------------------------------------------------
 
 Release 1.3 closes one layout per level at a ``core_clk`` period of 1.111 ns and signs it off under both the 800 MHz grade's limits (``gemm_tile``, ``gemm_engine``) and the 900 MHz grade's (``gemm_tile_900``, ``gemm_engine_900``), with port budgets unchanged in ns.
 A pass over the plan hunted failures at limits, in mode changes and against the budgets, by reading the plan, the released constraints, run records and sign-off's help; it ran no tool.
@@ -193,3 +193,42 @@ The runs named below are in ``runs/``; the release run is ``runs/2026-12-22_rele
      - The project's clock latency check (tile pin spread at most 20 ps, slow and fast) and flat tile-to-tile hold at the fast corner, at both grades, in the release run: the pins lie within 4.3 ps at SS and 9.2 ps at FF, and tile-to-tile hold is +38.9 ps in ``func`` and +52.0 ps in ``shift``. The layout has one clock tree, built once, so the check ran on that one tree at each grade.
 
 The same pass recomputed the inside shares at 1.111 ns (west and east 611 ps, south 551, assignment stream 486, operand port 296), the expected slacks and a static drop of about 2.17% of 2.5%, and found them sound.
+
+Release 1.4 plan: the tile back to 58% of its core
+--------------------------------------------------
+
+Release 1.4 recovers the tile's area and leakage on release 1.3's outline, pins, grid, constraints and RTL, so that the synthesized netlist, each flop counted as its scan twin, fills at most 58.0% of the released core (1,983.7 of 3,420.1 um2) at both speed grades, against 61.0% in release 1.3.
+A pass over the plan hunted failures against the budgets and limits and at mode and corner changes, by reading the plan, the released flow, constraints and run records and sign-off's help; it ran no tool.
+The runs named below are in ``runs/``; the attempts are ``runs/2026-12-22_tile_area_attempts.rst`` and the release run ``runs/2026-12-22_release_1.4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The floorplan stops a netlist above its utilization ceiling, and CI's placed-tile check reads the same figure. With the ceiling at 58 from the start, release 1.3's netlist (61.0%) and an aim-1 netlist (about 59.5%) never reach placement, so no attempt could be judged and a release with the miss listed could not be built.
+     - serious
+     - The ceiling stayed at 62 while the attempts ran, and the 58.0% target was judged from the floorplan's figure. It is lowered to 58 now that a netlist meets it (``flow/gemm_tile/config.mk``).
+     - The floorplan's script test (``tests/scripts/test_floorplan_ceiling.py``) fails a netlist above the ceiling, and one whose plain flops fit but whose scan twins don't; every attempt's floorplan figure is in the attempts record; the release run's floorplan figure is in the release record.
+   * - G2
+     - The 58% figure is taken from the synthesized netlist before placement. RVT has the same footprints, and sizing and hold repair come after the count, so an attempt built on them removes none of the 101.8 um2 that must go and cannot count toward the three attempts.
+     - serious
+     - Each attempt changed the synthesized netlist: a uniform aim above 1, a split aim with a synthesis-only margin on the critical cones, and the highest effort. The flavour work (RVT, then the tree stage's recovery from SLVT to LVT) is leakage and routed-area work and is reported as such.
+     - The attempts record gives each attempt's floorplan figure and routed cell area (the chosen one 57.4% and 2,117.9 um2 before the leakage work), and the leakage runs apart from them.
+   * - G3
+     - Sizing after placement reads ideal clocks. The tile lost 27.4 ps from placement to after the tree in release 1.0, and the worst PE path launches 30 ps late behind its clock gate. Downsizing to 0 ps at placement leaves each PE's stage N near -30 ps after the tree, and the tree-stage repair upsizes it again.
+     - weak
+     - No sizing or flavour change runs at placement. The tree stage's repair sizes on propagated clocks, and the leakage recovery (``flow/common/vt_recover.tcl``) runs after it in the tree stage's hook, also on propagated clocks, keeping 25 ps at SS on every path it slows; hold is repaired at FF after it.
+     - Setup at SS after the tree and after routing in each leakage run of the attempts record (chosen: +25.0 ps after the tree, +24.8 ps routed), and sign-off's setup of the release run.
+   * - G4
+     - Found while the plan was carried out, against the pass's finding that RVT keeps the tile's LEF. The abstract obstructs each implant layer in use over the whole die, so a tile with RVT cells gains ``RVTN`` and ``RVTP`` obstructions in its LEF, and the engine's LEF gains them too: the LEF that the chip's floorplan fixes would change.
+     - serious
+     - RVT stays out of the tile (``flow/gemm_tile/config.mk``). The tree stage's recovery moves cells with slack from SLVT to LVT, which takes the tile's leakage under release 1.2's without RVT.
+     - ``make handoff-check`` failed on the build with RVT (the engine's LEF differed from release 1.2's digest, and equalled it with the two obstructions taken out), and passes in the release run; the tile's LEF equals release 1.3's (attempts record).
+
+The same pass found these sound, and G4 shows the second wrong: RVT keeps the outline, the tile's LEF and the pin plan; the Vt share check (``scripts/vt_share.py``) already counts RVT cells; slower sending cells only add margin to the tile's 0 ps minimum input budget; each tile counts at its own grade's power, so a leaner tile can only lower the engine's power and static drop; the SLVT share has wide margin; and shift mode and the 800 MHz grade are covered by closing the one layout at 1.111 ns.

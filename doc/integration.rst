@@ -9,11 +9,54 @@ Every figure names the run record in ``runs/`` or the make target that produced 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.3's views into ``build/gemm_engine/views`` from the routed engine.
-Release 1.3 comes in two speed grades of one layout, 800 MHz (the product of record) and 900 MHz, which differ only in the functional ``core_clk`` period (``doc/interface.rst``, Clocks, speed grades and port timing).
+``make handoff`` builds release 1.4's views into ``build/gemm_engine/views`` from the routed engine.
+Release 1.4 comes, as release 1.3 did, in two speed grades of one layout, 800 MHz (the product of record) and 900 MHz, which differ only in the functional ``core_clk`` period (``doc/interface.rst``, Clocks, speed grades and port timing).
 So there is one GDS, one LEF, one netlist, one SPEF and one set of Liberty views for both grades, and an SDC for each mode and grade.
-Release 1.3's LEF and pin order equal release 1.2's apart from their version line (``make handoff-check`` against ``views/release_1.2``), so the floorplan, pins and power connections of the chip need no change.
-Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.2's.
+Release 1.4's LEF and pin order equal release 1.2's apart from their version line (``make handoff-check`` against ``views/release_1.2``), so the floorplan, pins and power connections of the chip need no change.
+Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.3's.
+
+What changed for the chip in release 1.4 (``runs/2026-12-22_release_1.4.rst``): the tiles inside were synthesized anew for area and their flavours recovered for leakage, on release 1.3's outline, pins, RTL and constraints, and the engine was laid out again on them with release 1.3's settings.
+So the netlist, GDS and SPEF are new; the scan chains keep their lengths and polarities but not their order (Scan, below); the Liberty views keep their pins and arcs, with new figures; and power falls by about 3% (Power, below).
+The extreme values over all table entries of the views, in ps, release 1.3's (rebuilt at commit 0df6f21) against release 1.4's (``scripts/liberty_figures.py``; each is the largest or smallest entry over every slew and load of every pin, so it bounds, and does not describe, a typical arc):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc kind, view
+     - Release 1.3
+     - Release 1.4
+     - Pin, release 1.4
+   * - setup, most, SS
+     - 1,263.2 (``scan_en``)
+     - 1,055.3
+     - ``scan_en``
+   * - setup, least, SS
+     - -242.7 (``scan_in[0]``)
+     - -261.9
+     - ``op_rsp_data[47]``
+   * - hold, most, SS
+     - 330.7 (``scan_in[0]``)
+     - 344.5
+     - ``asg_valid``
+   * - clock to output, most, SS
+     - 1,038.5 (``west_act_ready``)
+     - 1,010.8
+     - ``east_act_data[87]``
+   * - setup, most, FF
+     - 714.7 (``scan_en``)
+     - 608.1
+     - ``scan_en``
+   * - hold, most, FF
+     - 203.7 (``scan_in[0]``)
+     - 205.3
+     - ``op_rsp_data[44]``
+   * - clock to output, least, FF
+     - 3.4 (``south_psum_data[266]``)
+     - 3.4
+     - ``op_req_valid``
+
+The boundary timing that the chip sees in these views still meets the same port budgets (``check-models`` holds every boundary path of the views within 1 ps of routed timing, and sign-off times the budgets), and the abutment margins are in Clocks, below.
 The timing corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The kit has one set of RC rules, so one SPEF serves every corner.
 
@@ -164,7 +207,7 @@ Clocks
 
 Both clocks are propagated inside the engine, and the views count their arcs from the clock pins.
 The figures below are from the flat latency check (``scripts/clock_latency.tcl``), which reads the routed engine and its 16 routed tiles as one netlist with their SPEF and takes each register's arrival midway between its early and late arrival.
-They come from release 1.3's run (``runs/2026-12-22_release_1.3.rst``, target ``check-clock-latency`` of ``make handoff-check``), with release 1.2's in brackets, and the ``core_clk`` counts include the clock pins of the two SRAMs.
+They come from release 1.4's run (``runs/2026-12-22_release_1.4.rst``, target ``check-clock-latency`` of ``make handoff-check``), with release 1.3's in brackets, and the ``core_clk`` counts include the clock pins of the two SRAMs.
 The clock tree is the same for both grades, so the figures are too.
 
 .. list-table::
@@ -180,24 +223,24 @@ The clock tree is the same for both grades, so the figures are too.
    * - ``core_clk``, every register
      - north, M5
      - 34,756
-     - 332.2 / 363.1 / 372.9 (350.0 / 369.5 / 385.1)
-     - 193.4 / 216.2 / 224.9 (208.4 / 223.7 / 237.5)
-     - 40.7 ps (35.1)
+     - 348.7 / 367.3 / 377.6 (332.2 / 363.1 / 372.9)
+     - 200.6 / 218.0 / 229.6 (193.4 / 216.2 / 224.9)
+     - 28.8 ps (40.7)
    * - ``core_clk``, the engine's own registers
      -
      - 5,700
-     - 332.2 / 348.9 / 356.8 (350.0 / 361.5 / 371.7)
-     - 193.4 / 208.1 / 216.7 (208.4 / 218.1 / 228.2)
-     - 24.6 ps (21.7)
+     - 348.7 / 357.1 / 367.9 (332.2 / 348.9 / 356.8)
+     - 200.6 / 212.3 / 227.7 (193.4 / 208.1 / 216.7)
+     - 19.2 ps (24.6)
    * - ``fabric_clk``
      - north, M5
      - 221
-     - 76.5 / 80.1 / 82.3 (100.8 / 101.9 / 103.7)
-     - 40.7 / 44.6 / 47.0 (56.1 / 57.9 / 60.3)
-     - 5.7 ps (3.0)
+     - 98.8 / 100.6 / 101.5 (76.5 / 80.1 / 82.3)
+     - 55.8 / 57.1 / 58.9 (40.7 / 44.6 / 47.0)
+     - 2.7 ps (5.7)
 
-The skew at FF is 31.5 ps for ``core_clk`` and 6.3 ps for ``fabric_clk`` (29.1 and 4.2 ps in release 1.2).
-The 16 tile clock pins lie within 4.3 ps of each other at SS and 9.2 ps at FF (13.8 and 18.2 ps in release 1.2), within the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
+The skew at FF is 29.0 ps for ``core_clk`` and 3.1 ps for ``fabric_clk`` (31.5 and 6.3 ps in release 1.3).
+The 16 tile clock pins lie within 9.0 ps of each other at SS and 15.0 ps at FF (4.3 and 9.2 ps in release 1.3), within the 20 ps about the mean that the tile's minimum input delay of 0 ps allows for (``constraints/gemm_tile.sdc``).
 No useful skew is taken between tiles at either grade (``doc/design_review.rst``, F4).
 The limits are 595 ps of insertion delay at SS and 100 ps of skew, measured flat from the pin to every register.
 
@@ -206,7 +249,7 @@ Inside, one balanced tree reaches the 16 tile clock pins on one level, and leaf 
 Because abutted engines exchange the west and east streams register to register, any skew that the chip leaves between two neighbours' ``core_clk`` pins comes straight off the margins of those paths, and the chip must time each abutted pair with the views.
 
 The project times one abutted pair from the hand-off views (``scripts/abutment_timing.tcl``, target ``check-abutment`` of ``make handoff-check``, once for each grade at SS and FF): engine b east of engine a, a's 130 east-stream outputs into b's west inputs and b's ``west_act_ready`` into a's ``east_act_ready``, with no wire between the abutted pins, an ideal clock edge at both ``core_clk`` pins, and the SDC's uncertainty (38 ps setup, 8 ps hold) and derates.
-The worst slacks, in ps, from the views of release 1.3's layout (``runs/2026-12-22_abutment_timing.rst``):
+The worst slacks, in ps, from the views of release 1.4's layout (release run), with release 1.3's (``runs/2026-12-22_abutment_timing.rst``) in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -218,28 +261,28 @@ The worst slacks, in ps, from the views of release 1.3's layout (``runs/2026-12-
      - b to a setup
      - b to a hold
    * - 800 MHz, SS
-     - +379.2
-     - +295.9
-     - +343.3
-     - +320.7
+     - +368.1 (+379.2)
+     - +301.9 (+295.9)
+     - +425.3 (+343.3)
+     - +299.0 (+320.7)
    * - 800 MHz, FF
-     - +770.2
-     - +148.3
-     - +733.8
-     - +183.5
+     - +766.9 (+770.2)
+     - +157.1 (+148.3)
+     - +772.4 (+733.8)
+     - +178.8 (+183.5)
    * - 900 MHz, SS
-     - +240.2
-     - +295.9
-     - +204.3
-     - +320.7
+     - +229.1 (+240.2)
+     - +301.9 (+295.9)
+     - +286.3 (+204.3)
+     - +299.0 (+320.7)
    * - 900 MHz, FF
-     - +631.2
-     - +148.3
-     - +594.8
-     - +183.5
+     - +627.9 (+631.2)
+     - +157.1 (+148.3)
+     - +633.4 (+594.8)
+     - +178.8 (+183.5)
 
 A neighbour's clock arriving late eats the hold margin of the paths into it and the setup margin of the paths out of it, and early the reverse.
-So the pair closes with the eastern engine's ``core_clk`` up to 148.3 ps later than its western neighbour's (hold into b at FF binds, in both grades) or up to 183.5 ps earlier (hold into a at FF), less whatever skew the chip's own wiring between the pins adds.
+So the pair closes with the eastern engine's ``core_clk`` up to 157.1 ps later than its western neighbour's (hold into b at FF binds, in both grades) or up to 178.8 ps earlier (hold into a at FF), less whatever skew the chip's own wiring between the pins adds.
 The check models no wire between the pins, and does not replace the chip's timing of its rows with its own clock arrivals.
 
 ``fabric_clk`` has a small tree of its own in the north-east corner, fed from its pin at 268.332 um.
@@ -251,10 +294,10 @@ Port budgets
 
 Each budget is the time that the chip may use outside the engine, the same in ns in both grades, so the engine's share is 139 ps shorter at 900 MHz.
 It counts from the mean clock arrival at the engine's own registers, as the SDC's ``at_mean_arrival`` sets it (the register nearest that mean is the reference pin).
-That mean is 348.9 ps at SS and 208.1 ps at FF for ``core_clk``, and 80.1 ps and 44.6 ps for ``fabric_clk`` (``check-clock-latency``, release 1.3's run; 361.5, 218.1, 101.9 and 57.9 ps in release 1.2).
-Sign-off, which times the tiles by their views, read 350.8 ps for ``core_clk`` at SS on the same layout.
-For example, at SS a ``west_act_data`` bit must be settled at its pin 348.9 + 500 = 848.9 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 348.9 ps after it, in either grade.
-An output with a budget of 500 ps leaves the engine by 348.9 + 1250 - 500 = 1,098.9 ps after the edge at the pin in the 800 MHz grade, and by 348.9 + 1111 - 500 = 959.9 ps in the 900 MHz grade, less the 38 ps of setup uncertainty.
+That mean is 357.1 ps at SS and 212.3 ps at FF for ``core_clk``, and 100.6 ps and 57.1 ps for ``fabric_clk`` (``check-clock-latency``, release 1.4's run; 348.9, 208.1, 80.1 and 44.6 ps in release 1.3).
+Sign-off, which times the tiles by their views, read 358.9 ps for ``core_clk`` at SS on the same layout.
+For example, at SS a ``west_act_data`` bit must be settled at its pin 357.1 + 500 = 857.1 ps after the ``core_clk`` edge reaches the engine's pin, and must not change before 357.1 ps after it, in either grade.
+An output with a budget of 500 ps leaves the engine by 357.1 + 1250 - 500 = 1,107.1 ps after the edge at the pin in the 800 MHz grade, and by 357.1 + 1111 - 500 = 968.1 ps in the 900 MHz grade, less the 38 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +358,7 @@ Timing at hand-off
 ------------------
 
 The engine closes at both grades, at both corners, in both modes, with the SRAM paths as estimates.
-The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``, once for each grade), all from release 1.3's run (``runs/2026-12-22_release_1.3.rst``).
+The sign-off figures time the tiles by their views, and the flat figures time the engine and its 16 routed tiles as one netlist with their SPEF (``check-flat-timing``, once for each grade), all from release 1.4's run (``runs/2026-12-22_release_1.4.rst``).
 Only setup in ``func`` depends on the grade; hold, and the ``shift`` figures but for the crossing bounds, are the same in both.
 
 .. list-table::
@@ -327,39 +370,39 @@ Only setup in ``func`` depends on the grade; hold, and the ``shift`` figures but
      - 900 MHz, func, SS
      - both, func, FF
    * - sign-off, engine setup
-     - +172.0
-     - +33.0
-     - +268.2 / +129.2
+     - +183.5
+     - +44.5
+     - +285.0 / +146.0
    * - sign-off, engine output setup
-     - +233.3
-     - +94.3
-     - +320.3 / +181.3
+     - +236.0
+     - +97.0
+     - +312.3 / +173.3
    * - sign-off, engine hold
-     - +8.7
-     - +8.7
-     - +0.2
+     - +7.5
+     - +7.5
+     - +0.8
    * - sign-off, tile setup / hold
-     - +232.0 / +12.1
-     - +93.0 / +12.1
-     - setup +627.5 / +488.5, hold +2.2
+     - +170.6 / +14.6
+     - +31.6 / +14.6
+     - setup +617.5 / +478.5, hold +3.8
    * - flat, ``core_clk`` setup / hold
-     - +151.6 / +10.1
-     - +12.6 / +10.1
-     - +256.3 / +117.3, hold +1.7
+     - +164.7 / +10.4
+     - +25.7 / +10.4
+     - +276.7 / +137.7, hold +1.6
    * - flat, ``fabric_clk`` setup / hold
-     - +346.9 / +24.0
-     - +346.9 / +24.0
-     - +623.3, hold +7.3
+     - +396.3 / +27.6
+     - +396.3 / +27.6
+     - +652.7, hold +7.3
    * - flat, tile to tile hold
      -
      -
-     - +38.9 (``shift``: +52.0)
+     - +24.7 (``shift``: +59.0)
 
 Where the FF column gives two setup figures, they are the 800 MHz and the 900 MHz grade's.
-The worst setup path at 900 MHz, in sign-off and flat, is the operand port's input ``op_req_ready`` into the address registers of ``u_operand_port``, with 296 ps inside the engine; inside the tiles the worst is the PE's product exponent, +93.0 ps in the tile's own sign-off.
-In ``shift`` the worst setup of each grade is set by the crossing bounds, which are one functional ``core_clk`` period of the grade: +855.0 ps at 800 MHz and +716.0 ps at 900 MHz flat, from the core's reset synchronizer into the fabric.
-Hold at FF keeps little in hand by design: the layout flow repairs to 5 ps in the tile and 3 ps in the engine before routing, and the engine's worst, +0.2 ps in sign-off, is ``scan_in[2]`` into a tile's scan input, with the input's minimum delay of 0 ps at the mean clock arrival; flat timing, which sees inside the tile, reads that path's end +1.7 ps.
-Release 1.2's figures at 800 MHz were: sign-off engine setup +140.6 ps and hold +3.1 ps, tile setup +62.8 ps and hold +3.4 ps, flat ``core_clk`` setup +55.9 ps and hold +2.2 ps (``runs/2026-12-22_release_1.2.rst``).
+The worst setup path at 900 MHz flat is inside a tile, from ``align_small`` to ``sum_out`` of a PE, +25.7 ps (+31.6 ps in the tile's own sign-off), where the tile's leakage recovery leaves its largest cones at a 25 ps margin; the engine's own worst in sign-off is the operand port's input ``op_rsp_data[81]`` into its response register, +44.5 ps.
+In ``shift`` the worst setup of each grade is set by the crossing bounds, which are one functional ``core_clk`` period of the grade: +1,020.3 ps at 800 MHz and +881.3 ps at 900 MHz flat, from the crossing bridge's held order into the core's configuration register.
+Hold at FF keeps little in hand by design: the layout flow repairs to 5 ps in the tile and 3 ps in the engine before routing, and the engine's worst, +0.8 ps in sign-off, is a scan hop from ``u_operand_port.rsp_data_q[125]`` into a weight distributor register; flat timing reads +1.6 ps.
+Release 1.3's figures were: sign-off engine setup +172.0 / +33.0 ps and hold +0.2 ps, tile setup +232.0 / +93.0 ps and hold +2.2 ps, flat ``core_clk`` setup +151.6 / +12.6 ps and hold +1.7 ps (``runs/2026-12-22_release_1.3.rst``).
 
 Resets
 ------
@@ -466,8 +509,10 @@ It must be 0 in functional use, because it opens the weight banks' clock gates.
 
 Each tile chain holds 908 flops.
 The engine's own ``core_clk`` flops are cut into eight slices from west to east, and slice k closes chain k between the last tile and ``scan_out[k]`` (``flow/gemm_engine/scan_chains.tcl``).
-Release 1.3 builds release 1.2's four new registers from the RTL, so the chains are stitched anew by location and differ from release 1.2's, whose ECO had put each new register beside the one it is loaded like: in release 1.2, chains 0 to 8 held 4,343, 4,343, 4,343, 4,344, 4,343, 4,343, 4,344, 4,345 and 215 registers, and chains 3 and 6 alone arrived at ``scan_out`` true.
-Scan patterns of release 1.2 (or 1.1) do not fit release 1.3; patterns must be made again from the release 1.3 netlist.
+Release 1.4's tile netlist is new, so its two chains are stitched anew by location: each still holds 908 flops and arrives at the tile's ``scan_out`` true, as in release 1.3, but 44 flops changed chains and nearly every flop has a new place in its chain, so the engine's chains keep the lengths and polarities in the table and not their order.
+Scan patterns of release 1.3 do not fit release 1.4; patterns must be made again from the release 1.4 netlist (``build/gemm_tile/results/asap7/gemm_tile/base/scan_chain_0.txt`` and ``_1.txt`` list each tile chain in order).
+Release 1.3 built release 1.2's four new registers from the RTL, so the chains were stitched anew by location and differ from release 1.2's, whose ECO had put each new register beside the one it is loaded like: in release 1.2, chains 0 to 8 held 4,343, 4,343, 4,343, 4,344, 4,343, 4,343, 4,344, 4,345 and 215 registers, and chains 3 and 6 alone arrived at ``scan_out`` true.
+Scan patterns of release 1.2 (or 1.1) do not fit release 1.3 or 1.4.
 The chains are the same in both grades.
 No chain passes through a reset synchronizer or the two-flop synchronizers, so six ``core_clk`` and six ``fabric_clk`` flops are off the chains.
 The lengths and polarities were traced from the routed netlist, and 64 bits were shifted through every chain in simulation with both resets held high (``check-scan-engine``, part of ``make own-checks``).
@@ -500,27 +545,27 @@ The specification's Power section gives the figures of the other bump models tha
      - (25 + 50i, 25 + 50j) um
      - (50i, 50j) um
    * - Power, one tile, TT, tile testbench's ``workload``
-     - 6.67 mW at 800 MHz, 7.50 mW at 900 MHz; 33.4 uW of it leakage in both
+     - 6.48 mW at 800 MHz, 7.28 mW at 900 MHz; 25.9 uW of it leakage in both
      -
    * - Power, engine, TT, engine testbench's ``workload_row``
-     - 126.5 mW at 800 MHz, 141.6 mW at 900 MHz, with each of the 16 tiles at its grade's tile power and 3.78 mW in each SRAM; the engine's own cells leak 0.30 mW in both
+     - 123.3 mW at 800 MHz, 138.1 mW at 900 MHz, with each of the 16 tiles at its grade's tile power and 3.78 mW in each SRAM; the engine's own cells leak 0.30 mW in both
      -
    * - SRAM power assumed
      - 1.5 mW each on top of the 2.28 mW that the SRAM's typical Liberty gives on the workload
      -
    * - Static drop, engine grid, binding model (limit 2.5%)
-     - 1.95% at 800 MHz, 2.19% (15.4 mV) at 900 MHz, at a clock buffer in the west strip
-     - 1.73% at 800 MHz, 1.86% (13.0 mV) at 900 MHz, at the descriptor SRAM
+     - 1.96% at 800 MHz, 2.20% (15.4 mV) at 900 MHz, at a cell in the west strip
+     - 1.72% at 800 MHz, 1.85% (13.0 mV) at 900 MHz, at the descriptor SRAM
    * - Static drop, engine grid, aligned grid (study, tiles at 5.27 mW)
      - 1.35%
      - 0.97%
    * - Static drop, tile grid (limit 0.5%)
-     - 0.32% at 800 MHz, 0.36% at 900 MHz
-     - 0.34% at 800 MHz, 0.38% at 900 MHz
+     - 0.31% at 800 MHz, 0.35% at 900 MHz
+     - 0.30% at 800 MHz, 0.34% at 900 MHz
 
-Power and drop figures are from release 1.3's run (``runs/2026-12-22_release_1.3.rst``), each grade's own sign-off; the aligned-grid row is from the bump study (``runs/2026-12-21_ir_activity_and_bumps.rst``).
-Release 1.2 read 123.1 mW and 1.93% / 1.73% at 800 MHz.
-The two limits share the chip's 3% static drop, so the engine and a tile together take 2.27% on VDD and 2.07% on VSS at 800 MHz, and 2.55% and 2.24% at 900 MHz.
+Power and drop figures are from release 1.4's run (``runs/2026-12-22_release_1.4.rst``), each grade's own sign-off; the aligned-grid row is from the bump study (``runs/2026-12-21_ir_activity_and_bumps.rst``).
+Release 1.3 read 126.5 mW and 1.95% / 1.73% at 800 MHz, 141.6 mW and 2.19% / 1.86% at 900 MHz, with 33.4 uW of leakage in each tile.
+The two limits share the chip's 3% static drop, so the engine and a tile together take 2.27% on VDD and 2.02% on VSS at 800 MHz, and 2.55% and 2.19% at 900 MHz.
 The drop is static, at TT, with ideal supplies at the feed points, and with the sustained row walk as activity.
 The grids of neighbouring engines, which join this one at its edges, are not in the model, and a chip whose bump grid is aligned to every engine's origin would see the lower figures of the aligned row.
 

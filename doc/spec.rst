@@ -138,7 +138,7 @@ Floorplan
 The tile is near-square at 58% utilization.
 At the planned size (about 1,700 scan flops at 0.36 um2 and 26,000 other cells at 0.09 um2, about 2,950 um2 of cells) the core would be about 5,100 um2, about 72 um on a side.
 The tile as first built had 14,453 cells at synthesis and 1,851 um2 of cells with its scan flops, so at 58% its core is 58.374 x 58.590 um and its die 59.454 x 59.670 um (3,548 um2).
-That outline is fixed from then on, since the engine places the tiles on it: release 1.3's tile, synthesized for 1.111 ns, has 15,550 cells and 2,085.5 um2 with its scan flops, 61.0% of the same core, and the floorplan stops a netlist that fills more than 62%.
+That outline is fixed from then on, since the engine places the tiles on it, and the tile's netlist must fit it at 58%: release 1.3's tile, synthesized for 1.111 ns at 92% of the period, had 15,550 cells and 2,085.5 um2 with its scan flops, 61.0% of the same core; release 1.4's, synthesized for 1.2 times the period at the highest effort, has 14,329 cells and 1,964.1 um2, 57.4% (``runs/2026-12-22_tile_area_attempts.rst``), and the floorplan stops a netlist that fills more than 58%.
 Its west and east pins are on M4 and its north and south pins on M5, with every output at the offset of its input partner, so neighbouring tiles connect with straight wires across a channel.
 
 The engine is drawn with north up.
@@ -209,6 +209,7 @@ Power comes from the sustained workload of each level's testbench at the grade's
 The tile's run plays the engine's row walk as tile (1, 0) sees it, with running sums on ``psum_in``, and gives 6.45 mW (6.63 mW in release 1.0), against 5.27 mW for tile (0, 0) in an earlier layout, whose ``psum_in`` is always zero.
 Every tile counts at 6.45 mW, so the engine draws 123.1 mW, of which 103.3 mW is in its 16 tiles (release 1.1's run; 126.5 and 106.0 mW in release 1.0).
 Of the tile's power, 26.2 uW is leakage at TT, against 22.4 uW in release 1.0: hold repair no longer trades SLVT cells for LVT ones on hold-failing paths (``runs/2026-12-21_release_1.1.rst``).
+Release 1.3's tile leaked 33.4 uW with 14.1% SLVT cells; release 1.4's leaks 25.9 uW with 7.6%, since the tree stage moves cells with slack back from SLVT to LVT, and draws 6.48 mW at 800 MHz and 7.28 mW at 900 MHz (``runs/2026-12-22_release_1.4.rst``).
 The column walk (``workload_col``) gave the engine the same power as the row walk within 2 uW in the bump study.
 Each SRAM is counted at 1.5 mW on top of the 2.28 mW that the kit's Liberty gives it on the workload, 3.78 mW in all.
 
@@ -216,7 +217,8 @@ Cells and threshold voltages
 ----------------------------
 
 LVT is the base flavour.
-SLVT is used only where the slack needs it, at most 28% of the cells at each level.
+SLVT is used only where the slack needs it, at most 28% of the cells at each level; after the clock tree, the tile's cells with slack go back from SLVT to LVT (``flow/common/vt_recover.tcl``).
+RVT is not used: its cells would add RVTN and RVTP obstructions to the tile's abstract and so change the engine's LEF (``doc/design_review.rst``, G4).
 
 Scan
 ----
@@ -259,5 +261,5 @@ SLVT share, static drop, throughput      28%; 0.5% and 2.5%; 90%    the same, th
 Sign-off configurations: ``gemm_tile`` and ``gemm_engine`` for the 800 MHz grade, ``gemm_tile_900`` and ``gemm_engine_900`` for the 900 MHz grade.
 Both grades read the same constraint files, with the functional ``core_clk`` period set by the variable ``CORE_PERIOD_FUNC``, and the 900 MHz engine reads the 900 MHz tile's sign-off run for its tile macro.
 The tile's outline and pin plan, and the engine's LEF and pin order, are release 1.2's.
-The tile's synthesis now aims at 92% of the period; its netlist fills 61% of the tile's core, where release 1.0 sized the core at 58% of its netlist (``runs/2026-12-22_tile_900_synthesis.rst``).
+Release 1.3's tile synthesis aimed at 92% of the period, and its netlist filled 61% of the tile's core, where release 1.0 sized the core at 58% of its netlist (``runs/2026-12-22_tile_900_synthesis.rst``); release 1.4 brings it back to 57.4% on the same layout rules (``runs/2026-12-22_tile_area_attempts.rst``).
 The review findings of the plan are F1 to F4 in ``doc/design_review.rst``.
