@@ -64,7 +64,7 @@ checks_run = mkdir -p $(dir $(1)); ( $(3) ) > $(1) 2>&1; status=$$?; \
 	[ $$status -eq 0 ] && grep -q '^$(2).*: PASS' $(1)
 
 .PHONY: own-checks check-all check-flat-timing check-clock-latency check-vt check-models check-scan \
-	check-xprop
+	check-xprop check-spares
 
 # Speed grades
 # One layout serves both grades, so the checks that time it run once for each grade's functional
@@ -83,7 +83,7 @@ checks_at_grade = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -k -j $(CHE
 # handoff-check, on the files that are handed off (copies of the same routed results).
 CHECKS_IN_HANDOFF := $(if $(filter handoff,$(MAKECMDGOALS)),check-models check-clock-latency check-abutment)
 CHECKS_TIMED := $(filter-out $(CHECKS_IN_HANDOFF),check-models check-clock-latency check-abutment check-flat-timing)
-CHECKS_ONCE := check-vt check-scan check-xprop
+CHECKS_ONCE := check-vt check-scan check-xprop check-spares
 CHECKS_GRADE_RUNS := $(addprefix own-checks-grade-,$(GRADES))
 .PHONY: $(CHECKS_GRADE_RUNS)
 
@@ -185,7 +185,8 @@ check-scan: check-scan-tile check-scan-engine
 check-scan-tile:
 	@$(call checks_run,$(CHECKS_OUT)/scan/tile.log,scan_shift,\
 		$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_TILE_NETLIST) --chains 2 \
-			--listing $(CHECKS_TILE_DIR) --hold scan_en=1 --out $(CHECKS_OUT)/scan/tile && \
+			--listing $(CHECKS_TILE_DIR) --used-spares flow/gemm_tile/spares_used.txt \
+			--hold scan_en=1 --out $(CHECKS_OUT)/scan/tile && \
 		$(call checks_simulate,$(CHECKS_OUT)/scan/tile/files.f,$(CHECKS_OUT)/scan/tile,scan_shift_tb))
 
 check-scan-engine:
@@ -194,8 +195,29 @@ check-scan-engine:
 			--listing $(CHECKS_ENGINE_DIR) --tile-netlist $(CHECKS_TILE_NETLIST) --tile-columns \
 			$(foreach chain,0 1 2 3 4 5 6 7,--clock $(chain)=core_clk) --clock 8=fabric_clk \
 			--macro-model fakeram7_256x32=$(CHECKS_SRAM_MODEL) \
+			--used-spares flow/gemm_engine/spares_used.txt --tile-used-spares flow/gemm_tile/spares_used.txt \
 			--hold scan_en=1 --hold core_rst_n=1 --hold fabric_rst_n=1 --out $(CHECKS_OUT)/scan/engine && \
 		$(call checks_simulate,$(CHECKS_OUT)/scan/engine/files.f,$(CHECKS_OUT)/scan/engine,scan_shift_tb))
+
+# Spare cells of each routed level against their plan: clusters, masters, clocks, tie state and
+# reach (scripts/spare_inventory.tcl), read from the final database by the router
+PNR_EXE ?= $(shell command -v laypnr)
+CHECKS_PNR ?= $(PNR_EXE) -no_init -no_splash -exit
+CHECKS_TILE_DB ?= $(CHECKS_TILE_DIR)/6_final.odb
+CHECKS_ENGINE_DB ?= $(CHECKS_ENGINE_DIR)/6_final.odb
+CHECKS_SPARES_tile = DB=$(CHECKS_TILE_DB) LEVEL=tile SPARE_USED=flow/gemm_tile/spares_used.txt SCAN_KEEP_PLAIN=
+CHECKS_SPARES_engine = DB=$(CHECKS_ENGINE_DB) LEVEL=engine SPARE_USED=flow/gemm_engine/spares_used.txt \
+	SCAN_KEEP_PLAIN='*.metastable* *.stable*'
+
+.PHONY: check-spares-tile check-spares-engine
+check-spares: check-spares-tile check-spares-engine
+
+define checks_spares_run
+check-spares-$(1):
+	@$$(call checks_run,$$(CHECKS_OUT)/spares/$(1).log,spare_inventory,\
+		$$(CHECKS_SPARES_$(1)) FLOW_COMMON=flow/common $$(CHECKS_PNR) scripts/spare_inventory.tcl)
+endef
+$(foreach level,tile engine,$(eval $(call checks_spares_run,$(level))))
 
 # Control outputs known after reset, on the RTL and on the synthesized netlist
 .PHONY: check-xprop-rtl check-xprop-netlist
