@@ -1,6 +1,7 @@
 # A placed tile against its floorplan, pin plan and scan targets, stopping the run on any miss
 
 source $::env(FLOW_COMMON)/scan_lib.tcl
+source $::env(FLOW_COMMON)/spare_lib.tcl
 
 if {[info exists ::env(CHECK_DB)] && [ord::get_db_block] eq "NULL"} {
     read_db $::env(CHECK_DB)
@@ -46,13 +47,20 @@ if {abs([um [$core dx]] - $core_width) > 1e-6 || abs([um [$core dy]] - $core_hei
     fail [format "core is %.3f x %.3f um, not the released %s" [um [$core dx]] [um [$core dy]] $::env(TILE_CORE_SIZE)]
 }
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} continue
     incr cells
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[spare_parse [$inst getName]] ne ""} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }
@@ -63,7 +71,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-lappend notes [format "utilization %.1f%%, %d cells, %.1f%% SLVT" [expr {100 * $cell_area / $core_area}] $cells [expr {100.0 * $slvt / $cells}]]
+lappend notes [format "utilization %.1f%% (%.1f%% without the %d spare cells of %.1f um2), %d cells, %.1f%% SLVT" \
+    [expr {100 * $cell_area / $core_area}] [expr {100 * ($cell_area - $spare_area) / $core_area}] $spares $spare_area \
+    $cells [expr {100.0 * $slvt / $cells}]]
 if {$slvt > 0.28 * $cells} {
     fail [format "SLVT cells are %.1f%% of all, over 28%%" [expr {100.0 * $slvt / $cells}]]
 }
@@ -219,9 +229,27 @@ proc loads_of {net} {
     return $found
 }
 
+# An unused spare flop (D, SI and SE on tie nets, no output loaded) stays off the chains, as does
+# a used spare that SPARE_USED lists; every other scan flop must be on one (H4).
+set used_spares {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set handle [open $::env(SPARE_USED)]
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend used_spares $line
+        }
+    }
+    close $handle
+}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
+        if {[spare_flop_unused $inst] || ([$inst getName] in $used_spares)} {
+            incr spare_flops
+            continue
+        }
         dict set scan_flops $inst 0
     }
     foreach pattern $::env(SCAN_KEEP_PLAIN) {
@@ -288,7 +316,7 @@ if {$left} {
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chain lengths $lengths differ by more than one"
 }
-lappend notes "chains [join $lengths { and }] flops long"
+lappend notes "chains [join $lengths { and }] flops long, $spare_flops spare flops off them"
 
 puts "check_floorplan: [join $notes {; }]"
 foreach text $::failures {

@@ -23,7 +23,7 @@ proc vt_slower_twin {master} {
 
 proc vt_skip {inst master} {
     set name [get_full_name $inst]
-    foreach pattern {clkbuf* clkload* cts* input* output*} {
+    foreach pattern {clkbuf* clkload* cts* input* output* spare_*} {
         if {[string match $pattern $name]} {
             return 1
         }
@@ -154,8 +154,11 @@ proc project_recover_vt {} {
         # Paths that the local view missed: moves on any path under the margin (or under the slack
         # it had before, where that was less) go back, until none is left.
         set floor [expr {min($margin, $start / [sta::time_sta_ui 1e-12])}]
+        # Twenty rounds of moves back, then a last look: a move still on a path under the floor
+        # after them stops the stage, since it is a move that the margin did not allow.
         set undone 0
-        for {set round 0} {$round < 20} {incr round} {
+        set settled 0
+        for {set round 0} {$round <= 20} {incr round} {
             set ends [find_timing_paths -path_delay max -slack_max [expr {$floor * [sta::time_sta_ui 1e-12]}] \
                 -group_path_count 500 -endpoint_path_count 1]
             set back {}
@@ -169,6 +172,10 @@ proc project_recover_vt {} {
             }
             set back [lsort -unique $back]
             if {[llength $back] == 0} {
+                set settled 1
+                break
+            }
+            if {$round == 20} {
                 break
             }
             foreach name $back {
@@ -176,6 +183,10 @@ proc project_recover_vt {} {
                 dict unset was $name
                 incr undone
             }
+        }
+        if {!$settled} {
+            error [format "vt_recover: %s to %s: after 20 rounds %d moved cells, such as %s, still lie on paths under %.1f ps" \
+                $from $to [llength $back] [lindex $back 0] $floor]
         }
         incr moved -$undone
         puts [format "vt_recover: %s to %s: %d of %d candidates moved, %d kept, %d moved back" $from $to \

@@ -58,7 +58,14 @@ export SCAN_KEEP_PLAIN = *.metastable* *.stable*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/scan_chains.tcl
 
 # Placement
+# Spare cells for metal-only fixes join after global placement, once the scan chains are stitched
+# (flow/common/spares.tcl): a cluster at each unit of the engine's own logic, more until every
+# register of it has one within 50 um, and enough beside the AHB slave, the CDC bridge, the
+# operand port and job control for release 1.2's change with half again as margin.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+export SPARE_LEVEL = engine
+export SPARE_USED = $(ENGINE_FLOW)/spares_used.txt
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

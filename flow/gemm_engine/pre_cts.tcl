@@ -4,7 +4,8 @@ source [file join $::env(ENGINE_FLOW) plan.tcl]
 
 # The tree builder would put the SRAMs on the tiles' macro tree, far from the registers they
 # talk to, and their hold would need many buffers. So each SRAM clock pin is taken off its net
-# here, and post_cts.tcl hangs it on the leaf net of the nearest register of the same clock.
+# here, and post_cts.tcl hangs it on the leaf net of the nearest register of the same clock
+# (a spare flop does not count).
 set ::engine_sram_clocks {}
 foreach sram [engine_srams] {
     set clock_pin [$sram findITerm clk]
@@ -17,7 +18,8 @@ foreach sram [engine_srams] {
     set best 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] ne "CORE" || ![$iterm isInputSignal]} {
+        if {[[$inst getMaster] getType] ne "CORE" || ![$iterm isInputSignal] \
+                || [string match spare_* [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y

@@ -50,7 +50,13 @@ export SCAN_KEEP_PLAIN =
 export SCAN_CHAINS = 2
 
 # Placement
+# Spare cells for metal-only fixes join after global placement, once the scan chains are stitched
+# (flow/common/spares.tcl): two clusters per PE, and more until every register has one within
+# 15 um.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+export SPARE_LEVEL = tile
+export SPARE_USED = $(TILE_FLOW)/spares_used.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/check_floorplan.tcl
 export PLACE_DENSITY = 0.64
 

@@ -99,7 +99,7 @@ $(eval $(call tile_stage,floorplan,synth,floorplan,\
 	$(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc $(FLOW_COMMON)/scan_lib.tcl,do-floorplan))
 $(eval $(call tile_stage,place,floorplan,place,\
 	$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(FLOW_COMMON)/scan_lib.tcl \
-	$(FLOW_COMMON)/check_floorplan.tcl,do-place))
+	$(FLOW_COMMON)/check_floorplan.tcl $(FLOW_COMMON)/spare_lib.tcl $(TILE_FLOW_DIR)/spares_used.txt,do-place))
 $(eval $(call tile_stage,cts,place,cts,\
 	$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl \
 	$(FLOW_COMMON)/vt_recover.tcl $(TILE_ROOT)/tools/hold_repair.mk,do-cts))
