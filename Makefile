@@ -143,6 +143,27 @@ picture:
 	$(MAKE) engine-picture ENGINE_STAGE=6_final
 	convert $(ENGINE_BUILD)/engine.png -resize 480x480 -strip -colors 64 PNG8:doc/images/gemm_engine.png
 
+# Every instance of each level's final database with its master, place and orientation, fill and
+# taps included. The release's digests of these lists catch a rebuild that moves even one cell.
+BASE_LISTS := build/base
+BASE_RELEASE := views/release_1.5
+base_dump = DB=$(1) OUT=$(2) $(PNR_EXE) -no_init -no_splash -exit scripts/base_digest.tcl
+
+.PHONY: base-digests base-digest-write
+
+base-digests:
+	mkdir -p $(BASE_LISTS)
+	$(call base_dump,$(TILE_RESULTS)/6_final.odb,$(BASE_LISTS)/gemm_tile.list)
+	$(call base_dump,$(ENGINE_RESULTS)/6_final.odb,$(BASE_LISTS)/gemm_engine.list)
+
+# The release's digests, written once by hand from its own layout
+base-digest-write: base-digests
+	mkdir -p $(BASE_RELEASE)
+	$(PYTHON) scripts/base_digest.py write $(BASE_LISTS)/gemm_tile.list --design gemm_tile --source 6_final.odb \
+		--out $(BASE_RELEASE)/gemm_tile.base
+	$(PYTHON) scripts/base_digest.py write $(BASE_LISTS)/gemm_engine.list --design gemm_engine --source 6_final.odb \
+		--out $(BASE_RELEASE)/gemm_engine.base
+
 # The tile's views first, because the engine is built from them, and then the checks of the
 # engine's views on the same build
 handoff: tile-views
@@ -151,10 +172,15 @@ handoff: tile-views
 
 handoff-check:
 	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS) $(ENGINE_VIEW_FILES) --design gemm_engine \
-		--grades $(ENGINE_GRADES)
+		--grades $(ENGINE_GRADES) --base $(ENGINE_BASES)
 	$(PYTHON) $(ENGINE_MANIFEST) same $(ENGINE_VIEWS) gemm_engine.lef gemm_engine.pins --design gemm_engine \
 		--reference views/release_1.2
 	$(PYTHON) scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE_LEF) \
 		--pins $(ENGINE_VIEWS)/gemm_engine.pins --lef $(ENGINE_VIEWS)/gemm_engine.lef
 	@status=0; $(foreach grade,$(GRADES),$(call checks_at_grade,$(grade),check-models check-clock-latency check-abutment,\
 		$(call checks_view_inputs,$(TILE_VIEWS),$(ENGINE_VIEWS))) || status=1;) exit $$status
+	$(MAKE) --no-print-directory base-digests
+	$(PYTHON) scripts/base_digest.py check $(BASE_LISTS)/gemm_tile.list --digest $(BASE_RELEASE)/gemm_tile.base \
+		--design gemm_tile
+	$(PYTHON) scripts/base_digest.py check $(BASE_LISTS)/gemm_engine.list --digest $(BASE_RELEASE)/gemm_engine.base \
+		--design gemm_engine

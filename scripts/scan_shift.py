@@ -15,6 +15,7 @@ FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL|SRAM)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PATTERN_BITS = 64
@@ -87,6 +88,9 @@ class Level:
             for pin, bits in connections.items():
                 if pin not in pins:
                     raise ChainError(f"{master} has no pin {pin} ({name})")
+                # An open pin such as a spare's .QN() is on no net.
+                if not bits:
+                    continue
                 direction, width = pins[pin]
                 if len(bits) == 1 and width <= 1:
                     keys = [(name, pin)]
@@ -279,6 +283,58 @@ def trace(level, chains, tile_chains=None):
 
 def scan_flops(level):
     return {name for name, master in level.master.items() if SCAN_FLOP.match(base(master))}
+
+
+# Flops off the chains
+
+def read_used_spares(path):
+    if not path:
+        return set()
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                names.add(line)
+    return names
+
+
+def spare_fault(level, name):
+    """Why a flop off the chains is not an unused spare, or None if it is one."""
+    for pin in ("D", "SI", "SE"):
+        net = level.pins.get((name, pin))
+        if net is None:
+            return f"{pin} is unconnected"
+        driver = level.driver.get(net)
+        if driver is None or not TIE.match(base(level.master[driver[0]])):
+            return f"{pin} is on {net}, not a tie net"
+    for pin in ("QN", "Q"):
+        net = level.pins.get((name, pin))
+        if net is not None and (level.loads.get(net) or level.port_of.get(net)):
+            return f"{pin} drives {net}"
+    return None
+
+
+def check_off_chain(level, chained, used_spares, path):
+    """Fail on a scan flop off the chains unless it is an unused spare or a listed used one."""
+    flops = scan_flops(level)
+    unknown = sorted(used_spares - flops)
+    if unknown:
+        raise ChainError(f"{path} lists {len(unknown)} names that are no scan flop of "
+                         f"{level.module.name}, such as {unknown[0]}")
+    unused = 0
+    faults = []
+    for name in sorted(flops - chained - used_spares):
+        fault = spare_fault(level, name)
+        if fault is None:
+            unused += 1
+        else:
+            faults.append((name, fault))
+    if faults:
+        name, fault = faults[0]
+        raise ChainError(f"{len(faults)} scan flops of {level.module.name} are on no chain, "
+                         f"such as {name} ({fault})")
+    print(f"  {level.module.name}: {unused} unused spare flops off the chains")
 
 
 # Testbench
@@ -497,6 +553,8 @@ def main():
     parser.add_argument("--listing", help="folder of the flow's scan_chain_N.txt, which each chain must follow")
     parser.add_argument("--hold", action="append", default=["scan_en=1"],
                         help="PORT=VALUE, an input held during the shift (others are 0)")
+    parser.add_argument("--used-spares", help="spare flops of the level in use, one name a line")
+    parser.add_argument("--tile-used-spares", help="spare flops of the tile in use, one name a line")
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period, ns")
     parser.add_argument("--out", required=True, help="folder for the testbench and its file list")
     parser.add_argument("--models-only", action="store_true",
@@ -573,11 +631,9 @@ def main():
         if tile:
             tile_level = Level(tile, directions)
             inner = trace(tile_level, args.tile_chains)
-            flops = scan_flops(tile_level)
             chained = {link.name for chain in inner for link in chain["links"]}
-            if flops - chained:
-                raise ChainError(f"{len(flops - chained)} scan flops of {tile.name} are on no chain, "
-                                 f"such as {sorted(flops - chained)[0]}")
+            check_off_chain(tile_level, chained, read_used_spares(args.tile_used_spares),
+                            args.tile_used_spares)
             tile_chains[tile.name] = {c["chain"]: c for c in inner}
             for chain in inner:
                 print(f"  {tile.name} chain {chain['chain']}: {chain['length']} registers on "
@@ -586,11 +642,8 @@ def main():
         # This level's chains
         level = Level(top, directions)
         chains = trace(level, args.chains, tile_chains)
-        flops = scan_flops(level)
         chained = {link.name for chain in chains for link in chain["links"] if link.kind == "flop"}
-        if flops - chained:
-            raise ChainError(f"{len(flops - chained)} scan flops of {top.name} are on no chain, "
-                             f"such as {sorted(flops - chained)[0]}")
+        check_off_chain(level, chained, read_used_spares(args.used_spares), args.used_spares)
         if tile:
             used = [(link.name, link.detail) for chain in chains for link in chain["links"] if link.kind == "tile"]
             copies = {name for name, master in level.master.items() if master == tile.name}

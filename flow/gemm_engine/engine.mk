@@ -115,7 +115,8 @@ ENGINE_SCAN_LIB = $(FLOW_COMMON)/scan_lib.tcl
 $(eval $(call engine_stage,floorplan,synth,floorplan,\
 	$(ENGINE_RESULTS)/1_synth.odb $(ENGINE_RESULTS)/1_synth.sdc $(ENGINE_PLAN) $(ENGINE_SCAN_LIB),do-floorplan))
 $(eval $(call engine_stage,place,floorplan,place,\
-	$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE_SCAN_LIB),do-place))
+	$(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(ENGINE_SCAN_LIB) \
+	$(FLOW_COMMON)/spare_lib.tcl,do-place))
 $(eval $(call engine_stage,cts,place,cts,\
 	$(ENGINE_RESULTS)/3_place.odb $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_PLAN) $(ENGINE_FLOW)/clock_balance.tcl \
 	$(ENGINE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl $(FLOW_COMMON)/port_buffers.tcl \
@@ -137,7 +138,7 @@ $(eval $(call engine_stage,final,eco,final,\
 # driving cell, so that the clock port's driver is not counted into every arc. The router's own
 # timer settings for the views stand in the tools folder. The views are built in a folder of
 # their own and replace the old set whole, as the tile's do.
-ENGINE_VERSION = 1.4
+ENGINE_VERSION = 1.5
 ENGINE_VIEW_TIMING ?= $(TOOLS_DIR)/view_timing.tcl
 ENGINE_MANIFEST = $(ENGINE_FLOW)/manifest.py
 # One layout serves both speed grades, so one set of views does, with each mode's SDC for each
@@ -146,6 +147,10 @@ ENGINE_VIEW_SDCS = $(foreach grade,$(GRADES),$(foreach mode,func shift,_$(mode)_
 ENGINE_VIEW_FILES = $(addprefix gemm_engine,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \
 	$(ENGINE_VIEW_SDCS) .pins)
 ENGINE_GRADES = $(foreach grade,$(GRADES),$(grade)=$(GRADE_PERIOD_NS_$(grade)))
+# The manifest names the release's committed base digests of both levels, and the release whose
+# LEF and pin order the views must equal.
+ENGINE_BASES = $(addprefix $(PROJECT_ROOT)/views/release_1.5/,gemm_tile.base gemm_engine.base)
+ENGINE_COMPARED = 1.2
 
 # The typical corner serves the views alone. The session reads the platform's TT list, and the
 # digest the same files.
@@ -157,8 +162,8 @@ $(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
 	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
 		--files $(addprefix $(ENGINE_RESULTS)/6_final.,odb gds v spef) $(ENGINE_SDC) $(ENGINE_SDC_HELPER) \
 		$(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_TIMING) $(ENGINE_MANIFEST) $(ENGINE_TILE_FILES) \
-		$(TILE_VIEWS)/gemm_tile_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) \
-		--words "version=$(ENGINE_VERSION)" "views=$(ENGINE_VIEW_FILES)" "grades=$(ENGINE_GRADES)"
+		$(TILE_VIEWS)/gemm_tile_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) $(ENGINE_BASES) \
+		--words "version=$(ENGINE_VERSION)" "compared=$(ENGINE_COMPARED)" "views=$(ENGINE_VIEW_FILES)" "grades=$(ENGINE_GRADES)"
 
 # $(call engine_views,LAYOUT,RESULTS,VIEWS,VERSION): the views of the routed engine in RESULTS,
 # LAYOUT being the flow's command for that database's variant
@@ -180,9 +185,10 @@ define engine_views
 	done
 	for kind in gds v spef; do cp $(2)/6_final.$$kind $(3).part/gemm_engine.$$kind; done
 	$(PYTHON) $(ENGINE_MANIFEST) write $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
-		--version $(4) --root $(PROJECT_ROOT) --grades $(ENGINE_GRADES)
+		--version $(4) --root $(PROJECT_ROOT) --grades $(ENGINE_GRADES) --base $(ENGINE_BASES) \
+		--compared $(ENGINE_COMPARED)
 	$(PYTHON) $(ENGINE_MANIFEST) check $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
-		--grades $(ENGINE_GRADES)
+		--grades $(ENGINE_GRADES) --base $(ENGINE_BASES)
 	rm -rf $(3)
 	mv $(3).part $(3)
 endef

@@ -80,7 +80,7 @@ def parse_grades(words):
     return grades
 
 
-def write(folder, design, version, commit, views, grades=()):
+def write(folder, design, version, commit, views, grades=(), bases=(), compared=None):
     header = header_text(design, version, commit)
     for name in views:
         if os.path.splitext(name)[1] in COMMENTS:
@@ -91,6 +91,13 @@ def write(folder, design, version, commit, views, grades=()):
         lines.append("# speed grades: name in MHz and the functional core_clk period in ns; "
                      "each grade's SDC files end in _NAME.sdc")
         lines.extend(f"grade {name} {period}" for name, period in grades)
+    if compared:
+        lines.append("# the LEF and the pin order equal this release's but for the header (make handoff-check)")
+        lines.append(f"compared {compared}")
+    if bases:
+        lines.append("# committed digests of each level's base layers, which make handoff-check compares with "
+                     "the final databases: sha256, file")
+        lines.extend(f"base {digest(path)} {os.path.basename(path)}" for path in bases)
     lines.append("# sha256, bytes, file")
     for name in views:
         path = os.path.join(folder, name)
@@ -100,9 +107,10 @@ def write(folder, design, version, commit, views, grades=()):
     print(f"view_manifest: {len(views)} views of {header}")
 
 
-def check(folder, design, views, grades=()):
+def check(folder, design, views, grades=(), bases=()):
     faults = []
     found_grades = []
+    found_bases = {}
     manifest = os.path.join(folder, f"{design}.manifest")
     fields = {}
     listed = {}
@@ -116,6 +124,10 @@ def check(folder, design, views, grades=()):
                     fields[words[0]] = words[1]
                 elif words[0] == "grade" and len(words) == 3:
                     found_grades.append((words[1], words[2]))
+                elif words[0] == "base" and len(words) == 3 and len(words[1]) == 64:
+                    found_bases[words[2]] = words[1]
+                elif words[0] == "compared" and len(words) == 2:
+                    fields["compared"] = words[1]
                 elif len(words) == 3 and len(words[0]) == 64 and words[1].isdigit():
                     listed[words[2]] = (words[0], int(words[1]))
                 else:
@@ -129,6 +141,15 @@ def check(folder, design, views, grades=()):
         faults.append(f"the manifest is of {fields['design']}, not {design}")
     if list(grades) != found_grades:
         faults.append(f"the manifest names the grades {found_grades}, not {list(grades)}")
+
+    for path in bases:
+        name = os.path.basename(path)
+        if name not in found_bases:
+            faults.append(f"the manifest names no base digest {name}")
+        elif not os.path.isfile(path) or digest(path) != found_bases[name]:
+            faults.append(f"the base digest {name} differs from the manifest's")
+    for name in sorted(set(found_bases) - {os.path.basename(path) for path in bases}):
+        faults.append(f"the manifest names the base digest {name}, which was not given")
 
     header = header_text(design, fields.get("version", "?"), fields.get("commit", "?"))
     for name in views:
@@ -250,12 +271,16 @@ def main():
     parser.add_argument("--grades", nargs="*", help="for write and check: speed grades as NAME=PERIOD_NS")
     parser.add_argument("--reference", help="for same: the other release's folder of views")
     parser.add_argument("--out", help="for digest: the file to write")
+    parser.add_argument("--base", nargs="*", default=[],
+                        help="for write and check: the release's committed base digests")
+    parser.add_argument("--compared", help="for write: the release whose LEF and pin order these equal")
     args = parser.parse_args()
     grades = parse_grades(args.grades)
     if args.action == "write":
         if not args.version or not args.root:
             parser.error("write needs --version and --root")
-        write(args.folder, args.design, args.version, source_commit(args.root), args.views, grades)
+        write(args.folder, args.design, args.version, source_commit(args.root), args.views, grades, args.base,
+              args.compared)
     elif args.action == "same":
         if not args.reference:
             parser.error("same needs --reference")
@@ -265,7 +290,7 @@ def main():
             parser.error("digest needs one view and --out")
         digest_file(args.folder, args.design, args.views[0], args.out)
     else:
-        check(args.folder, args.design, args.views, grades)
+        check(args.folder, args.design, args.views, grades, args.base)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,161 @@
+"""scripts/spare_inventory.tcl on a small tile-shaped design: ten PEs of two registers on one chain,
+spares made by flow/common/spares.tcl as in the flow. The check passes the design as built, and
+fails it with a spare removed, with a spare flop driving a net, with another flop off the chain and
+without the recorded plan. The router runs both scripts; PNR_EXE names it (make script-test sets it)."""
+
+import os
+import subprocess
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+COMMON = os.path.join(ROOT, "flow", "common")
+CHECK = os.path.join(ROOT, "scripts", "spare_inventory.tcl")
+KIT = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+LEFS = [os.path.join(KIT, "asap7_tech_1x_201209.lef"), os.path.join(KIT, "asap7sc7p5t_28_L_1x_220121a.lef")]
+
+REGISTERS = [(row, column, bit) for row in range(2) for column in range(5) for bit in range(2)]
+
+
+def register(row, column, bit):
+    return f"g_row[{row}].g_col[{column}].u_pe.q[{bit}]"
+
+
+def netlist():
+    lines = ["module small (core_clk, scan_en, scan_in, scan_out, d);",
+             "  input core_clk, scan_en, scan_in;", "  output scan_out;",
+             f"  input [{len(REGISTERS) - 1}:0] d;", f"  wire [{len(REGISTERS)}:0] chain;",
+             "  assign chain[0] = scan_in;", f"  assign scan_out = chain[{len(REGISTERS)}];"]
+    for index, (row, column, bit) in enumerate(REGISTERS):
+        lines.append(f"  SDFHx1_ASAP7_75t_L \\{register(row, column, bit)} (.CLK(core_clk), .D(d[{index}]), "
+                     f".SE(scan_en), .SI(chain[{index}]), .QN(chain[{index + 1}]));")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def router(tmp_path, commands, env=None, name="run.tcl"):
+    pnr = os.environ.get("PNR_EXE", "")
+    assert pnr and os.access(pnr, os.X_OK), "PNR_EXE must name the router (make script-test sets it)"
+    for lef in LEFS:
+        assert os.path.exists(lef), f"{lef} is missing (FLOW_HOME)"
+    script = tmp_path / name
+    script.write_text("\n".join(commands) + "\n")
+    result = subprocess.run([pnr, "-no_init", "-no_splash", "-exit", str(script)],
+                            env=dict(os.environ, FLOW_COMMON=COMMON, **(env or {})),
+                            capture_output=True, text=True, timeout=300, cwd=tmp_path)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.fixture(scope="module")
+def built(tmp_path_factory):
+    """The small design, placed, with its spares"""
+    folder = tmp_path_factory.mktemp("spares")
+    (folder / "small.v").write_text(netlist())
+    place = []
+    for row, column, bit in REGISTERS:
+        x = 4.0 + 7.0 * column
+        y = 33.0 - 16.0 * row - 6.0 * bit
+        name = register(row, column, bit).replace("[", "\\[").replace("]", "\\]")
+        place.append(f"set inst [$block findInst {{{name}}}]")
+        place.append(f"$inst setLocation [expr {{int({x} * 1000)}}] [expr {{int({y} * 1000)}}]")
+        place.append("$inst setPlacementStatus PLACED")
+    code, log = router(folder, [f"read_lef {lef}" for lef in LEFS] + [
+        "read_verilog small.v", "link_design small",
+        "initialize_floorplan -site asap7sc7p5t -die_area {0 0 40 40} -core_area {1 1 39 39}",
+        "set block [ord::get_db_block]",
+        *place,
+        f"source {os.path.join(COMMON, 'spares.tcl')}",
+        "detailed_placement",
+        "write_db small.odb",
+    ], env={"SPARE_LEVEL": "tile"}, name="build.tcl")
+    assert code == 0, log
+    (folder / "used.txt").write_text("# spares in use\n")
+    return folder
+
+
+def inventory(folder, database, used="used.txt"):
+    return router(folder, [f"source {CHECK}"], env={
+        "DB": database, "LEVEL": "tile", "SPARE_USED": used, "SCAN_KEEP_PLAIN": ""}, name="check.tcl")
+
+
+def variant(folder, name, commands):
+    code, log = router(folder, ["read_db small.odb", "set block [ord::get_db_block]", *commands,
+                                f"write_db {name}"], name=f"make_{name}.tcl")
+    assert code == 0, log
+    return name
+
+
+def test_built_design_passes(built):
+    code, log = inventory(built, "small.odb")
+    assert code == 0, log
+    assert "spare_inventory: PASS small" in log
+    assert "spare_inventory: small 20 clusters, 260 cells" in log, log
+
+
+def test_removed_spare_fails(built):
+    database = variant(built, "removed.odb", [
+        "[$block findNet spare_r0c2n_tielo] setDoNotTouch 0",
+        "set gone [$block findInst spare_r0c2n_nand2x1_1]", "$gone setDoNotTouch 0", "odb::dbInst_destroy $gone"])
+    code, log = inventory(built, database)
+    assert code != 0
+    assert "planned spares are missing, such as spare_r0c2n_nand2x1_1" in log
+
+
+def test_spare_flop_driving_a_net_fails(built):
+    commands = [
+        "set net [odb::dbNet_create $block used_net]",
+        "[[$block findInst spare_r1c1s_sdfhx1_0] findITerm QN] connect $net",
+        "set load [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] load]",
+        "$load setLocation 20000 20000",
+        "$load setPlacementStatus PLACED",
+        "[$load findITerm A] connect $net",
+    ]
+    database = variant(built, "driving.odb", commands)
+    code, log = inventory(built, database)
+    assert code != 0
+    assert "spare_r1c1s_sdfhx1_0 is not listed as used" in log
+
+    # Listed as used, the same flop passes
+    (built / "used_one.txt").write_text("spare_r1c1s_sdfhx1_0\n")
+    code, log = inventory(built, database, used="used_one.txt")
+    assert code == 0, log
+
+
+def test_flop_off_the_chain_fails(built):
+    name = register(0, 0, 0).replace("[", "\\[").replace("]", "\\]")
+    commands = [
+        f"set inst [$block findInst {{{name}}}]",
+        "set tie [$block findNet spare_r0c0n_tielo]",
+        "$tie setDoNotTouch 0",
+        "[$inst findITerm SI] connect $tie",
+    ]
+    database = variant(built, "off_chain.odb", commands)
+    code, log = inventory(built, database)
+    assert code != 0
+    assert "neither on a chain nor listed as used spares" in log
+
+
+def test_spare_combinational_input_off_tie_fails(built):
+    commands = [
+        "set net [odb::dbNet_create $block other]",
+        "[$block findNet spare_r0c4s_tielo] setDoNotTouch 0",
+        "set spare [$block findInst spare_r0c4s_nor2x1_0]",
+        "$spare setDoNotTouch 0",
+        "[$spare findITerm A] connect $net",
+    ]
+    database = variant(built, "untied.odb", commands)
+    code, log = inventory(built, database)
+    assert code != 0
+    assert "spare_r0c4s_nor2x1_0 is not listed as used, but its input A is off the tie nets" in log
+
+
+def test_missing_plan_fails(built):
+    database = variant(built, "no_plan.odb", ["odb::dbProperty_destroy [odb::dbStringProperty_find $block spare_clusters]"])
+    code, log = inventory(built, database)
+    assert code != 0
+    assert "records no spare clusters" in log
+
+
+def test_missing_input_fails(built):
+    code, log = inventory(built, "small.odb", used="none.txt")
+    assert code != 0
