@@ -1,57 +1,57 @@
 name,figure,value
 gemm_engine,bench_mac_utilization_pct,98.31
-gemm_engine,cell_area_um2,3748.62
+gemm_engine,cell_area_um2,3835.85
 gemm_engine,core_area_um2,95438.6
 gemm_engine,die_area_um2,96036.7
 gemm_engine,excepted_endpoints,268
 gemm_engine,exceptions,7
-gemm_engine,hold_slack_ns,0.0008
+gemm_engine,hold_slack_ns,0.000245
 gemm_engine,max_delays_ns,1.25
 gemm_engine,period_ns,1.25
-gemm_engine,power_mw,123.294
-gemm_engine,setup_slack_ns,0.183499
-gemm_engine,synth_cells,16218
+gemm_engine,power_mw,125.196
+gemm_engine,setup_slack_ns,0.187381
+gemm_engine,synth_cells,16763
 gemm_engine,timed_endpoints,31818
-gemm_engine,wire_length_um,225620
+gemm_engine,wire_length_um,227882
 gemm_engine_900,bench_mac_utilization_pct,98.31
-gemm_engine_900,cell_area_um2,3748.62
+gemm_engine_900,cell_area_um2,3835.85
 gemm_engine_900,core_area_um2,95438.6
 gemm_engine_900,die_area_um2,96036.7
 gemm_engine_900,excepted_endpoints,268
 gemm_engine_900,exceptions,7
-gemm_engine_900,hold_slack_ns,0.0008
+gemm_engine_900,hold_slack_ns,0.000245
 gemm_engine_900,max_delays_ns,1.111
 gemm_engine_900,period_ns,1.111
-gemm_engine_900,power_mw,138.102
-gemm_engine_900,setup_slack_ns,0.044499
-gemm_engine_900,synth_cells,16218
+gemm_engine_900,power_mw,140.249
+gemm_engine_900,setup_slack_ns,0.048381
+gemm_engine_900,synth_cells,16763
 gemm_engine_900,timed_endpoints,31818
-gemm_engine_900,wire_length_um,225620
+gemm_engine_900,wire_length_um,227882
 gemm_tile,bench_cycles,5177
 gemm_tile,bench_mac_utilization_pct,99.42
-gemm_tile,cell_area_um2,2118.31
+gemm_tile,cell_area_um2,2176.08
 gemm_tile,core_area_um2,3420.13
 gemm_tile,die_area_um2,3547.62
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,1
-gemm_tile,hold_slack_ns,0.003845
+gemm_tile,hold_slack_ns,0.003235
 gemm_tile,period_ns,1.25
-gemm_tile,power_mw,6.47897
-gemm_tile,setup_slack_ns,0.17055
+gemm_tile,power_mw,6.57415
+gemm_tile,setup_slack_ns,0.17179
 gemm_tile,synth_cells,14329
 gemm_tile,timed_endpoints,7762
-gemm_tile,wire_length_um,53216.9
+gemm_tile,wire_length_um,53602.7
 gemm_tile_900,bench_cycles,5177
 gemm_tile_900,bench_mac_utilization_pct,99.42
-gemm_tile_900,cell_area_um2,2118.31
+gemm_tile_900,cell_area_um2,2176.08
 gemm_tile_900,core_area_um2,3420.13
 gemm_tile_900,die_area_um2,3547.62
 gemm_tile_900,excepted_endpoints,0
 gemm_tile_900,exceptions,1
-gemm_tile_900,hold_slack_ns,0.003845
+gemm_tile_900,hold_slack_ns,0.003235
 gemm_tile_900,period_ns,1.111
-gemm_tile_900,power_mw,7.27981
-gemm_tile_900,setup_slack_ns,0.03155
+gemm_tile_900,power_mw,7.38736
+gemm_tile_900,setup_slack_ns,0.03279
 gemm_tile_900,synth_cells,14329
 gemm_tile_900,timed_endpoints,7762
-gemm_tile_900,wire_length_um,53216.9
+gemm_tile_900,wire_length_um,53602.7
