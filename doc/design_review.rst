@@ -232,3 +232,49 @@ The runs named below are in ``runs/``; the attempts are ``runs/2026-12-22_tile_a
      - ``make handoff-check`` failed on the build with RVT (the engine's LEF differed from release 1.2's digest, and equalled it with the two obstructions taken out), and passes in the release run; the tile's LEF equals release 1.3's (attempts record).
 
 The same pass found these sound, and G4 shows the second wrong: RVT keeps the outline, the tile's LEF and the pin plan; the Vt share check (``scripts/vt_share.py``) already counts RVT cells; slower sending cells only add margin to the tile's 0 ps minimum input budget; each tile counts at its own grade's power, so a leaner tile can only lower the engine's power and static drop; the SLVT share has wide margin; and shift mode and the 800 MHz grade are covered by closing the one layout at 1.111 ns.
+
+Release 1.5 plan: spare cells in both levels
+--------------------------------------------
+
+Release 1.5 adds spare cells to the tile and to the engine's own logic, on release 1.4's RTL, outline, pins, grid, constraints and synthesis, so that a later functional fix can be made in metal and vias only.
+Release 1.6 is to use them in a metal-only ECO of the engine, judged by sign-off's ``[frozen]`` check with ``base_layers`` kept.
+Two passes over the plan hunted failures at limits, errors and mode changes and against the budgets, by reading the plan, the released flow, scripts, constraints, run records, the kit's LEF and Liberty and sign-off's help; they ran no tool.
+The trials are in ``runs/2026-12-22_spare_trials.rst`` and the release run in ``runs/2026-12-22_release_1.5.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - One cluster at each PE's centroid cannot give every register a spare within 15 um. A PE is about 11.7 x 29.3 um, so its corners lie 20.5 um from its centroid, and the sum registers behind ``psum_out`` and the bank registers behind the ``wt_*`` pins lie at those ends.
+     - serious
+     - Two clusters per PE, at the centroids of its north and south halves as placed, with the edge registers counted with the PE that they feed. The placed PEs spread wider than their share of the tile, so these 20 alone left registers 16.9 um from any cluster, and the placement hook adds clusters, farthest register first, until every register has one within 12.5 um: 28 clusters in all (``flow/common/spares.tcl``).
+     - The spare inventory check's reach figure for the routed tile, 12.8 um at most, and the trials record for the 20-cluster attempts.
+   * - H2
+     - A spare flop whose clock pin is tied must be wired onto a leaf clock net in the metal-only ECO. A 50 um stub adds about 10 fF and slows a leaf buffer at FF by about 6 ps, so every sink on it captures later, against hold margins of +0.8 ps (engine) and +3.8 ps (tile), and a metal-only change cannot add a delay cell.
+     - serious
+     - Each spare flop's clock pin is connected before the tree is built, so the tree builder balances it as a sink: ``core_clk`` in the tile and the core domain, and one ``fabric_clk`` and one ``core_clk`` flop in the clusters of the AHB slave and the CDC bridge. D, SI and SE stay tied and the flop stays free of dont_touch. Every cluster also holds one delay cell (HB1xp67).
+     - The inventory check traces each spare flop's clock to its port; clock latency, skew and tile pin spread, and hold at FF of both levels, in the release run.
+   * - H3
+     - Release 1.6's ``[frozen]`` start would be a rebuild of release 1.5, not the layout that the chip tapes out. A rebuild that differs by one moved cell would pass ``base_layers`` against itself while its GDS needs new base masks, and the engine's LEF digest says nothing about cell positions.
+     - serious
+     - The release commits a digest of each level's base (every instance's name, master, location, orientation and status, fill and taps included) in ``views/release_1.5/``, written by ``scripts/base_digest.tcl`` and ``scripts/base_digest.py``. ``make handoff-check`` compares the built databases with it, and the engine's manifest names both digests.
+     - ``make handoff-check`` in the release run; ``tests/scripts/test_base_digest.py`` fails a database with one cell moved by one site, one with a master changed and one with a cell removed.
+   * - H4
+     - Exempting flops from the scan and placed-design checks by the ``spare_`` prefix would hide a spare flop that a later ECO uses as a functional register with SI and SE still tied, since a used spare keeps its name under ``[frozen]``.
+     - weak
+     - A flop counts as an unused spare only while D, SI and SE are on tie nets and its output is unloaded. Any other flop must be on a chain or listed in the level's committed list of used spares (``flow/gemm_tile/spares_used.txt``, ``flow/gemm_engine/spares_used.txt``), which the inventory check, the tile's placement check and the scan shift check read.
+     - ``tests/scripts/test_spare_inventory.py`` and ``tests/scripts/test_scan_shift_spares.py`` fail a spare flop that drives a net, a spare whose input leaves the tie net and a plain flop off the chain, and pass the driving flop once it is listed.
+   * - H5
+     - The sizing case was understated. Release 1.2's 34 new cells decompose into about 66 cells of spare kinds (22 INV, 23 NAND2, 17 NOR2, 3 AOI22, 1 XOR2 and 4 flops), more than four clusters beside the AHB slave, the CDC bridge, the operand port and job control hold. The area figures were low, and SDF* is on the synthesis dont-use list, so the masters must be named directly.
+     - weak
+     - The placement hook adds clusters beside those four units until the clusters within 50 um of any of their registers hold the decomposed change with half again as margin (33 INV, 35 NAND2, 26 NOR2, 5 AOI22, 2 XOR2, 6 flops). The masters are named directly in ``flow/common/spare_lib.tcl`` and the area is taken from the kit's LEF.
+     - The inventory check's count by kind within 50 um of those units in the release run (11 clusters: 33 INV, 44 NAND2, 44 NOR2, 22 AOI22, 11 XOR2, 22 flops).
+
+The same passes found these sound: the floorplan's 58% figure is counted before spares exist, so it stays at 57.4%; the abstracts are written with bloated obstructions, so neither LEF changes; the clock latency, balance and flat timing scripts collect clocked registers only; the scan stitch runs before spares exist; no fanout limit applies to the tie cells; the tile's leakage with spares stays near 26.1 uW; and about 30 engine clusters at 50 um fit the strips and channels.
+Two points were found while the plan was carried out. The kit's dont_touch on a spare or its tie net stops ``connect`` and ``disconnect`` in the router (ODB-0369, ODB-0372), so an ECO must clear it on the cells and nets that it rewires (``doc/integration.rst``, Spare cells). And a name of the form ``spare_<cluster>_<kind><n>`` is ambiguous where the kind ends in a digit (``sdfhx10``), which the first inventory run showed as two flops on the wrong clock, so the index follows an underscore.

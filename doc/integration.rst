@@ -9,14 +9,17 @@ Every figure names the run record in ``runs/`` or the make target that produced 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.4's views into ``build/gemm_engine/views`` from the routed engine.
-Release 1.4 comes, as release 1.3 did, in two speed grades of one layout, 800 MHz (the product of record) and 900 MHz, which differ only in the functional ``core_clk`` period (``doc/interface.rst``, Clocks, speed grades and port timing).
+``make handoff`` builds release 1.5's views into ``build/gemm_engine/views`` from the routed engine.
+Release 1.5 comes, as releases 1.3 and 1.4 did, in two speed grades of one layout, 800 MHz (the product of record) and 900 MHz, which differ only in the functional ``core_clk`` period (``doc/interface.rst``, Clocks, speed grades and port timing).
 So there is one GDS, one LEF, one netlist, one SPEF and one set of Liberty views for both grades, and an SDC for each mode and grade.
-Release 1.4's LEF and pin order equal release 1.2's apart from their version line (``make handoff-check`` against ``views/release_1.2``), so the floorplan, pins and power connections of the chip need no change.
-Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.3's.
+Release 1.5's LEF and pin order equal release 1.2's apart from their version line (``make handoff-check`` against ``views/release_1.2``), so the floorplan, pins and power connections of the chip need no change.
+Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.4's.
 
-What changed for the chip in release 1.4 (``runs/2026-12-22_release_1.4.rst``): the tiles inside were synthesized anew for area and their flavours recovered for leakage, on release 1.3's outline, pins, RTL and constraints, and the engine was laid out again on them with release 1.3's settings.
-So the netlist, GDS and SPEF are new; the scan chains keep their lengths and polarities but not their order (Scan, below); the Liberty views keep their pins and arcs, with new figures; and power falls by about 3% (Power, below).
+What changed for the chip in release 1.5 (``runs/2026-12-22_release_1.5.rst``): both levels carry spare cells for metal-only fixes (Spare cells, below), on release 1.4's RTL, synthesis, outline, pins, grid and constraints.
+So the netlist, GDS and SPEF are new and hold 6,638 spare cells; the scan chains are stitched before the spares exist and no spare is on a chain; the Liberty views keep their pins and arcs, with new figures.
+The manifest also names the committed digests of both levels' base layers (``views/release_1.5``), which a metal-only fix must start from.
+
+Release 1.4's figures follow for comparison.
 The extreme values over all table entries of the views, in ps, release 1.3's (rebuilt at commit 0df6f21) against release 1.4's (``scripts/liberty_figures.py``; each is the largest or smallest entry over every slew and load of every pin, so it bounds, and does not describe, a typical arc):
 
 .. list-table::
@@ -98,8 +101,8 @@ The kit has one set of RC rules, so one SPEF serves every corner.
      - the abutment check above, which also compares every pin of this table and of the LEF with the routed DEF
    * - ``gemm_engine.manifest``
      - none
-     - version 1.3, the commit the views were built from, the two grades with their ``core_clk`` periods (``grade 800 1.25``, ``grade 900 1.111``), and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
-     - ``make handoff-check`` recomputes every checksum and reads the grades
+     - version 1.5, the commit the views were built from, the two grades with their ``core_clk`` periods (``grade 800 1.25``, ``grade 900 1.111``), the release whose LEF and pin order these equal (``compared 1.2``), the SHA-256 of each level's committed base digest, and each view's size and SHA-256; every text view also begins with the version and commit, marked ``-dirty`` when the tree had uncommitted changes
+     - ``make handoff-check`` recomputes every checksum, reads the grades, checks the base digests' checksums, and compares both levels' final databases with those digests
 
 The timing views must not be written with the SDC's driving cell.
 A driver on the clock port adds about 25 ps to every arc and shows the top's hold 23 ps too kindly (``doc/design_review.rst``, R4).
@@ -513,9 +516,51 @@ Release 1.4's tile netlist is new, so its two chains are stitched anew by locati
 Scan patterns of release 1.3 do not fit release 1.4; patterns must be made again from the release 1.4 netlist (``build/gemm_tile/results/asap7/gemm_tile/base/scan_chain_0.txt`` and ``_1.txt`` list each tile chain in order).
 Release 1.3 built release 1.2's four new registers from the RTL, so the chains were stitched anew by location and differ from release 1.2's, whose ECO had put each new register beside the one it is loaded like: in release 1.2, chains 0 to 8 held 4,343, 4,343, 4,343, 4,344, 4,343, 4,343, 4,344, 4,345 and 215 registers, and chains 3 and 6 alone arrived at ``scan_out`` true.
 Scan patterns of release 1.2 (or 1.1) do not fit release 1.3 or 1.4.
+Release 1.5's tile chains equal release 1.4's, but the engine's own slices were stitched anew on a new engine netlist, so patterns must be made again from the release 1.5 netlist. No spare flop is on a chain (Spare cells).
 The chains are the same in both grades.
 No chain passes through a reset synchronizer or the two-flop synchronizers, so six ``core_clk`` and six ``fabric_clk`` flops are off the chains.
 The lengths and polarities were traced from the routed netlist, and 64 bits were shifted through every chain in simulation with both resets held high (``check-scan-engine``, part of ``make own-checks``).
+
+Spare cells
+-----------
+
+From release 1.5 both levels carry spare cells, so that a late functional fix can be made in metal and vias only, with no new base masks.
+A cluster is a fixed set of LVT kit cells placed together, and every spare is named ``spare_<cluster>_<kind>_<n>`` (for example ``spare_ahbregs_nand2x1_3`` or ``spare_r1c4s_sdfhx1_0``), so a query on ``spare_*`` finds them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14 22
+
+   * - Level
+     - A cluster holds
+     - Area, um2
+     - Clusters
+   * - tile
+     - 1 SDFHx1, 2 NAND2x1, 2 NOR2x1, 1 AOI22x1, 1 OAI22x1, 1 XOR2x1, 2 INVx1, 1 HB1xp67, TIEHIx1, TIELOx1
+     - 1.414
+     - 28 in each tile (448 in the engine)
+   * - engine
+     - 2 SDFHx1, 4 NAND2x1, 4 NOR2x1, 2 AOI22x1, 2 OAI22x1, 1 XOR2x1, 3 INVx1, 1 BUFx4, 1 HB1xp67, TIEHIx1, TIELOx1
+     - 2.566
+     - 37 in the engine's own logic
+
+In the tile, two clusters sit at the centroids of each PE's north and south halves as placed (``r<row>c<column>n`` and ``s``), and eight more (``x01`` to ``x08``) where registers were still over 12.5 um from a cluster, so every register has a spare cluster within 12.8 um.
+In the engine, a cluster sits at the placed centroid of each unit of its own logic (``asgintake``, ``csrbuilder``, ``blockwalker``, ``operandport``, ``weightdistributor``, ``ahbregs``, ``cdcbridge``, ``jobctrl``, ``actingress``, ``actskew``, ``psumegress`` and ``eastfifo``, the east FIFO of ``act_ingress``), and 25 more (``x01`` to ``x25``) lie along the strips and channels, so every register of the engine's own logic has one within 42.4 um.
+The 11 clusters within 50 um of the AHB slave, the CDC bridge, the operand port and job control hold 33 INV, 44 NAND2, 44 NOR2, 22 AOI22, 11 XOR2 and 22 flops, which is release 1.2's change (22 INV, 23 NAND2, 17 NOR2, 3 AOI22, 1 XOR2 and 4 flops once decomposed into these kinds) with half again as margin.
+``make check-spares`` prints these figures for a routed build, and ``spare_clusters``, a string property of each level's database, names the clusters.
+
+Every input of a combinational spare, and D, SI and SE of each spare flop, is tied to its cluster's TIELO (net ``spare_<cluster>_tielo``), and every output is left open.
+The TIEHI's output is open too, for a fix that needs a constant 1.
+Each spare flop's clock pin is on the clock tree, so the tree was balanced with it as a sink and a fix that uses it changes no clock wiring: every tile flop and most engine flops are on ``core_clk``, and the clusters ``ahbregs`` and ``cdcbridge`` hold one ``fabric_clk`` flop (``_sdfhx1_0``) and one ``core_clk`` flop (``_sdfhx1_1``).
+The HB1xp67 in each cluster is a hold delay cell for a new path, since a metal-only fix cannot add one.
+The spares are in the netlist, the SPEF and the GDS, and add 1,179 cells and 634.5 um2 to the engine (the tiles' included).
+
+A fix in metal works on the released database, never on a rebuild: ``views/release_1.5/gemm_tile.base`` and ``gemm_engine.base`` record every instance's master, place and orientation (fill and taps included), and ``make handoff-check`` compares a build with them.
+The fix then clears dont_touch on the spares that it uses and on their tie nets (the router refuses to rewire them otherwise), disconnects their inputs from the tie net, connects them to the functional nets, removes the wires of every net it touched, and routes those again incrementally, with no cell placed, moved or removed.
+A spare flop used as a functional register keeps its tied SI and SE, stays off the scan chains, and must be listed in ``flow/gemm_tile/spares_used.txt`` or ``flow/gemm_engine/spares_used.txt``; the scan, placement and inventory checks fail any other flop off a chain.
+Sign-off's ``[frozen]`` check with ``base_layers`` kept, against the release 1.5 database as its start, then shows that only metal and vias changed.
+
+The chip's flow must keep unloaded cells: a netlist sweep that removes cells with open outputs, a buffer removal or a tie-cell merge on this macro's netlist would take out the spares, and an LVS that compares the GDS with a swept netlist would then fail.
 
 Power
 -----
@@ -626,3 +671,26 @@ Sign-off checks the crossings against these entries of ``signoff/gemm_engine.sha
 The SRAM macros have only a typical timing view, which stands in at every corner.
 Their own arcs therefore carry a 10% derate each way on top of the 5% OCV of every other cell and net, and the slack of every path through an SRAM is an estimate.
 Their power is the 1.5 mW assumed above, so the power and drop figures rest on that estimate too.
+
+Known limits
+------------
+
+These stand in release 1.5 as in earlier releases, unless a release is named.
+
+- Scan chains are stitched anew by location on each new netlist. Release 1.5's tile chains equal release 1.4's, flop for flop, because the tile's netlist and the stitch are unchanged and the spares come after it; the engine's synthesis took the tile's new Liberty views and gave a new netlist (16,763 cells against 16,218), so the engine's own slices keep their lengths (711 and 712 in chains 0 to 7, 215 in chain 8) and polarities but not their order, and release 1.4's scan patterns do not fit.
+- Sign-off's ``rtl`` check on the tile left 187 of 5,644 compare points, all in the product exponent, to 20,000 random cycles (184 in release 1.4); the equivalence tool proved the synthesized and final tile netlists equal to the RTL (``make tile-equiv``).
+- The SRAM macros have only a typical timing view (Timing exceptions, above).
+- Three of the tile's control mutants survive its testbench; they set a row 0 valid bit during a reset, which changes only sums that the interface leaves undefined. Two datapath mutants in the alignment and leading-zero logic survive both testbenches, and five engine mutants survive (``runs/2026-12-21_tile_release_bench.rst``).
+- Every tile counts with the power of the tile testbench's workload run, which plays tile (1, 0); the tiles were not simulated one by one in the engine's power run.
+- The worst bump phase was found on a reduced model of the grid that is not kept, and then confirmed by sign-off. The neighbouring engines' grids are not in the drop model (``runs/2026-12-21_ir_activity_and_bumps.rst``). At 900 MHz the engine and its tile's share take 2.53% of the 3% static drop on VDD.
+- Most hold-repair cells sit on the levels' inputs (212 of the tile's 265, 447 of the engine's 644 in release 1.5), where the port budgets let an input change at the mean clock arrival (``make hold-cells``).
+- The post-route ECO stage added one delay cell to the engine (a hold miss of 0.85 ps at FF as routed) and two to the tile (hold at FF 2.1 ps as routed, under the stage's 3 ps) in release 1.5; its setup, slew, capacitance and fanout repair have not met a real violation (``runs/2026-12-21_post_route_eco.rst``).
+- The flow's port buffering leaves ``east_act_ready`` without a buffer, and the engine flow adds and keeps one after the tree (``flow/common/port_buffers.tcl``).
+- Two abutted engines are timed only from the hand-off views (``check-abutment``). In release 1.5 they close with up to 156.3 ps of clock skew between neighbours one way and 121.0 ps the other at FF (157.1 and 178.8 in release 1.4). No flat timing of two engines' netlists with their SPEF has been run.
+- The pin-offset check reads the routed DEF and compares the LEF and the pin order with it. The views' commit stamp is that of the build that last changed their inputs.
+- The release 1.2 comparison rests on its pin order and a digest of its LEF kept in ``views/release_1.2``. The tile's LEF was compared with release 1.4's, byte for byte, by hand, and is not part of ``make handoff-check``.
+- The leakage recovery leaves many paths of the tile's four large cones at its 25 ps margin, so a small slow-down of the library or the extraction would show on many endpoints at once.
+- A stray return between the ``CTRL`` write's address phase and the third ``core_clk`` edge after it completes may or may not show in ``ERR_RETURN`` (``doc/design_review.rst``, E3); the testbench sends none there.
+- The design is much smaller than the first estimate of 465,000 cells, because the PE came out at about half the estimated size (``doc/spec.rst``, Levels). Nothing was added to reach the estimate.
+- The four weight slices reach their tile rows through the middle vertical channel instead of over the tiles on M7, as the plan had it; timing closes with margin.
+- The area figures by endpoint group (``scripts/area_by_class.py``) split a cell that feeds several groups equally between them.

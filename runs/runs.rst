@@ -461,6 +461,46 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,749 (96,037)
      - ``2026-12-22_release_1.4.rst``
+   * - tile
+     - 024eb82
+     - spare trial: 28 clusters; the placed tile passed equivalence, sign-off's logic group and early run, then routed and signed off at both grades, the record written
+     - +171.8 / +32.8 (1.25 / 1.111)
+     - 0
+     - +3.2
+     - 0
+     - clean
+     - 2,176 (3,548)
+     - ``2026-12-22_spare_trials.rst``
+   * - engine
+     - 024eb82
+     - spare trial: 37 clusters, every register within 42.4 um, 11 clusters beside the control units; signed off at both grades, the record written
+     - +187.4 / +48.4 (1.25 / 1.111)
+     - 0
+     - +0.2
+     - 0
+     - clean
+     - 3,836 (96,037)
+     - ``2026-12-22_spare_trials.rst``
+   * - tile
+     - 73e981a
+     - release 1.5: clean rebuild, sign-off at both grades under the release bars; 28 spare clusters, 57.4% of the core; 265 hold-repair cells
+     - +171.8 / +32.8 (1.25 / 1.111)
+     - 0
+     - +3.2
+     - 0
+     - clean
+     - 2,176 (3,548)
+     - ``2026-12-22_release_1.5.rst``
+   * - engine
+     - 73e981a
+     - release 1.5: clean rebuild, sign-off at both grades under the release bars; 37 spare clusters; 644 hold-repair cells
+     - +187.4 / +48.4 (1.25 / 1.111)
+     - 0
+     - +0.2
+     - 0
+     - clean
+     - 3,836 (96,037)
+     - ``2026-12-22_release_1.5.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.
