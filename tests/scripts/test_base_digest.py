@@ -182,7 +182,7 @@ def test_bad_digest_fails(built, tmp_path):
 
 
 def test_source_must_be_a_file_name(built, tmp_path):
-    status, log = digest("write", built["base"], "--design", "small", "--source", "/tmp/6_final.odb",
+    status, log = digest("write", built["base"], "--design", "small", "--source", "results/6_final.odb",
                          "--out", tmp_path / "small.base")
     assert status == 1 and "must be a file name" in log, log
     assert not (tmp_path / "small.base").exists()

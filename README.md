@@ -31,7 +31,7 @@ Figures below are from that run, with release 1.4's in brackets; "A / B" gives t
 | Views against routed timing | within 10 ps | tile 0.5 ps, engine 1.0 ps (0.5, 0.9) |
 | Engine LEF and pin order, tile LEF | unchanged | engine's equal release 1.2's but for the header; tile's equal release 1.4's |
 | Size | about 292,000 placed cells | 16 x 16,361 + 25,778 = 287,554 (280,108) |
-| CI | under 20 minutes | see `runs/runs.rst` |
+| CI | under 20 minutes | 810 s at commit 3dff6dc, alone (912 s at 2077cd1) |
 
 Earlier releases, each rebuilt by the same command from a clean clone of its commit:
 
