@@ -547,7 +547,7 @@ A cluster is a fixed set of LVT kit cells placed together, and every spare is na
 In the tile, two clusters sit at the centroids of each PE's north and south halves as placed (``r<row>c<column>n`` and ``s``), and eight more (``x01`` to ``x08``) where registers were still over 12.5 um from a cluster, so every register has a spare cluster within 12.8 um.
 In the engine, a cluster sits at the placed centroid of each unit of its own logic (``asgintake``, ``csrbuilder``, ``blockwalker``, ``operandport``, ``weightdistributor``, ``ahbregs``, ``cdcbridge``, ``jobctrl``, ``actingress``, ``actskew``, ``psumegress`` and ``eastfifo``, the east FIFO of ``act_ingress``), and 25 more (``x01`` to ``x25``) lie along the strips and channels, so every register of the engine's own logic has one within 42.4 um.
 The 11 clusters within 50 um of the AHB slave, the CDC bridge, the operand port and job control hold 33 INV, 44 NAND2, 44 NOR2, 22 AOI22, 11 XOR2 and 22 flops, which is release 1.2's change (22 INV, 23 NAND2, 17 NOR2, 3 AOI22, 1 XOR2 and 4 flops once decomposed into these kinds) with half again as margin.
-``make check-spares`` prints these figures for a routed build, and ``spare_clusters``, a string property of each level's database, names the clusters.
+``make check-spares`` prints these figures for a routed build, ``spare_clusters``, a string property of each level's database, names the clusters, and ``views/release_1.5/gemm_tile.spares`` and ``gemm_engine.spares`` give each cluster's centre and its flops' clocks.
 
 Every input of a combinational spare, and D, SI and SE of each spare flop, is tied to its cluster's TIELO (net ``spare_<cluster>_tielo``), and every output is left open.
 The TIEHI's output is open too, for a fix that needs a constant 1.

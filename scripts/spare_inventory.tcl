@@ -225,6 +225,32 @@ foreach cluster $planned {
         dict set centres $cluster [spare_centre $insts]
     }
 }
+# The clusters' centres and flop clocks, for the integration notes, where CLUSTERS_OUT names a file
+if {[info exists ::env(CLUSTERS_OUT)] && $::env(CLUSTERS_OUT) ne ""} {
+    set handle [open $::env(CLUSTERS_OUT) w]
+    puts $handle "# Spare clusters of $design from its final database, written by scripts/spare_inventory.tcl"
+    puts $handle "# cluster  x_um  y_um  cells  flop clocks"
+    foreach cluster $planned {
+        if {![dict exists $centres $cluster]} {
+            continue
+        }
+        lassign [dict get $centres $cluster] x y
+        set clocks {}
+        set cells 0
+        foreach {name master} [spare_cluster_cells $level $cluster] {
+            if {![dict exists $found $name]} {
+                continue
+            }
+            incr cells
+            if {[string match SDF* $master]} {
+                lappend clocks [lindex [split [clock_of [dict get $found $name]] /] 0]
+            }
+        }
+        puts $handle [format "%s %.2f %.2f %d %s" $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] $cells [join $clocks ,]]
+    }
+    close $handle
+}
+
 set reach [expr {$::spare_reach($level) * $dbu}]
 set worst 0
 set worst_name ""
