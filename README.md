@@ -31,7 +31,7 @@ Figures below are from that run, with release 1.4's in brackets; "A / B" gives t
 | Views against routed timing | within 10 ps | tile 0.5 ps, engine 1.0 ps (0.5, 0.9) |
 | Engine LEF and pin order, tile LEF | unchanged | engine's equal release 1.2's but for the header; tile's equal release 1.4's |
 | Size | about 292,000 placed cells | 16 x 16,361 + 25,778 = 287,554 (280,108) |
-| CI | under 20 minutes | 810 s at commit 3dff6dc, alone (912 s at 2077cd1) |
+| CI | under 20 minutes | 840 s at commit 0d32881 and 810 s at 3dff6dc, alone (912 s at 2077cd1) |
 
 Earlier releases, each rebuilt by the same command from a clean clone of its commit:
 
@@ -50,6 +50,7 @@ Closed: every target above. `signoff/pending` is empty, so it is not in the repo
 - The tile needed 28 spare clusters, not the planned 20, because its PEs as placed spread wider than their share (`doc/design_review.rst`, H1).
 - The engine's inverters beside the four control units meet release 1.2's change with exactly the planned margin (33 of 33).
 - The engine's synthesis gave 16,763 cells against 16,218, as the tile's new Liberty views changed its input; not chased.
+- The `shift` crossing bound from the core reset synchronizer into the CDC bridge lost 229.5 ps on a path placed anew (790.8 ps of 1,250 left); not chased.
 - The tile's LEF was compared with release 1.4's by hand, not in `make handoff-check`.
 - The leakage recovery's new error after 20 rounds has not been seen to fire.
 - Items carried from earlier releases are listed in `doc/integration.rst` (Known limits).
