@@ -195,18 +195,24 @@ check-scan-engine:
 			--listing $(CHECKS_ENGINE_DIR) --tile-netlist $(CHECKS_TILE_NETLIST) --tile-columns \
 			$(foreach chain,0 1 2 3 4 5 6 7,--clock $(chain)=core_clk) --clock 8=fabric_clk \
 			--macro-model fakeram7_256x32=$(CHECKS_SRAM_MODEL) \
-			--used-spares flow/gemm_engine/spares_used.txt --tile-used-spares flow/gemm_tile/spares_used.txt \
+			--used-spares $(CHECKS_ENGINE_SPARE_FLOPS_USED) --tile-used-spares flow/gemm_tile/spares_used.txt \
 			--hold scan_en=1 --hold core_rst_n=1 --hold fabric_rst_n=1 --out $(CHECKS_OUT)/scan/engine && \
 		$(call checks_simulate,$(CHECKS_OUT)/scan/engine/files.f,$(CHECKS_OUT)/scan/engine,scan_shift_tb))
 
 # Spare cells of each routed level against their plan: clusters, masters, clocks, tie state and
-# reach (scripts/spare_inventory.tcl), read from the final database by the router
+# reach (scripts/spare_inventory.tcl), read from the final database by the router. An ECO on spares
+# gives the inventory every spare it uses and the scan check its spare flops alone, and holds the
+# clusters beside the four control units to release 1.2's change without the margin (bare).
+CHECKS_ENGINE_SPARES_USED ?= flow/gemm_engine/spares_used.txt
+CHECKS_ENGINE_SPARE_FLOPS_USED ?= flow/gemm_engine/spares_used.txt
+CHECKS_SPARE_CHANGE_BAR ?= margin
 PNR_EXE ?= $(shell command -v laypnr)
 CHECKS_PNR ?= $(PNR_EXE) -no_init -no_splash -exit
 CHECKS_TILE_DB ?= $(CHECKS_TILE_DIR)/6_final.odb
 CHECKS_ENGINE_DB ?= $(CHECKS_ENGINE_DIR)/6_final.odb
 CHECKS_SPARES_tile = DB=$(CHECKS_TILE_DB) LEVEL=tile SPARE_USED=flow/gemm_tile/spares_used.txt SCAN_KEEP_PLAIN=
-CHECKS_SPARES_engine = DB=$(CHECKS_ENGINE_DB) LEVEL=engine SPARE_USED=flow/gemm_engine/spares_used.txt \
+CHECKS_SPARES_engine = DB=$(CHECKS_ENGINE_DB) LEVEL=engine SPARE_USED=$(CHECKS_ENGINE_SPARES_USED) \
+	SPARE_CHANGE_BAR=$(CHECKS_SPARE_CHANGE_BAR) \
 	SCAN_KEEP_PLAIN='*.metastable* *.stable*'
 
 .PHONY: check-spares-tile check-spares-engine
