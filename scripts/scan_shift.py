@@ -19,6 +19,8 @@ TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PATTERN_BITS = 64
+SPARE_NAME = re.compile(r"^spare_([A-Za-z0-9]+)_([a-z0-9]+)_(\d+)$")
+SPARE_FLOP_KIND = re.compile(r"^sdf[hl]x\d")
 
 
 class ChainError(Exception):
@@ -315,9 +317,26 @@ def spare_fault(level, name):
     return None
 
 
+def listing_fault(level, name, flops):
+    """Why a listed name is not a spare flop of the level, or None if it is one."""
+    match = SPARE_NAME.match(name)
+    if not match:
+        return f"{name} is not named as a spare (spare_<cluster>_<kind>_<n>)"
+    kind = match.group(2)
+    if not SPARE_FLOP_KIND.match(kind):
+        return f"{name} is a {kind} spare, not a spare flop"
+    if name in flops and base(level.master[name]).lower() != kind:
+        return f"{name} is a {base(level.master[name])}, not a {kind}"
+    return None
+
+
 def check_off_chain(level, chained, used_spares, path):
     """Fail on a scan flop off the chains unless it is an unused spare or a listed used one."""
     flops = scan_flops(level)
+    faults = [fault for fault in (listing_fault(level, name, flops) for name in sorted(used_spares)) if fault]
+    if faults:
+        raise ChainError(f"{path} lists {len(faults)} names that are no spare flop of "
+                         f"{level.module.name}: {faults[0]}")
     unknown = sorted(used_spares - flops)
     if unknown:
         raise ChainError(f"{path} lists {len(unknown)} names that are no scan flop of "

@@ -3,6 +3,8 @@
 # DB is the level's database, LEVEL tile or engine, SPARE_USED the level's list of spares in use
 # (one name a line), SCAN_KEEP_PLAIN the name patterns of flops that stay off the chains, and
 # FLOW_COMMON the flow's folder, whose spare_lib.tcl holds the clusters' contents and reach.
+# SPARE_CHANGE_BAR sets what the engine's change units must keep: margin (the default) for
+# release 1.2's change with half again as margin, bare for the change alone.
 
 foreach name {DB LEVEL SPARE_USED FLOW_COMMON} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -17,6 +19,23 @@ if {![info exists ::spare_contents($level)]} {
     puts "spare_inventory: FAIL, LEVEL is $level, not tile or engine"
     exit 1
 }
+
+# Bar of the change units (H5)
+# Release 1.2's change in spare kinds without the margin, as in spare_lib.tcl's note
+set change_bare {INVx1 22 NAND2x1 23 NOR2x1 17 AOI22x1 3 XOR2x1 1 SDFHx1 4}
+set change_bar margin
+if {[info exists ::env(SPARE_CHANGE_BAR)] && $::env(SPARE_CHANGE_BAR) ne ""} {
+    set change_bar $::env(SPARE_CHANGE_BAR)
+}
+switch -- $change_bar {
+    margin { set change_need $::spare_change_need }
+    bare { set change_need $change_bare }
+    default {
+        puts "spare_inventory: FAIL, SPARE_CHANGE_BAR is $change_bar, not margin or bare"
+        exit 1
+    }
+}
+
 read_db $::env(DB)
 set block [ord::get_db_block]
 set design [$block getName]
@@ -314,20 +333,45 @@ if {$level eq "engine"} {
         }
     }
     set counts {}
-    foreach {kind need} $::spare_change_need {
+    foreach {kind need} $change_need {
         set have [expr {[dict exists $served $kind] ? [dict get $served $kind] : 0}]
         lappend counts "$kind $have/$need"
         if {$have < $need} {
-            fail "the clusters within reach of [join $::spare_change_units {, }] hold $have $kind, under $need"
+            fail "the clusters within reach of [join $::spare_change_units {, }] hold $have $kind, under $need\
+                at the $change_bar bar"
         }
     }
-    set served_note "; beside the change units $clusters clusters: [join $counts {, }]"
+    set short {}
+    foreach {kind need} $::spare_change_need {
+        set have [expr {[dict exists $served $kind] ? [dict get $served $kind] : 0}]
+        if {$have < $need} {
+            lappend short "$kind $have/$need"
+        }
+    }
+    set served_note "; beside the change units $clusters clusters at the $change_bar bar: [join $counts {, }]"
+    if {[llength $short]} {
+        append served_note "; margin bar not met ([join $short {, }])"
+    } else {
+        append served_note "; margin bar met"
+    }
 }
 
-set summary [format "%d clusters, %d cells (%s), %.2f um2; reach %.1f um at most (%s), limit %.0f um%s" \
+# Spares in use by kind
+set used_kinds {}
+foreach name $used {
+    if {[dict exists $found $name]} {
+        dict incr used_kinds [regsub {_ASAP7_75t_.*$} [[[dict get $found $name] getMaster] getName] {}]
+    }
+}
+set used_note none
+if {[dict size $used_kinds]} {
+    set used_note [join [lmap {kind count} $used_kinds { string cat "$count $kind" }] {, }]
+}
+
+set summary [format "%d clusters, %d cells (%s), %.2f um2; reach %.1f um at most (%s), limit %.0f um%s; used: %s" \
     [llength $planned] [tcl::mathop::+ 0 {*}[dict values $kinds]] \
     [join [lmap {kind count} $kinds { string cat "$count $kind" }] {, }] $area [expr {$worst / $dbu}] \
-    [string map {\\ {}} $worst_name] $::spare_reach($level) $served_note]
+    [string map {\\ {}} $worst_name] $::spare_reach($level) $served_note $used_note]
 puts "spare_inventory: $design $summary"
 foreach text $failures {
     puts "spare_inventory: FAIL $design, $text"

@@ -24,10 +24,10 @@ module top (clk, scan_en, din, scan_in, scan_out, dout);
   SDFHx1_ASAP7_75t_L f0 (.CLK(clk), .D(din), .SI(scan_in[0]), .SE(scan_en), .QN(n0));
   SDFHx1_ASAP7_75t_L f1 (.CLK(clk), .D(n0), .SI(n0), .SE(scan_en), .QN(scan_out[0]));
   INVx1_ASAP7_75t_L u_out (.A(n0), .Y(dout));
-  TIELOx1_ASAP7_75t_L spare_c0_tielox1 (.L(spare_c0_tielo));
-  TIEHIx1_ASAP7_75t_L spare_c0_tiehix1 (.H());
-  NAND2xp5_ASAP7_75t_L spare_c0_nand2xp51 (.A(spare_c0_tielo), .B(spare_c0_tielo), .Y());
-  SDFHx1_ASAP7_75t_L spare_c0_sdfhx10 (.CLK(clk), .D(spare_c0_tielo), .SI(spare_c0_tielo),
+  TIELOx1_ASAP7_75t_L spare_c0_tielox1_0 (.L(spare_c0_tielo));
+  TIEHIx1_ASAP7_75t_L spare_c0_tiehix1_0 (.H());
+  NAND2xp5_ASAP7_75t_L spare_c0_nand2xp5_0 (.A(spare_c0_tielo), .B(spare_c0_tielo), .Y());
+  SDFHx1_ASAP7_75t_L spare_c0_sdfhx1_0 (.CLK(clk), .D(spare_c0_tielo), .SI(spare_c0_tielo),
     .SE(spare_c0_tielo), .QN());
 endmodule
 """
@@ -67,14 +67,14 @@ def test_unused_spare_passes(tmp_path, models):
 def test_spare_driving_a_load_fails(tmp_path, models):
     result = run(tmp_path, models, CHAIN.replace(SPARE_QN_OPEN, SPARE_QN_DRIVING))
     assert result.returncode == 1
-    assert ("scan_shift: FAIL, 1 scan flops of top are on no chain, such as spare_c0_sdfhx10 "
+    assert ("scan_shift: FAIL, 1 scan flops of top are on no chain, such as spare_c0_sdfhx1_0 "
             "(QN drives spare_c0_nand)") in result.stdout
 
 
 def test_spare_on_scan_enable_fails(tmp_path, models):
     result = run(tmp_path, models, CHAIN.replace(".SE(spare_c0_tielo)", ".SE(scan_en)"))
     assert result.returncode == 1
-    assert ("scan_shift: FAIL, 1 scan flops of top are on no chain, such as spare_c0_sdfhx10 "
+    assert ("scan_shift: FAIL, 1 scan flops of top are on no chain, such as spare_c0_sdfhx1_0 "
             "(SE is on scan_en, not a tie net)") in result.stdout
 
 
@@ -88,7 +88,7 @@ def test_plain_flop_off_the_chain_fails(tmp_path, models):
 
 def test_listed_used_spare_passes(tmp_path, models):
     listing = tmp_path / "spares_used.txt"
-    listing.write_text("# in use since the first metal fix\n\nspare_c0_sdfhx10  # u_fix\n")
+    listing.write_text("# in use since the first metal fix\n\nspare_c0_sdfhx1_0  # u_fix\n")
     result = run(tmp_path, models, CHAIN.replace(SPARE_QN_OPEN, SPARE_QN_DRIVING),
                  ["--used-spares", str(listing)])
     assert result.returncode == 0, result.stdout + result.stderr
@@ -99,3 +99,44 @@ def test_missing_used_spares_file_fails(tmp_path, models):
     result = run(tmp_path, models, extra=["--used-spares", str(tmp_path / "absent.txt")])
     assert result.returncode == 1
     assert "scan_shift: FAIL" in result.stdout and "absent.txt" in result.stdout
+
+
+def test_used_spare_flop_listed_passes(tmp_path, models):
+    netlist = CHAIN.replace(SPARE_QN_OPEN, SPARE_QN_DRIVING).replace(".D(spare_c0_tielo)", ".D(din)")
+    listing = tmp_path / "spares_used.txt"
+    listing.write_text("spare_c0_sdfhx1_0\n")
+    result = run(tmp_path, models, netlist, ["--used-spares", str(listing)])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "  top: 0 unused spare flops off the chains" in result.stdout
+
+    # Not listed, the same flop fails
+    result = run(tmp_path, models, netlist)
+    assert result.returncode == 1
+    assert ("scan_shift: FAIL, 1 scan flops of top are on no chain, such as spare_c0_sdfhx1_0 "
+            "(D is on din, not a tie net)") in result.stdout
+
+
+def test_listed_plain_scan_flop_fails(tmp_path, models):
+    listing = tmp_path / "spares_used.txt"
+    listing.write_text("f1\n")
+    result = run(tmp_path, models, extra=["--used-spares", str(listing)])
+    assert result.returncode == 1
+    assert (f"scan_shift: FAIL, {listing} lists 1 names that are no spare flop of top: "
+            "f1 is not named as a spare (spare_<cluster>_<kind>_<n>)") in result.stdout
+
+
+def test_listed_combinational_spare_fails(tmp_path, models):
+    listing = tmp_path / "spares_used.txt"
+    listing.write_text("spare_c0_nand2xp5_0\n")
+    result = run(tmp_path, models, extra=["--used-spares", str(listing)])
+    assert result.returncode == 1
+    assert (f"scan_shift: FAIL, {listing} lists 1 names that are no spare flop of top: "
+            "spare_c0_nand2xp5_0 is a nand2xp5 spare, not a spare flop") in result.stdout
+
+
+def test_listed_absent_spare_flop_fails(tmp_path, models):
+    listing = tmp_path / "spares_used.txt"
+    listing.write_text("spare_c0_sdfhx1_1\n")
+    result = run(tmp_path, models, extra=["--used-spares", str(listing)])
+    assert result.returncode == 1
+    assert "lists 1 names that are no scan flop of top, such as spare_c0_sdfhx1_1" in result.stdout

@@ -1,9 +1,9 @@
-"""scripts/spare_inventory.tcl on a small tile-shaped design: ten PEs of two registers on one chain,
-spares made by flow/common/spares.tcl as in the flow. The check passes the design as built, and
-fails it with a spare removed, with a spare flop driving a net, with another flop off the chain and
-without the recorded plan. The router runs both scripts; PNR_EXE names it (make script-test sets it)."""
+"""scripts/spare_inventory.tcl on a small tile-shaped design (ten PEs of two registers on one chain)
+and a small engine-shaped one (two registers a unit), spares made by flow/common/spares.tcl as in
+the flow. The router runs both scripts; PNR_EXE names it (make script-test sets it)."""
 
 import os
+import re
 import subprocess
 
 import pytest
@@ -73,13 +73,14 @@ def built(tmp_path_factory):
     return folder
 
 
-def inventory(folder, database, used="used.txt"):
+def inventory(folder, database, used="used.txt", level="tile", more=None):
     return router(folder, [f"source {CHECK}"], env={
-        "DB": database, "LEVEL": "tile", "SPARE_USED": used, "SCAN_KEEP_PLAIN": ""}, name="check.tcl")
+        "DB": database, "LEVEL": level, "SPARE_USED": used, "SCAN_KEEP_PLAIN": "", **(more or {})},
+        name="check.tcl")
 
 
-def variant(folder, name, commands):
-    code, log = router(folder, ["read_db small.odb", "set block [ord::get_db_block]", *commands,
+def variant(folder, name, commands, source="small.odb"):
+    code, log = router(folder, [f"read_db {source}", "set block [ord::get_db_block]", *commands,
                                 f"write_db {name}"], name=f"make_{name}.tcl")
     assert code == 0, log
     return name
@@ -159,3 +160,123 @@ def test_missing_plan_fails(built):
 def test_missing_input_fails(built):
     code, log = inventory(built, "small.odb", used="none.txt")
     assert code != 0
+
+
+def test_unlisted_used_gate_fails(built):
+    commands = [
+        "set net [$block findNet {d[3]}]",
+        "if {$net eq \"NULL\"} { error \"no net d\\[3\\]\" }",
+        "[$block findNet spare_r1c3n_tielo] setDoNotTouch 0",
+        "set spare [$block findInst spare_r1c3n_nand2x1_0]",
+        "$spare setDoNotTouch 0",
+        "[$spare findITerm A] connect $net",
+    ]
+    database = variant(built, "used_gate.odb", commands)
+    code, log = inventory(built, database)
+    assert code != 0
+    assert "spare_r1c3n_nand2x1_0 is not listed as used, but its input A is off the tie nets" in log
+
+    # Listed as used, the same gate passes
+    (built / "used_gate.txt").write_text("# the fix\nspare_r1c3n_nand2x1_0\n")
+    code, log = inventory(built, database, used="used_gate.txt")
+    assert code == 0, log
+    assert "; used: 1 NAND2x1" in log
+
+
+def test_listed_name_that_is_no_spare_fails(built):
+    (built / "used_wrong.txt").write_text(f"{register(0, 0, 0)}\nspare_r0c0n_nand2x1_7\n")
+    code, log = inventory(built, "small.odb", used="used_wrong.txt")
+    assert code != 0
+    assert f"used_wrong.txt lists {register(0, 0, 0)}, which is no spare of small" in log
+    assert "used_wrong.txt lists spare_r0c0n_nand2x1_7, which is no spare of small" in log
+
+
+def test_unknown_change_bar_fails(built):
+    code, log = inventory(built, "small.odb", more={"SPARE_CHANGE_BAR": "bogus"})
+    assert code != 0
+    assert "spare_inventory: FAIL, SPARE_CHANGE_BAR is bogus, not margin or bare" in log
+
+
+# Engine
+# Each unit's two registers sit on a grid of 12 um in a 60 x 48 um core, so that every cluster is
+# within reach of the change units and each listed spare takes one from the count.
+UNITS = ["u_asg_intake", "u_csr_builder", "u_block_walker", "u_operand_port", "u_weight_distributor",
+         "u_ahb_regs", "u_cdc_bridge", "u_job_ctrl", "u_act_ingress", "u_act_skew", "u_psum_egress",
+         "u_act_ingress.east_fifo"]
+
+
+def engine_netlist():
+    names = [f"{unit}.q{bit}" for unit in UNITS for bit in range(2)]
+    lines = ["module engine_small (core_clk, fabric_clk, scan_en, scan_in, scan_out, d);",
+             "  input core_clk, fabric_clk, scan_en, scan_in;", "  output scan_out;",
+             f"  input [{len(names) - 1}:0] d;", f"  wire [{len(names)}:0] chain;",
+             "  assign chain[0] = scan_in;", f"  assign scan_out = chain[{len(names)}];"]
+    for index, name in enumerate(names):
+        lines.append(f"  SDFHx1_ASAP7_75t_L \\{name} (.CLK(core_clk), .D(d[{index}]), "
+                     f".SE(scan_en), .SI(chain[{index}]), .QN(chain[{index + 1}]));")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n", names
+
+
+@pytest.fixture(scope="module")
+def built_engine(tmp_path_factory):
+    """The small engine, placed, with its spares"""
+    folder = tmp_path_factory.mktemp("engine_spares")
+    text, names = engine_netlist()
+    (folder / "engine_small.v").write_text(text)
+    place = []
+    for index, name in enumerate(names):
+        unit, bit = divmod(index, 2)
+        x = 6.0 + 12.0 * (unit % 4) + 3.0 * bit
+        y = 8.0 + 12.0 * (unit // 4)
+        place.append(f"set inst [$block findInst {{{name}}}]")
+        place.append(f"$inst setLocation [expr {{int({x} * 1000)}}] [expr {{int({y} * 1000)}}]")
+        place.append("$inst setPlacementStatus PLACED")
+    code, log = router(folder, [f"read_lef {lef}" for lef in LEFS] + [
+        "read_verilog engine_small.v", "link_design engine_small",
+        "initialize_floorplan -site asap7sc7p5t -die_area {0 0 62 50} -core_area {1 1 61 49}",
+        "set block [ord::get_db_block]",
+        *place,
+        f"source {os.path.join(COMMON, 'spares.tcl')}",
+        "detailed_placement",
+        "write_db engine_small.odb",
+    ], env={"SPARE_LEVEL": "engine"}, name="build.tcl")
+    assert code == 0, log
+    (folder / "used.txt").write_text("# spares in use\n")
+    return folder
+
+
+def inverters_served(log):
+    match = re.search(r"at the (margin|bare) bar: INVx1 (\d+)/(\d+)", log)
+    assert match, log
+    return int(match.group(2))
+
+
+def test_engine_change_bars(built_engine):
+    code, log = inventory(built_engine, "engine_small.odb", level="engine")
+    assert code == 0, log
+    assert "spare_inventory: PASS engine_small" in log
+    assert "at the margin bar: INVx1 " in log and "; margin bar met; used: none" in log
+    have = inverters_served(log)
+    assert have >= 33, log
+    inverters = [f"spare_{cluster}_invx1_{index}" for cluster in
+                 ["asgintake", "csrbuilder", "blockwalker", "operandport", "weightdistributor", "ahbregs",
+                  "cdcbridge", "jobctrl", "actingress", "actskew", "psumegress", "eastfifo"] for index in range(3)]
+
+    # One inverter short of the margin: fails the margin bar, passes the bare one
+    (built_engine / "used_margin.txt").write_text("\n".join(inverters[:have - 32]) + "\n")
+    code, log = inventory(built_engine, "engine_small.odb", used="used_margin.txt", level="engine")
+    assert code != 0
+    assert "hold 32 INVx1, under 33 at the margin bar" in log
+    code, log = inventory(built_engine, "engine_small.odb", used="used_margin.txt", level="engine",
+                          more={"SPARE_CHANGE_BAR": "bare"})
+    assert code == 0, log
+    assert "at the bare bar: INVx1 32/22, NAND2x1 " in log
+    assert f"; margin bar not met (INVx1 32/33); used: {have - 32} INVx1" in log
+
+    # One short of the change itself: fails the bare bar
+    (built_engine / "used_bare.txt").write_text("\n".join(inverters[:have - 21]) + "\n")
+    code, log = inventory(built_engine, "engine_small.odb", used="used_bare.txt", level="engine",
+                          more={"SPARE_CHANGE_BAR": "bare"})
+    assert code != 0
+    assert "hold 21 INVx1, under 22 at the bare bar" in log
