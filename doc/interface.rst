@@ -190,7 +190,7 @@ An address that is not a multiple of 4 reads as 0 and ignores writes, as an unus
 ======  =================  ======  ===================================================================================================================
 Offset  Name               Access  Contents
 ======  =================  ======  ===================================================================================================================
-0x000   ``ID``             RO      0x45524702
+0x000   ``ID``             RO      0x45524703
 0x004   ``CTRL``           RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start, bit 0 as 0
 0x008   ``STATUS``         RO      see below
 0x010   ``OPBASE_ROW_LO``  RW      operand base for the row-order walk, bits 31:0
@@ -205,21 +205,22 @@ A write to ``CTRL`` with ``START`` clear changes nothing.
 
 ``STATUS`` fields:
 
-====  ================  ==================================================
-Bits  Field             Meaning
-====  ================  ==================================================
-0     ``BUSY``          a started job has not finished
-1     ``DONE``          the last started job has finished
-2     ``CORE_RESET``    the core is in reset, as seen in the fabric domain
-3     ``LIST_VALID``    a built list is held
-4     ``ERR_ORDER``     the last build dropped a word out of order
-5     ``ERR_OVERFLOW``  the last build dropped a word beyond 256
-6     ``ERR_NO_LIST``   the last walk found no valid list
-7     ``ERR_RETURN``    an operand return arrived with none outstanding
-16:8  ``BLOCKS``        entries in the list
-====  ================  ==================================================
+====  =================  ==================================================
+Bits  Field              Meaning
+====  =================  ==================================================
+0     ``BUSY``           a started job has not finished
+1     ``DONE``           the last started job has finished
+2     ``CORE_RESET``     the core is in reset, as seen in the fabric domain
+3     ``LIST_VALID``     a built list is held
+4     ``ERR_ORDER``      the last build dropped a word out of order
+5     ``ERR_OVERFLOW``   the last build dropped a word beyond 256
+6     ``ERR_NO_LIST``    the last walk found no valid list
+7     ``ERR_RETURN``     an operand return arrived with none outstanding
+16:8  ``BLOCKS``         entries in the list
+17    ``START_REFUSED``  a start got the ERROR response (see Refused starts)
+====  =================  ==================================================
 
-``STATUS`` bits 31:17 read as 0, and so do bits 31:8 of ``OPBASE_ROW_HI`` and ``OPBASE_COL_HI``.
+``STATUS`` bits 31:18 read as 0, and so do bits 31:8 of ``OPBASE_ROW_HI`` and ``OPBASE_COL_HI``.
 
 A job is started by a write to ``CTRL`` with ``START`` set and ``BUILD`` or ``WALK`` or both (a build followed by a walk).
 The start takes ``BUILD``, ``WALK``, ``ORDER`` and both operand bases as they are at that write.
@@ -239,6 +240,19 @@ An accepted start sets ``BUSY`` and clears ``DONE`` at once, so a ``STATUS`` rea
 ``STATUS`` follows the core within 40 fabric cycles of any change.
 
 A walk with ``LIST_VALID`` clear ends at once with ``ERR_NO_LIST`` set and ``DONE`` set.
+
+Refused starts
+--------------
+
+A bridge that posts its writes does not pass the ERROR response of a refused start back to the firmware, so ``STATUS.START_REFUSED`` keeps a record of it that the firmware can read.
+
+* It is set by a write to ``CTRL`` with ``START`` set and ``HSIZE`` = 2 that gets the ERROR response because the start is refused: ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` reads 1, neither ``BUILD`` nor ``WALK`` is set, or ``STATUS`` does not yet show the core after a fabric reset.
+  It is set at the end of the write's wait state, so a ``STATUS`` read whose address phase follows the ERROR response returns it set.
+* It is cleared by an accepted start, at the same edge at which ``BUSY`` is set, and by a fabric reset.
+* A core reset, an access with ``HSIZE`` other than 2 (whose ERROR response does not set it), and a write to ``CTRL`` with ``START`` clear leave it as it is.
+* It is a register of the fabric domain: it does not pass to the core, it is not part of the status snapshot, and it is not cleared or hidden while ``STATUS.CORE_RESET`` reads 1.
+
+In release 1.5, ``ID`` reads 0x45524702 and ``STATUS`` bit 17 reads 0.
 
 Stray operand returns
 ---------------------
@@ -277,7 +291,7 @@ West beats accepted before the reset, and those of the source that are not yet s
 ``core_rst_n`` must stay low for at least 64 ``core_clk`` cycles and 8 ``fabric_clk`` cycles, and for at least the operand memory's longest latency plus 20 (4C) cycles, so that no return of an old request arrives after it.
 
 ``fabric_rst_n`` low for a ``fabric_clk`` edge resets the fabric domain only.
-It clears the configuration registers and ``STATUS``.
+It clears the configuration registers and ``STATUS``, ``START_REFUSED`` among them.
 It does not touch a start already taken, nor the configuration captured with it, so a running job goes on with that configuration, and no job starts or stops because of it.
 Within 40 fabric cycles after ``fabric_rst_n`` rises, ``STATUS`` shows the core again.
 During the reset the slave answers OKAY with no wait state and ignores transfers.

@@ -1,13 +1,10 @@
 # gemm_engine: the part of the sign-off configuration that both speed grades share
-# Both grades sign off the same layout, so they read the same files, bench, macros, crossings
-# and bump sources; each grade's own file (gemm_engine.toml, gemm_engine_900.toml) adds its
-# limits, its design file, its modes, which differ only in the functional core_clk period, and
-# the tile macro with the tile's sign-off run of the same grade.
-
-[files]
-synth = "build/gemm_engine/synth/gemm_engine.v"
-def = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.def"
-gds = "build/gemm_engine/results/asap7/gemm_engine/base/6_final.gds"
+# Both grades sign off the same layout, so they read the same bench, macros, crossings and bump
+# sources; gemm_engine.files.toml names release 1.5's synthesized netlist and routed layout, and the
+# metal-only ECO of release 1.6 names its own (gemm_engine_eco.shared.toml) beside this file. Each
+# grade's own file (gemm_engine.toml, gemm_engine_900.toml, and the ECO's) adds its limits, its
+# design file, its modes, which differ only in the functional core_clk period, and the tile macro
+# with the tile's sign-off run of the same grade.
 
 # Activity for power and drop: the sustained workload, as the specification states
 [power]

@@ -1,5 +1,5 @@
 # gemm_engine, 800 MHz grade (core_clk at 1.25 ns), the product of record
-include = ["signoff/gemm_engine.limits.toml", "signoff/gemm_engine.shared.toml", "signoff/gemm_engine.bumps.toml"]
+include = ["signoff/gemm_engine.limits.toml", "signoff/gemm_engine.shared.toml", "signoff/gemm_engine.files.toml", "signoff/gemm_engine.bumps.toml"]
 design = "designs/gemm_engine.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # gemm_engine, 900 MHz grade (core_clk at 1.111 ns)
-include = ["signoff/gemm_engine_900.limits.toml", "signoff/gemm_engine.shared.toml", "signoff/gemm_engine.bumps.toml"]
+include = ["signoff/gemm_engine_900.limits.toml", "signoff/gemm_engine.shared.toml", "signoff/gemm_engine.files.toml", "signoff/gemm_engine.bumps.toml"]
 design = "designs/gemm_engine_900.json"
 patience = 4
 
