@@ -9,6 +9,7 @@ include flow/gemm_tile/tile.mk
 include flow/gemm_engine/engine.mk
 include tools/checks.mk
 include tools/chain.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test script-test cases unit signoff-function signoff-early signoff-early-tile \
@@ -43,16 +44,21 @@ SIGNOFF_OUT ?= build/signoff-ci
 
 # The two levels run side by side, because their mutants take most of the time. The engine's
 # take about five times the tile's (800 s against 164 s on 7 cores each in CI at commit 0a0e075),
-# so the engine gets 11 of the 15 cores and the tile 4.
+# so the engine gets 11 of the 15 cores and the tile 4. The engine's function groups run on the
+# ECO's configuration, whose RTL and bench are the engine's with release 1.6's patches, since the
+# engine's own RTL is frozen; its lock and design checks run on both.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+ECO_FUNCTION_THREADS ?= 11
 
-signoff-function:
+signoff-function: eco-sources
 	mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/gemm_tile.toml -j 4 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_tile \
 		> $(SIGNOFF_OUT).gemm_tile.log 2>&1 & tile=$$!; \
-	$(SIGNOFF) run signoff/gemm_engine.toml -j 11 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_engine; \
+	$(SIGNOFF) run signoff/gemm_engine_eco.toml -j $(ECO_FUNCTION_THREADS) --only $(FUNCTION_CHECKS) \
+		--out $(SIGNOFF_OUT)/gemm_engine_eco; \
 	engine=$$?; wait $$tile; tile=$$?; cat $(SIGNOFF_OUT).gemm_tile.log; \
 	test $$engine -eq 0 -a $$tile -eq 0
+	$(SIGNOFF) run signoff/gemm_engine.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_engine
 	$(MAKE) --no-print-directory signoff-function-900
 
 # The 900 MHz grade reads the same sources and bench, so its configurations add the lock and
@@ -61,6 +67,7 @@ signoff-function-900:
 	mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/gemm_tile_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_tile_900
 	$(SIGNOFF) run signoff/gemm_engine_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_engine_900
+	$(SIGNOFF) run signoff/gemm_engine_eco_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_engine_eco_900
 
 # The tile's flow through detailed placement, then its constraints, placement, supply pins,
 # floorplan and scan chains
@@ -136,7 +143,8 @@ signoff-engines: signoff-tiles engine-views
 # and scan targets, and the engine's pin offsets and channels
 project-checks: own-checks tile-check engine-check
 
-signoff: signoff-engines project-checks
+# Release 1.6's ECO on release 1.5's routed engine follows release 1.5's own sign-off and checks.
+signoff: signoff-engines project-checks signoff-eco eco-checks eco-equiv
 
 # The README's layout picture, drawn from the routed engine
 picture:
@@ -165,10 +173,13 @@ base-digest-write: base-digests
 		--out $(BASE_RELEASE)/gemm_engine.base
 
 # The tile's views first, because the engine is built from them, and then the checks of the
-# engine's views on the same build
+# engine's views on the same build, the tile's LEF against release 1.5's among them; then the views
+# of release 1.6's ECO and their checks
 handoff: tile-views
 	$(MAKE) --no-print-directory engine-views
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-handoff-check
 
 handoff-check:
 	$(PYTHON) $(ENGINE_MANIFEST) check $(ENGINE_VIEWS) $(ENGINE_VIEW_FILES) --design gemm_engine \
@@ -179,6 +190,7 @@ handoff-check:
 		--pins $(ENGINE_VIEWS)/gemm_engine.pins --lef $(ENGINE_VIEWS)/gemm_engine.lef
 	@status=0; $(foreach grade,$(GRADES),$(call checks_at_grade,$(grade),check-models check-clock-latency check-abutment,\
 		$(call checks_view_inputs,$(TILE_VIEWS),$(ENGINE_VIEWS))) || status=1;) exit $$status
+	cd $(TILE_VIEWS) && sha256sum --check --strict $(PROJECT_ROOT)/$(BASE_RELEASE)/gemm_tile.lef.sha256
 	$(MAKE) --no-print-directory base-digests
 	$(PYTHON) scripts/base_digest.py check $(BASE_LISTS)/gemm_tile.list --digest $(BASE_RELEASE)/gemm_tile.base \
 		--design gemm_tile

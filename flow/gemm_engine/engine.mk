@@ -165,8 +165,9 @@ $(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
 		$(TILE_VIEWS)/gemm_tile_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) $(ENGINE_BASES) \
 		--words "version=$(ENGINE_VERSION)" "compared=$(ENGINE_COMPARED)" "views=$(ENGINE_VIEW_FILES)" "grades=$(ENGINE_GRADES)"
 
-# $(call engine_views,LAYOUT,RESULTS,VIEWS,VERSION): the views of the routed engine in RESULTS,
-# LAYOUT being the flow's command for that database's variant
+# $(call engine_views,LAYOUT,RESULTS,VIEWS,VERSION,MORE): the views of the routed engine in RESULTS,
+# LAYOUT being the flow's command for that database's variant, MORE further options of the
+# manifest's write and check (an ECO's start digest and spares)
 define engine_views
 	rm -rf $(3).part
 	mkdir -p $(3).part
@@ -186,9 +187,9 @@ define engine_views
 	for kind in gds v spef; do cp $(2)/6_final.$$kind $(3).part/gemm_engine.$$kind; done
 	$(PYTHON) $(ENGINE_MANIFEST) write $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
 		--version $(4) --root $(PROJECT_ROOT) --grades $(ENGINE_GRADES) --base $(ENGINE_BASES) \
-		--compared $(ENGINE_COMPARED)
+		--compared $(ENGINE_COMPARED) $(5)
 	$(PYTHON) $(ENGINE_MANIFEST) check $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
-		--grades $(ENGINE_GRADES) --base $(ENGINE_BASES)
+		--grades $(ENGINE_GRADES) --base $(ENGINE_BASES) $(5)
 	rm -rf $(3)
 	mv $(3).part $(3)
 endef

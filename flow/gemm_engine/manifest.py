@@ -69,6 +69,18 @@ def digest(path):
     return sha.hexdigest()
 
 
+def read_spares(path):
+    try:
+        with open(path) as handle:
+            names = [line.split("#", 1)[0].strip() for line in handle]
+    except OSError as error:
+        sys.exit(f"view_manifest: FAIL, {error}")
+    names = [name for name in names if name]
+    if not names:
+        sys.exit(f"view_manifest: FAIL, {path} lists no spare")
+    return names
+
+
 def parse_grades(words):
     """Grades given as NAME=PERIOD_NS, such as 800=1.25."""
     grades = []
@@ -80,7 +92,7 @@ def parse_grades(words):
     return grades
 
 
-def write(folder, design, version, commit, views, grades=(), bases=(), compared=None):
+def write(folder, design, version, commit, views, grades=(), bases=(), compared=None, start=None, spares=()):
     header = header_text(design, version, commit)
     for name in views:
         if os.path.splitext(name)[1] in COMMENTS:
@@ -98,6 +110,12 @@ def write(folder, design, version, commit, views, grades=(), bases=(), compared=
         lines.append("# committed digests of each level's base layers, which make handoff-check compares with "
                      "the final databases: sha256, file")
         lines.extend(f"base {digest(path)} {os.path.basename(path)}" for path in bases)
+    if start:
+        lines.append("# an ECO's start: the committed base digest that its start database was checked against")
+        lines.append(f"start {digest(start)} {os.path.basename(start)}")
+    if spares:
+        lines.append("# spare cells that the layout uses as logic")
+        lines.extend(f"spare {name}" for name in spares)
     lines.append("# sha256, bytes, file")
     for name in views:
         path = os.path.join(folder, name)
@@ -107,10 +125,12 @@ def write(folder, design, version, commit, views, grades=(), bases=(), compared=
     print(f"view_manifest: {len(views)} views of {header}")
 
 
-def check(folder, design, views, grades=(), bases=()):
+def check(folder, design, views, grades=(), bases=(), start=None, spares=()):
     faults = []
     found_grades = []
     found_bases = {}
+    found_start = None
+    found_spares = []
     manifest = os.path.join(folder, f"{design}.manifest")
     fields = {}
     listed = {}
@@ -126,6 +146,10 @@ def check(folder, design, views, grades=(), bases=()):
                     found_grades.append((words[1], words[2]))
                 elif words[0] == "base" and len(words) == 3 and len(words[1]) == 64:
                     found_bases[words[2]] = words[1]
+                elif words[0] == "start" and len(words) == 3 and len(words[1]) == 64:
+                    found_start = (words[1], words[2])
+                elif words[0] == "spare" and len(words) == 2:
+                    found_spares.append(words[1])
                 elif words[0] == "compared" and len(words) == 2:
                     fields["compared"] = words[1]
                 elif len(words) == 3 and len(words[0]) == 64 and words[1].isdigit():
@@ -150,6 +174,17 @@ def check(folder, design, views, grades=(), bases=()):
             faults.append(f"the base digest {name} differs from the manifest's")
     for name in sorted(set(found_bases) - {os.path.basename(path) for path in bases}):
         faults.append(f"the manifest names the base digest {name}, which was not given")
+
+    if start:
+        name = os.path.basename(start)
+        if found_start is None:
+            faults.append(f"the manifest names no start digest, where {name} was given")
+        elif found_start != (digest(start), name):
+            faults.append(f"the manifest's start digest is not that of {name}")
+    elif found_start is not None:
+        faults.append(f"the manifest names the start digest {found_start[1]}, which was not given")
+    if list(spares) != found_spares:
+        faults.append(f"the manifest names the spares {found_spares}, not {list(spares)}")
 
     header = header_text(design, fields.get("version", "?"), fields.get("commit", "?"))
     for name in views:
@@ -274,13 +309,16 @@ def main():
     parser.add_argument("--base", nargs="*", default=[],
                         help="for write and check: the release's committed base digests")
     parser.add_argument("--compared", help="for write: the release whose LEF and pin order these equal")
+    parser.add_argument("--start", help="for write and check: the base digest that an ECO's start was checked against")
+    parser.add_argument("--spares", help="for write and check: the list of spare cells in use, one name a line")
     args = parser.parse_args()
     grades = parse_grades(args.grades)
+    spares = read_spares(args.spares) if args.spares else []
     if args.action == "write":
         if not args.version or not args.root:
             parser.error("write needs --version and --root")
         write(args.folder, args.design, args.version, source_commit(args.root), args.views, grades, args.base,
-              args.compared)
+              args.compared, args.start, spares)
     elif args.action == "same":
         if not args.reference:
             parser.error("same needs --reference")
@@ -290,7 +328,7 @@ def main():
             parser.error("digest needs one view and --out")
         digest_file(args.folder, args.design, args.views[0], args.out)
     else:
-        check(args.folder, args.design, args.views, grades, args.base)
+        check(args.folder, args.design, args.views, grades, args.base, args.start, spares)
 
 
 if __name__ == "__main__":
