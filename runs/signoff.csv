@@ -27,6 +27,34 @@ gemm_engine_900,setup_slack_ns,0.048381
 gemm_engine_900,synth_cells,16763
 gemm_engine_900,timed_endpoints,31818
 gemm_engine_900,wire_length_um,227882
+gemm_engine_eco,bench_mac_utilization_pct,98.31
+gemm_engine_eco,cell_area_um2,3835.85
+gemm_engine_eco,core_area_um2,95438.6
+gemm_engine_eco,die_area_um2,96036.7
+gemm_engine_eco,excepted_endpoints,268
+gemm_engine_eco,exceptions,7
+gemm_engine_eco,hold_slack_ns,0.000245
+gemm_engine_eco,max_delays_ns,1.25
+gemm_engine_eco,period_ns,1.25
+gemm_engine_eco,power_mw,125.196
+gemm_engine_eco,setup_slack_ns,0.187381
+gemm_engine_eco,synth_cells,16237
+gemm_engine_eco,timed_endpoints,31820
+gemm_engine_eco,wire_length_um,227975
+gemm_engine_eco_900,bench_mac_utilization_pct,98.31
+gemm_engine_eco_900,cell_area_um2,3835.85
+gemm_engine_eco_900,core_area_um2,95438.6
+gemm_engine_eco_900,die_area_um2,96036.7
+gemm_engine_eco_900,excepted_endpoints,268
+gemm_engine_eco_900,exceptions,7
+gemm_engine_eco_900,hold_slack_ns,0.000245
+gemm_engine_eco_900,max_delays_ns,1.111
+gemm_engine_eco_900,period_ns,1.111
+gemm_engine_eco_900,power_mw,140.249
+gemm_engine_eco_900,setup_slack_ns,0.048381
+gemm_engine_eco_900,synth_cells,16237
+gemm_engine_eco_900,timed_endpoints,31820
+gemm_engine_eco_900,wire_length_um,227975
 gemm_tile,bench_cycles,5177
 gemm_tile,bench_mac_utilization_pct,99.42
 gemm_tile,cell_area_um2,2176.08
