@@ -278,3 +278,41 @@ The trials are in ``runs/2026-12-22_spare_trials.rst`` and the release run in ``
 
 The same passes found these sound: the floorplan's 58% figure is counted before spares exist, so it stays at 57.4%; the abstracts are written with bloated obstructions, so neither LEF changes; the clock latency, balance and flat timing scripts collect clocked registers only; the scan stitch runs before spares exist; no fanout limit applies to the tie cells; the tile's leakage with spares stays near 26.1 uW; and about 30 engine clusters at 50 um fit the strips and channels.
 Two points were found while the plan was carried out. The kit's dont_touch on a spare or its tie net stops ``connect`` and ``disconnect`` in the router (ODB-0369, ODB-0372), so an ECO must clear it on the cells and nets that it rewires (``doc/integration.rst``, Spare cells). And a name of the form ``spare_<cluster>_<kind><n>`` is ambiguous where the kind ends in a digit (``sdfhx10``), which the first inventory run showed as two flops on the wrong clock, so the index follows an underscore.
+
+Release 1.6 plan: a metal-only ECO of the engine
+------------------------------------------------
+
+Release 1.6 adds ``STATUS.START_REFUSED`` and ``ID`` 0x45524703 on release 1.5's routed engine in metal and vias only, wired onto the engine's spare cells, and is judged by sign-off's ``[frozen]`` check with the base layers, placement, clock tree, pins, outline and M7 to M9 kept.
+One pass hunted failures in ordinary operation, at limits, errors and mode changes, and against the budgets, by reading the plan, the released register slave, interface and integration notes, the spare lists and checks, release 1.2's ECO record and sign-off's help; it ran no tool.
+It found the four points below, and confirmed that the flag is set at the ``CTRL`` data-phase edge so a ``STATUS`` read after the ERROR response returns it, that an accepted and a refused start cannot meet, that ``hrdata_q[0]`` and ``hrdata_q[17]`` already exist as registers, that both ``fabric_clk`` spare flops are tree sinks, and that the AHB setup paths keep over 300 ps at SS.
+The ECO's notes are in ``eco/release_1.6/README.rst``, and its runs in ``runs/2026-12-23_eco_trials.rst`` and ``runs/2026-12-23_release_1.6.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - One list of used spares cannot serve both checks. With only the flop listed, the inventory fails every used gate (its inputs are off the tie nets); with the gates listed too, the scan shift check stops on names that are no scan flop.
+     - serious
+     - The ECO writes two lists into its results: every spare it uses, for the inventory, and the spare flops alone, for the scan shift check (``eco/eco.mk``, ``CHECKS_ENGINE_SPARES_USED`` and ``CHECKS_ENGINE_SPARE_FLOPS_USED`` in ``tools/checks.mk``). Release 1.5's own lists stay empty. A listed name that is no spare fails the inventory, and one that is no spare flop fails the scan check. The engine has no placement check that reads a list; the tile's (``flow/common/check_floorplan.tcl``) would still excuse a listed name that is no spare, and is not run on the ECO.
+     - The inventory and scan shift checks on the ECO's engine in the release run; ``tests/scripts/test_spare_inventory.py`` fails an unlisted used gate and passes it listed, and ``tests/scripts/test_scan_shift_spares.py`` fails a listed non-spare and a listed combinational spare.
+   * - J2
+     - The clusters within 50 um of the four control units hold exactly the 33 INVx1 that the H5 bar needs, so the first inverter that the ECO binds there fails the inventory on the ECO's engine.
+     - serious
+     - H5 keeps its bar (with the margin) on release 1.5's database. On the ECO's database the inventory runs with ``SPARE_CHANGE_BAR=bare``: the unused spares there must still hold release 1.2's change without the margin (22 INV, 23 NAND2, 17 NOR2, 3 AOI22, 1 XOR2, 4 flops), and it reports whether the margin bar is still met. The ECO's inverters are NOR2 gates with joined inputs, so no INVx1 is spent.
+     - The inventory's counts by kind on both databases in the release run, with the spares that the ECO used.
+   * - J3
+     - Routing the opened nets on the routed database lets the router move neighbours and clock trunks; release 1.2's ECO changed 14 nets it never opened. One M7 segment or V7 cut moved near the slave would fail ``[frozen]``, and a metal-only fix cannot take it back.
+     - serious
+     - Only the nets whose pins change are routed, at M2 to M6, with every other signal net's wiring held as special wiring of its own shapes during the route and given back after it, in the ECO's own session (the router reads and routes the database without trouble here, and a DEF round trip would lose the spare plan and the dont_touch marks). ``eco/upper_layers.py`` compares M7, V7, M8, V8 and M9 with release 1.5's DEF before the flow's final stage and the GDS merge, and stops the build on a difference.
+     - ``[frozen]`` with ``layers`` M7, V7, M8, V8 and M9 at both ECO configurations, and ``nets_rerouted`` against the 18 nets that the ECO opens (a goal of the configurations); ``tests/scripts/test_upper_layers.py`` fails an M7 wire moved or added and a V7 via moved.
+   * - J4
+     - CI ran only lock, design and bench of an ECO configuration, so a bench patch that stopped checking ``ID`` bit 0 would let a mutant of that bit survive until the release run, and the ECO's mutants beside the engine's would push CI over 20 minutes.
+     - weak
+     - CI runs the function groups (lock, design, bench, coverage, mutants) on ``gemm_engine_eco``, whose RTL and bench are the engine's with the patches, in place of the engine's, and lock and design on the engine and on both 900 MHz configurations.
+     - CI's log and time at the landing that adds the patch (``runs/runs.rst``).

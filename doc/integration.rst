@@ -9,11 +9,19 @@ Every figure names the run record in ``runs/`` or the make target that produced 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.5's views into ``build/gemm_engine/views`` from the routed engine.
+``make handoff`` builds release 1.5's views into ``build/gemm_engine/views`` from the routed engine, and release 1.6's into ``build/eco/views`` from the same engine after its metal-only ECO (Release 1.6, below).
 Release 1.5 comes, as releases 1.3 and 1.4 did, in two speed grades of one layout, 800 MHz (the product of record) and 900 MHz, which differ only in the functional ``core_clk`` period (``doc/interface.rst``, Clocks, speed grades and port timing).
 So there is one GDS, one LEF, one netlist, one SPEF and one set of Liberty views for both grades, and an SDC for each mode and grade.
 Release 1.5's LEF and pin order equal release 1.2's apart from their version line (``make handoff-check`` against ``views/release_1.2``), so the floorplan, pins and power connections of the chip need no change.
 Its netlist, SPEF, GDS and Liberty views differ, and replace release 1.4's.
+
+What changed for the chip in release 1.6: it is release 1.5's engine with one functional change made in metal and vias only (``eco/release_1.6/README.rst``, ``runs/2026-12-23_release_1.6.rst``).
+``STATUS`` bit 17 is ``START_REFUSED`` and ``ID`` reads 0x45524703 (``doc/interface.rst``, Refused starts); in release 1.5 bit 17 reads 0 and ``ID`` reads 0x45524702.
+
+* Masks: only the layers from M1 to M6 and their vias V1 to V5 may differ from release 1.5's, and only on the 18 nets that the ECO routed. Every base layer, every cell and M7, V7, M8, V8 and M9 are release 1.5's (sign-off's ``frozen`` check), and the tile is release 1.5's.
+* Spares used: eight cells of the cluster beside the AHB slave, ``spare_ahbregs_sdfhx1_0`` (the flag), ``spare_ahbregs_nand2x1_0`` and ``_3``, ``spare_ahbregs_nor2x1_1``, ``_2`` and ``_3``, and ``spare_ahbregs_oai22x1_0`` and ``_1``. The manifest lists them, and ``build/gemm_engine/results/asap7/gemm_engine/eco/spares_used.txt`` holds the same list. Every other spare stays unused, with its inputs tied.
+* Scan: the flag's flop, ``spare_ahbregs_sdfhx1_0``, is on no chain, with SI and SE still on its cluster's tie net, so the nine chains keep release 1.5's lengths, order and polarities, and release 1.5's patterns still shift. The flag is neither controllable nor observable through scan, and the captured values of ``hrdata_q[0]`` and ``hrdata_q[17]`` now depend on it and on the new decode, so capture patterns must be made again from release 1.6's netlist.
+* Views: the LEF and pin order equal release 1.2's apart from the version line, as release 1.5's do. The netlist, SPEF, GDS and Liberty views are new, and the manifest says 1.6, names both grades and the base digest that the ECO's start was checked against (``views/release_1.5/gemm_engine.base``).
 
 What changed for the chip in release 1.5 (``runs/2026-12-22_release_1.5.rst``): both levels carry spare cells for metal-only fixes (Spare cells, below), on release 1.4's RTL, synthesis, outline, pins, grid and constraints.
 So the netlist, GDS and SPEF are new and hold 6,638 spare cells; the scan chains are stitched before the spares exist and no spare is on a chain; the Liberty views keep their pins and arcs, with new figures.
