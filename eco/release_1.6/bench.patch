@@ -318,7 +318,7 @@
  
 -    // The shortest reset allowed: 64 cycles, which covers 40 + 20 cycles and 8 fabric cycles.
 +    // The shortest reset allowed: 64 cycles, which covers 40 + 20 cycles and 8 fabric cycles. The
-+    // start refused in it takes about 30 of them.
++    // start refused in it must end before the release is due, or the reset would run longer.
      core_reset_on();
      fall_fabric = fabric_cycle;
      fall_core = core_cycle;
