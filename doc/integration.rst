@@ -683,7 +683,7 @@ Their power is the 1.5 mW assumed above, so the power and drop figures rest on t
 Known limits
 ------------
 
-These stand in release 1.5 as in earlier releases, unless a release is named.
+These stand in releases 1.5 and 1.6 as in earlier releases, unless a release is named.
 
 - Scan chains are stitched anew by location on each new netlist. Release 1.5's tile chains equal release 1.4's, flop for flop, because the tile's netlist and the stitch are unchanged and the spares come after it; the engine's synthesis took the tile's new Liberty views and gave a new netlist (16,763 cells against 16,218), so the engine's own slices keep their lengths (711 and 712 in chains 0 to 7, 215 in chain 8) and polarities but not their order, and release 1.4's scan patterns do not fit.
 - Sign-off's ``rtl`` check on the tile left 187 of 5,644 compare points, all in the product exponent, to 20,000 random cycles (184 in release 1.4); the equivalence tool proved the synthesized and final tile netlists equal to the RTL (``make tile-equiv``).
@@ -696,9 +696,11 @@ These stand in release 1.5 as in earlier releases, unless a release is named.
 - The flow's port buffering leaves ``east_act_ready`` without a buffer, and the engine flow adds and keeps one after the tree (``flow/common/port_buffers.tcl``).
 - Two abutted engines are timed only from the hand-off views (``check-abutment``). In release 1.5 they close with up to 156.3 ps of clock skew between neighbours one way and 121.0 ps the other at FF (157.1 and 178.8 in release 1.4). No flat timing of two engines' netlists with their SPEF has been run.
 - The pin-offset check reads the routed DEF and compares the LEF and the pin order with it. The views' commit stamp is that of the build that last changed their inputs.
-- The release 1.2 comparison rests on its pin order and a digest of its LEF kept in ``views/release_1.2``. The tile's LEF was compared with release 1.4's, byte for byte, by hand, and is not part of ``make handoff-check``.
+- The release 1.2 comparison rests on its pin order and a digest of its LEF kept in ``views/release_1.2``. From release 1.6, ``make handoff-check`` compares the tile's LEF with release 1.5's by a committed SHA-256 of the whole file (``views/release_1.5/gemm_tile.lef.sha256``); release 1.5 compared it with release 1.4's by hand.
 - The leakage recovery leaves many paths of the tile's four large cones at its 25 ps margin, so a small slow-down of the library or the extraction would show on many endpoints at once.
 - A stray return between the ``CTRL`` write's address phase and the third ``core_clk`` edge after it completes may or may not show in ``ERR_RETURN`` (``doc/design_review.rst``, E3); the testbench sends none there.
 - The design is much smaller than the first estimate of 465,000 cells, because the PE came out at about half the estimated size (``doc/spec.rst``, Levels). Nothing was added to reach the estimate.
 - The four weight slices reach their tile rows through the middle vertical channel instead of over the tiles on M7, as the plan had it; timing closes with margin.
 - The area figures by endpoint group (``scripts/area_by_class.py``) split a cell that feeds several groups equally between them.
+- Release 1.6's flag register (``spare_ahbregs_sdfhx1_0``) is on no scan chain, so scan can neither set nor read it, and the ECO's eight cells are not covered by release 1.5's capture patterns.
+- Release 1.6's ECO holds the other nets' wiring as special wiring in its own session on the database, not in a scratch session from the DEF; the final DEF differs from release 1.5's in the 18 opened nets alone (``runs/2026-12-23_eco_trials.rst``).

@@ -501,6 +501,26 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,836 (96,037)
      - ``2026-12-22_release_1.5.rst``
+   * - engine
+     - 5239a21
+     - release 1.6 ECO trial on release 1.5's routed engine: 8 spares bound, 18 nets routed at M6 and below, frozen passing with 0 cells changed; both ECO configurations signed off, the record written
+     - +187.4 / +48.4 (1.25 / 1.111)
+     - 0
+     - +0.2
+     - 0
+     - clean
+     - 3,836 (96,037)
+     - ``2026-12-23_eco_trials.rst``
+   * - engine
+     - 3707900
+     - release 1.6: clean rebuild of release 1.5 and its sign-off, the ECO, and sign-off of both ECO configurations under the release bars; 18 nets rerouted, M7 to M9 unchanged
+     - +187.4 / +48.4 (1.25 / 1.111)
+     - 0
+     - +0.2
+     - 0
+     - clean
+     - 3,836 (96,037)
+     - ``2026-12-23_release_1.6.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.
