@@ -315,4 +315,4 @@ The ECO's notes are in ``eco/release_1.6/README.rst``, and its runs in ``runs/20
      - CI ran only lock, design and bench of an ECO configuration, so a bench patch that stopped checking ``ID`` bit 0 would let a mutant of that bit survive until the release run, and the ECO's mutants beside the engine's would push CI over 20 minutes.
      - weak
      - CI runs the function groups (lock, design, bench, coverage, mutants) on ``gemm_engine_eco``, whose RTL and bench are the engine's with the patches, in place of the engine's, and lock and design on the engine and on both 900 MHz configurations.
-     - CI's log and time at the landing that adds the patch (``runs/runs.rst``).
+     - CI at release 1.6's commit 3707900, alone on the machine: passed in 864 s, its function groups in 462 s (``runs/runs.rst``).

@@ -25,7 +25,7 @@ Figures below are from that run, with release 1.5's in brackets; "A / B" gives t
 | Clock, drop, SLVT, power | unchanged within noise | `core_clk` insertion 366.0 ps, skew 34.5 ps, tile pins 8.0 / 11.0 ps (unchanged); `fabric_clk` insertion 98.7 ps (98.1); drop 1.94 / 2.18%, SLVT 3.1% (unchanged); power 125.2 / 140.2 mW (+0.4 uW) |
 | Engine LEF and pin order; tile views | unchanged | engine's equal release 1.2's but for the header; tile LEF equal to release 1.5's (`make handoff-check`) |
 | Views against routed timing | within 10 ps at SS, TT and FF | engine 1.0 ps, tile 0.5 ps |
-| CI | under 20 minutes, function groups on the ECO's configuration | CITIME |
+| CI | under 20 minutes, function groups on the ECO's configuration | 864 s at commit 3707900, alone, with the function groups on `gemm_engine_eco` (840 s at 0d32881) |
 
 Earlier releases, each rebuilt by the same command from a clean clone of its commit:
 
