@@ -42,6 +42,10 @@ bench_verdict = test $$rc -eq 0 && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fa
 bench: bench-verilator bench-poppy
 
 bench-poppy: $(addprefix poppy-,$(BENCH_RUNS))
+
+# The same runs under a name that speaks of the four-state simulator, not of the tool
+.PHONY: bench-four-state
+bench-four-state: bench-poppy
 bench-verilator: $(addprefix verilator-,$(BENCH_RUNS))
 
 $(BENCH_DIR)/files.f: $(BENCH_SOURCES) designs/gemm_engine.json
