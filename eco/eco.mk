@@ -65,13 +65,13 @@ eco-synth: $(ECO_STAMPS)/synth.done
 ECO_BENCH_FILES = $(shell $(PYTHON) -c \
 	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
 
-.PHONY: eco-bench eco-bench-poppy
+.PHONY: eco-bench eco-bench-four-state
 eco-bench: $(ECO_STAMPS)/sources.done
 	$(MAKE) --no-print-directory bench-verilator BENCH_DIR=build/eco/bench \
 		"BENCH_RTL=$(patsubst $(PROJECT_ROOT)/%,%,$(ECO_RTL_ALL))" "BENCH_TB=$(ECO_BENCH_FILES)"
 
-eco-bench-poppy: $(ECO_STAMPS)/sources.done
-	$(MAKE) --no-print-directory bench-poppy BENCH_DIR=build/eco/bench \
+eco-bench-four-state: $(ECO_STAMPS)/sources.done
+	$(MAKE) --no-print-directory bench-four-state BENCH_DIR=build/eco/bench \
 		"BENCH_RTL=$(patsubst $(PROJECT_ROOT)/%,%,$(ECO_RTL_ALL))" "BENCH_TB=$(ECO_BENCH_FILES)"
 
 # The start: release 1.5's routed engine, compared with release 1.5's committed digest of its

@@ -60,7 +60,7 @@ Patched testbench
 
 The patched testbench (``eco/release_1.6/bench.patch``) was written from ``doc/interface.rst`` without reading the RTL.
 It keeps its own copy of ``START_REFUSED`` and checks every ``STATUS`` read against it, and its new checks ride in the existing runs (``ahb``, ``errors``, ``core_reset``, ``fabric_reset``, ``reset_outstanding``, ``stray``, and a new part ``fabric_reset_refused`` of ``fabric_reset``), since sign-off takes at most twelve runs.
-All twelve runs passed on the patched RTL in both simulators (``make eco-bench``, ``make eco-bench-poppy``).
+All twelve runs passed on the patched RTL in both simulators (``make eco-bench``, ``make eco-bench-four-state``, then named ``eco-bench-poppy``).
 Copies of the RTL with a fault, made only after the tests were written, each failed at least one run (Verilator, errors in brackets):
 
 =====================================================  =============================================================================
