@@ -40,11 +40,15 @@ if {$target eq "NULL"} {
     if {$planned > $::env(TILE_MAX_UTILIZATION)} {
         fail [format "the netlist fills %.1f%% of the core, over %s%%" $planned $::env(TILE_MAX_UTILIZATION)]
     }
+    if {[info exists ::env(TILE_MIN_UTILIZATION)] && $::env(TILE_MIN_UTILIZATION) ne ""
+            && $planned < $::env(TILE_MIN_UTILIZATION)} {
+        fail [format "the netlist fills %.1f%% of the core, under %s%%" $planned $::env(TILE_MIN_UTILIZATION)]
+    }
     lappend notes [format "netlist with scan flops at %.1f%% of the core" $planned]
 }
 lassign $::env(TILE_CORE_SIZE) core_width core_height
 if {abs([um [$core dx]] - $core_width) > 1e-6 || abs([um [$core dy]] - $core_height) > 1e-6} {
-    fail [format "core is %.3f x %.3f um, not the released %s" [um [$core dx]] [um [$core dy]] $::env(TILE_CORE_SIZE)]
+    fail [format "core is %.3f x %.3f um, not the configured %s" [um [$core dx]] [um [$core dy]] $::env(TILE_CORE_SIZE)]
 }
 set cell_area 0.0
 set spare_area 0.0

@@ -8,11 +8,12 @@
 ifndef GRADE_MK
 GRADE_MK := $(lastword $(MAKEFILE_LIST))
 
-LAYOUT_CORE_PERIOD := 1111
+# A derivative with one grade lays out at that grade's period and sets both ahead of this file.
+LAYOUT_CORE_PERIOD ?= 1111
 export CORE_PERIOD_FUNC = $(LAYOUT_CORE_PERIOD)
 
 # The grades, by sign-off configuration suffix and functional core_clk period in ps
-GRADES := 800 900
+GRADES ?= 800 900
 GRADE_PERIOD_800 := 1250
 GRADE_PERIOD_900 := 1111
 GRADE_PERIOD_NS_800 := 1.25

@@ -208,8 +208,12 @@ proc spare_tile_points {} {
             dict lappend by_pe r${row}c0 [list $name $x $y]
         }
     }
-    if {[dict size $by_pe] != 10} {
-        error "spares: the tile has [dict size $by_pe] PEs with registers, not 10"
+    # PE rows and columns from the ports: one act_in_valid bit a row, one wt_we bit a column
+    set block [ord::get_db_block]
+    set rows [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {act_in_valid\[*\]}]]
+    set columns [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {wt_we\[*\]}]]
+    if {[dict size $by_pe] != $rows * $columns} {
+        error "spares: the tile has [dict size $by_pe] PEs with registers, not $rows x $columns"
     }
     set points {}
     foreach pe [lsort [dict keys $by_pe]] {

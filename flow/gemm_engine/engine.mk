@@ -5,36 +5,41 @@ PROJECT_ROOT ?= $(abspath $(ENGINE_FLOW)/../..)
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/common/grade.mk
 
-ENGINE_BUILD ?= $(PROJECT_ROOT)/build/gemm_engine
+# A derivative level sets its own name, tile master, configuration, design description,
+# grades, version and digests ahead of this file.
+ENGINE_NAME ?= gemm_engine
+ENGINE_TILE_MASTER ?= gemm_tile
+ENGINE_CONFIG ?= $(ENGINE_FLOW)/config.mk
+ENGINE_BUILD ?= $(PROJECT_ROOT)/build/$(ENGINE_NAME)
 override ENGINE_BUILD := $(abspath $(ENGINE_BUILD))
-TILE_BUILD ?= $(PROJECT_ROOT)/build/gemm_tile
+TILE_BUILD ?= $(PROJECT_ROOT)/build/$(ENGINE_TILE_MASTER)
 TILE_VIEWS ?= $(abspath $(TILE_BUILD))/views
 FLOW_COMMON ?= $(PROJECT_ROOT)/flow/common
 ENGINE_SYNTH = $(ENGINE_BUILD)/synth
 ENGINE_BOXED = $(ENGINE_BUILD)/synth_boxed
 ENGINE_STAMPS = $(ENGINE_BUILD)/stamps
-ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/gemm_engine/base
+ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/$(ENGINE_NAME)/base
 ENGINE_VIEWS = $(ENGINE_BUILD)/views
 ENGINE_SDC = $(PROJECT_ROOT)/constraints/gemm_engine.sdc
 ENGINE_SDC_HELPER = $(PROJECT_ROOT)/constraints/signoff_sdc.tcl
 
 # Tile views
 # The tile publishes them whole into its views folder, never mid-run, so they are read in place.
-ENGINE_TILE_LEF = $(TILE_VIEWS)/gemm_tile.lef
-ENGINE_TILE_FILES = $(ENGINE_TILE_LEF) $(addprefix $(TILE_VIEWS)/gemm_tile,_slow.lib _fast.lib .gds)
+ENGINE_TILE_LEF = $(TILE_VIEWS)/$(ENGINE_TILE_MASTER).lef
+ENGINE_TILE_FILES = $(ENGINE_TILE_LEF) $(addprefix $(TILE_VIEWS)/$(ENGINE_TILE_MASTER),_slow.lib _fast.lib .gds)
 
 # Synthesis inputs
 # The sources are the design description's. The tile is a black box here, known by its LEF
 # and Liberty, so its RTL stays out.
 ENGINE_KIT = $(FLOW_HOME)/platforms/asap7
-ENGINE_DESIGN = $(PROJECT_ROOT)/designs/gemm_engine.json
+ENGINE_DESIGN ?= $(PROJECT_ROOT)/designs/$(ENGINE_NAME).json
 ENGINE_SOURCES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
 	'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN)))
 ENGINE_RTL ?= $(filter-out %/gemm_tile.sv,$(ENGINE_SOURCES))
 ENGINE_TILE_RTL = $(filter %/gemm_tile.sv,$(ENGINE_SOURCES))
 ENGINE_SYNTH_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(ENGINE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 ENGINE_SRAM_LIB = $(ENGINE_KIT)/lib/NLDM/fakeram7_256x32.lib
-ENGINE_MACRO_LIBS = $(ENGINE_SRAM_LIB) $(TILE_VIEWS)/gemm_tile_slow.lib
+ENGINE_MACRO_LIBS = $(ENGINE_SRAM_LIB) $(TILE_VIEWS)/$(ENGINE_TILE_MASTER)_slow.lib
 ENGINE_KIT_LEFS = $(ENGINE_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(ENGINE_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ENGINE_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(ENGINE_KIT)/lef/fakeram7_256x32.lef
@@ -46,7 +51,7 @@ ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHLx* DLL
 ENGINE_SYNTH_MORE ?= leak_price=0.04 aim=1
 
 # Layout flow
-ENGINE_LAYOUT = $(ORFS) DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk WORK_HOME=$(ENGINE_BUILD) \
+ENGINE_LAYOUT = $(ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_BUILD) \
 	PROJECT_ROOT=$(PROJECT_ROOT) TILE_VIEWS=$(TILE_VIEWS) 'DONT_USE_CELLS=$(ENGINE_DONT_USE)'
 
 .PHONY: engine-synth engine-synth-boxed engine-floorplan engine-place engine-cts engine-grt \
@@ -65,9 +70,9 @@ $(ENGINE_STAMPS)/synth.in: FORCE
 $(ENGINE_STAMPS)/synth.done: $(ENGINE_STAMPS)/synth.in
 	mkdir -p $(ENGINE_SYNTH) $(ENGINE_RESULTS)
 	printf '%s\n' $(ENGINE_RTL) > $(ENGINE_SYNTH)/files.f
-	$(call synthesize,gemm_engine,$(ENGINE_SYNTH)/files.f,$(ENGINE_SDC),$(ENGINE_SYNTH),$(ENGINE_SYNTH_LIBS),$(ENGINE_SYNTH_LEFS),$(ENGINE_DONT_USE),"macro_libs=$(ENGINE_MACRO_LIBS)" $(ENGINE_SYNTH_MORE)) \
+	$(call synthesize,$(ENGINE_NAME),$(ENGINE_SYNTH)/files.f,$(ENGINE_SDC),$(ENGINE_SYNTH),$(ENGINE_SYNTH_LIBS),$(ENGINE_SYNTH_LEFS),$(ENGINE_DONT_USE),"macro_libs=$(ENGINE_MACRO_LIBS)" $(ENGINE_SYNTH_MORE)) \
 		> $(ENGINE_SYNTH)/synth.log 2>&1 || (tail -20 $(ENGINE_SYNTH)/synth.log; exit 1)
-	cp $(ENGINE_SYNTH)/gemm_engine.v $(ENGINE_RESULTS)/1_2_yosys.v
+	cp $(ENGINE_SYNTH)/$(ENGINE_NAME).v $(ENGINE_RESULTS)/1_2_yosys.v
 	echo 'source $(ENGINE_SDC)' > $(ENGINE_SYNTH)/flow.sdc
 	cp $(ENGINE_SYNTH)/flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
 	$(ENGINE_LAYOUT) do-1_synth
@@ -86,7 +91,7 @@ $(ENGINE_STAMPS)/synth_boxed.in: FORCE
 $(ENGINE_STAMPS)/synth_boxed.done: $(ENGINE_STAMPS)/synth_boxed.in
 	mkdir -p $(ENGINE_BOXED)
 	printf '%s\n' $(ENGINE_RTL) > $(ENGINE_BOXED)/files.f
-	$(call synthesize_boxed,gemm_engine,$(ENGINE_BOXED)/files.f,$(ENGINE_SDC),$(ENGINE_BOXED),$(ENGINE_SYNTH_LIBS),$(ENGINE_KIT_LEFS),$(ENGINE_DONT_USE),{macro_libs=$(ENGINE_SRAM_LIB)},gemm_tile,$(ENGINE_TILE_RTL)) \
+	$(call synthesize_boxed,$(ENGINE_NAME),$(ENGINE_BOXED)/files.f,$(ENGINE_SDC),$(ENGINE_BOXED),$(ENGINE_SYNTH_LIBS),$(ENGINE_KIT_LEFS),$(ENGINE_DONT_USE),{macro_libs=$(ENGINE_SRAM_LIB)},$(ENGINE_TILE_MASTER),$(ENGINE_TILE_RTL)) \
 		> $(ENGINE_BOXED)/synth.log 2>&1 || (tail -20 $(ENGINE_BOXED)/synth.log; exit 1)
 	touch $@
 
@@ -138,31 +143,31 @@ $(eval $(call engine_stage,final,eco,final,\
 # driving cell, so that the clock port's driver is not counted into every arc. The router's own
 # timer settings for the views stand in the tools folder. The views are built in a folder of
 # their own and replace the old set whole, as the tile's do.
-ENGINE_VERSION = 1.5
+ENGINE_VERSION ?= 1.5
 ENGINE_VIEW_TIMING ?= $(TOOLS_DIR)/view_timing.tcl
 ENGINE_MANIFEST = $(ENGINE_FLOW)/manifest.py
 # One layout serves both speed grades, so one set of views does, with each mode's SDC for each
 # grade (flow/common/grade.mk). The manifest names the grades.
 ENGINE_VIEW_SDCS = $(foreach grade,$(GRADES),$(foreach mode,func shift,_$(mode)_$(grade).sdc))
-ENGINE_VIEW_FILES = $(addprefix gemm_engine,.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \
+ENGINE_VIEW_FILES = $(addprefix $(ENGINE_NAME),.gds .lef _slow.lib _typical.lib _fast.lib .v .spef \
 	$(ENGINE_VIEW_SDCS) .pins)
 ENGINE_GRADES = $(foreach grade,$(GRADES),$(grade)=$(GRADE_PERIOD_NS_$(grade)))
 # The manifest names the release's committed base digests of both levels, and the release whose
 # LEF and pin order the views must equal.
-ENGINE_BASES = $(addprefix $(PROJECT_ROOT)/views/release_1.5/,gemm_tile.base gemm_engine.base)
-ENGINE_COMPARED = 1.2
+ENGINE_BASES ?= $(addprefix $(PROJECT_ROOT)/views/release_1.5/,gemm_tile.base gemm_engine.base)
+ENGINE_COMPARED ?= 1.2
 
 # The typical corner serves the views alone. The session reads the platform's TT list, and the
 # digest the same files.
 ENGINE_TYPICAL_KIT_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(ENGINE_KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
-ENGINE_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(ENGINE_SRAM_LIB) $(TILE_VIEWS)/gemm_tile_typical.lib
+ENGINE_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $(ENGINE_SRAM_LIB) $(TILE_VIEWS)/$(ENGINE_TILE_MASTER)_typical.lib
 ENGINE_ALL_CORNERS = CORNERS='slow typical fast' 'TYPICAL_LIB_FILES=$(ENGINE_TYPICAL_LIBS)'
 
 $(ENGINE_STAMPS)/views.in: $(ENGINE_STAMPS)/final.done FORCE
 	@$(PYTHON) $(FLOW_COMMON)/stage_inputs.py $@ \
 		--files $(addprefix $(ENGINE_RESULTS)/6_final.,odb gds v spef) $(ENGINE_SDC) $(ENGINE_SDC_HELPER) \
 		$(ENGINE_FLOW)/views.tcl $(ENGINE_VIEW_TIMING) $(ENGINE_MANIFEST) $(ENGINE_TILE_FILES) \
-		$(TILE_VIEWS)/gemm_tile_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) $(ENGINE_BASES) \
+		$(TILE_VIEWS)/$(ENGINE_TILE_MASTER)_typical.lib $(ENGINE_TYPICAL_KIT_LIBS) $(ENGINE_BASES) \
 		--words "version=$(ENGINE_VERSION)" "compared=$(ENGINE_COMPARED)" "views=$(ENGINE_VIEW_FILES)" "grades=$(ENGINE_GRADES)"
 
 # $(call engine_views,LAYOUT,RESULTS,VIEWS,VERSION,MORE): the views of the routed engine in RESULTS,
@@ -184,11 +189,11 @@ define engine_views
 			SDC_WITHOUT_DRIVERS=1 ENGINE_VIEWS=$(3).part \
 			ENGINE_VIEW_TIMING=$(ENGINE_VIEW_TIMING) || exit 1; \
 	done
-	for kind in gds v spef; do cp $(2)/6_final.$$kind $(3).part/gemm_engine.$$kind; done
-	$(PYTHON) $(ENGINE_MANIFEST) write $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
+	for kind in gds v spef; do cp $(2)/6_final.$$kind $(3).part/$(ENGINE_NAME).$$kind; done
+	$(PYTHON) $(ENGINE_MANIFEST) write $(3).part $(ENGINE_VIEW_FILES) --design $(ENGINE_NAME) \
 		--version $(4) --root $(PROJECT_ROOT) --grades $(ENGINE_GRADES) --base $(ENGINE_BASES) \
-		--compared $(ENGINE_COMPARED) $(5)
-	$(PYTHON) $(ENGINE_MANIFEST) check $(3).part $(ENGINE_VIEW_FILES) --design gemm_engine \
+		$(if $(ENGINE_COMPARED),--compared $(ENGINE_COMPARED)) $(5)
+	$(PYTHON) $(ENGINE_MANIFEST) check $(3).part $(ENGINE_VIEW_FILES) --design $(ENGINE_NAME) \
 		--grades $(ENGINE_GRADES) --base $(ENGINE_BASES) $(5)
 	rm -rf $(3)
 	mv $(3).part $(3)
@@ -227,7 +232,8 @@ engine-check: engine-final
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE_LEF)
 
 # Bump feed points for sign-off's drop analysis, from the routed grid
+ENGINE_BUMPS ?= $(PROJECT_ROOT)/signoff/gemm_engine.bumps.toml
 .PHONY: engine-bumps
 engine-bumps: engine-final
 	$(PYTHON) $(PROJECT_ROOT)/scripts/bump_sources.py $(ENGINE_RESULTS)/6_final.def \
-		$(PROJECT_ROOT)/signoff/gemm_engine.bumps.toml
+		$(ENGINE_BUMPS)

@@ -26,7 +26,8 @@ set ::engine_core_inset_y 0.54
 set ::engine_macro_halo [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 1.0}]
 
 # Macro masters
-set ::engine_tile_master gemm_tile
+# A derivative engine names its own tile master.
+set ::engine_tile_master [expr {[info exists ::env(ENGINE_TILE_MASTER)] ? $::env(ENGINE_TILE_MASTER) : "gemm_tile"}]
 set ::engine_sram_master fakeram7_256x32
 
 proc engine_snap {value step} {

@@ -42,7 +42,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set free [expr {$core_area - $macro_area}]
 
 set lines {}
-lappend lines [format "gemm_engine at %s" $stage]
+lappend lines [format "%s at %s" $::env(DESIGN_NAME) $stage]
 lappend lines [format "cells %d, SLVT %.1f%%, cell area %.0f um2, %.1f%% of the core outside macros" \
     $cells [expr {100.0 * $slvt / max($cells, 1)}] $area [expr {100.0 * $area / $free}]]
 foreach corner $::env(CORNERS) {
@@ -54,9 +54,10 @@ foreach corner $::env(CORNERS) {
 # Clock arrival at the 16 tile clock pins
 # The late arrivals come from the slow corner and the early ones from the fast corner.
 if {[string index $stage 0] >= 4} {
+    set tile_master [expr {[info exists ::env(ENGINE_TILE_MASTER)] ? $::env(ENGINE_TILE_MASTER) : "gemm_tile"}]
     set late {}
     set early {}
-    foreach tile [get_cells -filter "ref_name == gemm_tile" *] {
+    foreach tile [get_cells -filter "ref_name == $tile_master" *] {
         set pin [get_pins -of_objects $tile -filter "name == core_clk"]
         lappend late [get_property $pin arrival_max_rise]
         lappend early [get_property $pin arrival_min_rise]

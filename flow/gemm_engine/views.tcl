@@ -6,9 +6,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set views $::env(ENGINE_VIEWS)
 set view $::env(ENGINE_VIEW)
 
+# File and library names of the views, the released engine's unless a derivative names its own
+set name [expr {[info exists ::env(ENGINE_LIBRARY)] ? $::env(ENGINE_LIBRARY) : "gemm_engine"}]
+
 # Abstract and pin order
 if {$view eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $views/gemm_engine.lef
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
     # Pin order
     # The offset is the middle of the pin along its edge, from the die's lower left corner, and
@@ -43,7 +46,7 @@ if {$view eq "abstract"} {
             }
         }
     }
-    set order [open $views/gemm_engine.pins w]
+    set order [open $views/$name.pins w]
     puts $order [format "%-24s %-6s %-5s %-5s %10s %9s" pin dir edge layer offset_um width_um]
     foreach row [lsort -index 0 [lsort -index 1 -real $rows]] {
         lassign $row edge offset name direction layer width
@@ -64,7 +67,7 @@ if {$view in {func shift}} {
     set ::clock_tree_built 1
     set ::SIGNOFF_MODE $view
     source $::env(ENGINE_SDC)
-    write_sdc $views/gemm_engine_${view}_$::env(ENGINE_GRADE).sdc
+    write_sdc $views/${name}_${view}_$::env(ENGINE_GRADE).sdc
     exit
 }
 
@@ -77,8 +80,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 source $::env(ENGINE_VIEW_TIMING)
-set library $views/gemm_engine_$view.lib
-write_timing_model -scene $view -library_name gemm_engine_$view $library
+set library $views/${name}_$view.lib
+write_timing_model -scene $view -library_name ${name}_$view $library
 
 # Inputs under a bound
 # The model counts an input's setup from the clock's latency inside the engine, and from how

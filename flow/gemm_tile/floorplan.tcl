@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# The outline is the tile's released one (core 58.374 x 58.590 um inside a 0.54 um margin), which
-# release 1.0 sized at 58% of its netlist. The engine places the tiles on it and the pin plan
-# follows from it, so it stays fixed while the netlist changes; the netlist must fit it under
-# TILE_MAX_UTILIZATION.
+# The outline is fixed by the configuration (the released tile's core is 58.374 x 58.590 um
+# inside a 0.54 um margin, which release 1.0 sized at 58% of its netlist). The engine places the
+# tiles on it and the pin plan follows from it, so it stays fixed while the netlist changes; the
+# netlist must fit it under TILE_MAX_UTILIZATION. A level sized for its own netlist also sets
+# TILE_MIN_UTILIZATION, so that a core left too large for the netlist stops the run too.
 lassign $::env(TILE_CORE_SIZE) core_width core_height
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round($core_width / $site_width))}]
@@ -42,6 +43,10 @@ if {abs($height - $core_height) > 1e-6 || abs($width - $core_width) > 1e-6} {
 set utilization [expr {100.0 * $area / $width / $height}]
 if {$utilization > $::env(TILE_MAX_UTILIZATION)} {
     error [format "floorplan: the netlist fills %.1f%% of the core, over %s%%" $utilization $::env(TILE_MAX_UTILIZATION)]
+}
+if {[info exists ::env(TILE_MIN_UTILIZATION)] && $::env(TILE_MIN_UTILIZATION) ne ""
+        && $utilization < $::env(TILE_MIN_UTILIZATION)} {
+    error [format "floorplan: the netlist fills %.1f%% of the core, under %s%%" $utilization $::env(TILE_MIN_UTILIZATION)]
 }
 set margin $::env(TILE_CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

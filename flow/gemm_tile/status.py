@@ -34,8 +34,9 @@ def worst_path(report):
 
 def main():
     build, stage = sys.argv[1], sys.argv[2]
+    design = sys.argv[3] if len(sys.argv) > 3 else "gemm_tile"
     stem, prefix, report = STAGES[stage]
-    base = os.path.join(build, "{}", "asap7", "gemm_tile", "base")
+    base = os.path.join(build, "{}", "asap7", design, "base")
     with open(os.path.join(base.format("logs"), stem + ".json")) as handle:
         metrics = json.load(handle)
 
@@ -54,7 +55,7 @@ def main():
         with open(cells_file) as handle:
             gates = sum(int(line.split()[0]) for line in handle if "ICG" in line)
 
-    lines = [f"gemm_tile after {stage}, {datetime.datetime.now():%Y-%m-%d %H:%M}"]
+    lines = [f"{design} after {stage}, {datetime.datetime.now():%Y-%m-%d %H:%M}"]
     if stage == "route":
         markers = os.path.join(base.format("reports"), report)
         with open(markers) as handle:

@@ -5,20 +5,22 @@ TILE_ROOT := $(abspath $(dir $(TILE_MK))/../..)
 include $(TILE_ROOT)/tools/tools.mk
 include $(TILE_ROOT)/flow/common/grade.mk
 
+# A derivative level sets its own name, configuration and design description ahead of this file.
+TILE_NAME ?= gemm_tile
 TILE_FLOW_DIR := $(TILE_ROOT)/flow/gemm_tile
 FLOW_COMMON := $(TILE_ROOT)/flow/common
-TILE_CONFIG := $(TILE_FLOW_DIR)/config.mk
+TILE_CONFIG ?= $(TILE_FLOW_DIR)/config.mk
 TILE_SDC := $(TILE_ROOT)/constraints/gemm_tile.sdc
 TILE_SDC_HELPER := $(TILE_ROOT)/constraints/signoff_sdc.tcl
-TILE_BUILD ?= $(TILE_ROOT)/build/gemm_tile
+TILE_BUILD ?= $(TILE_ROOT)/build/$(TILE_NAME)
 override TILE_BUILD := $(abspath $(TILE_BUILD))
 TILE_SYNTH := $(TILE_BUILD)/synth
 TILE_STAMPS := $(TILE_BUILD)/stamps
-TILE_RESULTS := $(TILE_BUILD)/results/asap7/gemm_tile/base
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/$(TILE_NAME)/base
 TILE_VIEWS := $(TILE_BUILD)/views
 
 # Sources, from the design description where there is one
-TILE_DESIGN := $(TILE_ROOT)/designs/gemm_tile.json
+TILE_DESIGN ?= $(TILE_ROOT)/designs/$(TILE_NAME).json
 ifneq ($(wildcard $(TILE_DESIGN)),)
 TILE_RTL ?= $(addprefix $(TILE_ROOT)/,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN)))
 else
@@ -69,9 +71,9 @@ $(TILE_STAMPS)/synth.in: FORCE
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.in
 	mkdir -p $(TILE_SYNTH) $(TILE_RESULTS)
 	printf '%s\n' $(TILE_RTL) > $(TILE_SYNTH)/files.f
-	$(call synthesize,gemm_tile,$(TILE_SYNTH)/files.f,$(TILE_SDC),$(TILE_SYNTH),$(TILE_LIBS),$(TILE_LEFS),$(TILE_DONT_USE),$(TILE_SYNTH_MORE)) \
+	$(call synthesize,$(TILE_NAME),$(TILE_SYNTH)/files.f,$(TILE_SDC),$(TILE_SYNTH),$(TILE_LIBS),$(TILE_LEFS),$(TILE_DONT_USE),$(TILE_SYNTH_MORE)) \
 		> $(TILE_SYNTH)/synth.log 2>&1 || (tail -20 $(TILE_SYNTH)/synth.log; exit 1)
-	cp $(TILE_SYNTH)/gemm_tile.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SYNTH)/$(TILE_NAME).v $(TILE_RESULTS)/1_2_yosys.v
 	echo 'source $(TILE_SDC)' > $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_ORFS) do-1_synth
 	touch $@
@@ -89,7 +91,7 @@ $(TILE_STAMPS)/$(1).in: $(TILE_STAMPS)/$(2).done FORCE
 
 $(TILE_STAMPS)/$(1).done: $(TILE_STAMPS)/$(1).in
 	$(TILE_ORFS) $(5)
-	$(PYTHON) $(TILE_FLOW_DIR)/status.py $(TILE_BUILD) $(1)
+	$(PYTHON) $(TILE_FLOW_DIR)/status.py $(TILE_BUILD) $(1) $(TILE_NAME)
 	touch $$@
 
 tile-$(1): $(TILE_STAMPS)/$(1).done
@@ -149,8 +151,8 @@ $(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.in
 	$(TILE_RUN)=$(TILE_FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW=fast SDC_WITHOUT_DRIVERS=1
 	rm -rf $(TILE_VIEWS).part
 	mkdir -p $(TILE_VIEWS).part
-	cp $(addprefix $(TILE_RESULTS)/gemm_tile,.lef _slow.lib _typical.lib _fast.lib) $(TILE_VIEWS).part
-	for kind in gds v spef; do cp $(TILE_RESULTS)/6_final.$$kind $(TILE_VIEWS).part/gemm_tile.$$kind; done
+	cp $(addprefix $(TILE_RESULTS)/$(TILE_NAME),.lef _slow.lib _typical.lib _fast.lib) $(TILE_VIEWS).part
+	for kind in gds v spef; do cp $(TILE_RESULTS)/6_final.$$kind $(TILE_VIEWS).part/$(TILE_NAME).$$kind; done
 	rm -rf $(TILE_VIEWS)
 	mv $(TILE_VIEWS).part $(TILE_VIEWS)
 	touch $@
@@ -175,25 +177,25 @@ tile-placed: $(TILE_RESULTS)/3_place.def $(TILE_RESULTS)/3_place.v
 # functional use (scan_en at 0), and both they and the reference leave out the scan outputs,
 # which the RTL ties low.
 $(TILE_BUILD)/equiv_synth.log: $(TILE_STAMPS)/synth.done
-	$(call write_equiv_job,$(TILE_BUILD)/equiv_synth.yaml,synth/reference.v,synth/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,synth/stages)
+	$(call write_equiv_job,$(TILE_BUILD)/equiv_synth.yaml,synth/reference.v,synth/$(TILE_NAME).v,$(TILE_NAME),$(TILE_LIBS),core_clk,synth/stages)
 	$(call prove,$(TILE_BUILD)/equiv_synth.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
 	mv $@.part $@
 
 $(TILE_BUILD)/stitched/reference.v: $(TILE_STAMPS)/synth.done
 	mkdir -p $(@D)
-	$(call reference,gemm_tile,$(TILE_LIBS),$@,$(TILE_RTL),scan_out)
+	$(call reference,$(TILE_NAME),$(TILE_LIBS),$@,$(TILE_RTL),scan_out)
 
 $(TILE_BUILD)/equiv_place.log: $(TILE_RESULTS)/3_place.v $(TILE_BUILD)/stitched/reference.v
 	mkdir -p $(TILE_BUILD)/place
-	$(PYTHON) $(FLOW_COMMON)/drop_outputs.py $< $(TILE_BUILD)/place/gemm_tile.v scan_out
-	$(call write_equiv_job,$(TILE_BUILD)/equiv_place.yaml,stitched/reference.v,place/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,,scan_en=0)
+	$(PYTHON) $(FLOW_COMMON)/drop_outputs.py $< $(TILE_BUILD)/place/$(TILE_NAME).v scan_out
+	$(call write_equiv_job,$(TILE_BUILD)/equiv_place.yaml,stitched/reference.v,place/$(TILE_NAME).v,$(TILE_NAME),$(TILE_LIBS),core_clk,,scan_en=0)
 	$(call prove,$(TILE_BUILD)/equiv_place.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
 	mv $@.part $@
 
 $(TILE_BUILD)/equiv_final.log: $(TILE_STAMPS)/final.done $(TILE_BUILD)/stitched/reference.v
 	mkdir -p $(TILE_BUILD)/final
-	$(PYTHON) $(FLOW_COMMON)/drop_outputs.py $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final/gemm_tile.v scan_out
-	$(call write_equiv_job,$(TILE_BUILD)/equiv_final.yaml,stitched/reference.v,final/gemm_tile.v,gemm_tile,$(TILE_LIBS),core_clk,,scan_en=0)
+	$(PYTHON) $(FLOW_COMMON)/drop_outputs.py $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final/$(TILE_NAME).v scan_out
+	$(call write_equiv_job,$(TILE_BUILD)/equiv_final.yaml,stitched/reference.v,final/$(TILE_NAME).v,$(TILE_NAME),$(TILE_LIBS),core_clk,,scan_en=0)
 	$(call prove,$(TILE_BUILD)/equiv_final.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
 	mv $@.part $@
 
@@ -222,7 +224,7 @@ TILE_AREA_LEFS := $(foreach vt,L SL R,$(TILE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_22
 .PHONY: tile-area
 tile-area: $(TILE_STAMPS)/final.done
 	mkdir -p $(TILE_BUILD)/area
-	$(PYTHON) $(TILE_ROOT)/scripts/area_by_class.py --netlist $(TILE_SYNTH)/gemm_tile.v \
+	$(PYTHON) $(TILE_ROOT)/scripts/area_by_class.py --netlist $(TILE_SYNTH)/$(TILE_NAME).v \
 		$(addprefix --lef ,$(TILE_AREA_LEFS)) --label synthesized --out $(TILE_BUILD)/area/synth.txt > /dev/null
 	$(PYTHON) $(TILE_ROOT)/scripts/area_by_class.py --netlist $(TILE_RESULTS)/6_final.v \
 		$(addprefix --lef ,$(TILE_AREA_LEFS)) --label routed --out $(TILE_BUILD)/area/final.txt > /dev/null
