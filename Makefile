@@ -3,6 +3,13 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 
+# The derivative's levels are built by the same rules under their own names, in a make of their own
+# (make c4-tile-TARGET, make c4-engine-TARGET).
+ifeq ($(DERIVATIVE),c4)
+include flow/gemm_tile_c4/level.mk
+include flow/gemm_engine_c4/level.mk
+endif
+
 include tools/tools.mk
 include tools/bench.mk
 include flow/gemm_tile/tile.mk
@@ -10,6 +17,18 @@ include flow/gemm_engine/engine.mk
 include tools/checks.mk
 include tools/chain.mk
 include eco/eco.mk
+include derivative/derivative.mk
+
+ifeq ($(DERIVATIVE),c4)
+$(TILE_STAMPS)/synth.in $(ENGINE_STAMPS)/synth.in $(ENGINE_STAMPS)/synth_boxed.in: $(DERIVATIVE_STAMPS)/sources.done
+endif
+
+.PHONY: c4-tile-% c4-engine-%
+c4-tile-%:
+	$(MAKE) --no-print-directory DERIVATIVE=c4 tile-$*
+
+c4-engine-%:
+	$(MAKE) --no-print-directory DERIVATIVE=c4 engine-$*
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test script-test cases unit signoff-function signoff-early signoff-early-tile \
