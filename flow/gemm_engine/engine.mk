@@ -232,8 +232,37 @@ engine-check: engine-final
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_engine_pins.py $(ENGINE_RESULTS)/6_final.def $(ENGINE_TILE_LEF)
 
 # Bump feed points for sign-off's drop analysis, from the routed grid
+# A derivative sets its own pad phases and header name in ENGINE_BUMP_OPTIONS.
 ENGINE_BUMPS ?= $(PROJECT_ROOT)/signoff/gemm_engine.bumps.toml
+ENGINE_BUMP_OPTIONS ?=
 .PHONY: engine-bumps
 engine-bumps: engine-final
 	$(PYTHON) $(PROJECT_ROOT)/scripts/bump_sources.py $(ENGINE_RESULTS)/6_final.def \
-		$(ENGINE_BUMPS)
+		$(ENGINE_BUMPS) $(ENGINE_BUMP_OPTIONS)
+
+# Equivalence of the routed engine with its RTL
+# As for release 1.6's ECO: the tiles and SRAMs are boxes, known by their Liberty views, the scan
+# outputs, which the RTL ties low, are left out of both sides, and functional use holds scan_en at 0.
+ENGINE_EQUIV_LIBS = $(ENGINE_SYNTH_LIBS) $(ENGINE_MACRO_LIBS)
+
+$(ENGINE_BUILD)/stitched/reference.v: $(ENGINE_STAMPS)/synth.done
+	mkdir -p $(@D)
+	$(call reference,$(ENGINE_NAME),$(ENGINE_EQUIV_LIBS),$@,$(ENGINE_RTL),scan_out)
+
+$(ENGINE_BUILD)/equiv_final.log: $(ENGINE_STAMPS)/final.done $(ENGINE_BUILD)/stitched/reference.v
+	mkdir -p $(ENGINE_BUILD)/final
+	$(PYTHON) $(FLOW_COMMON)/drop_outputs.py $(ENGINE_RESULTS)/6_final.v $(ENGINE_BUILD)/final/$(ENGINE_NAME).v scan_out
+	$(call write_equiv_job,$(ENGINE_BUILD)/equiv_final.yaml,stitched/reference.v,final/$(ENGINE_NAME).v,$(ENGINE_NAME),$(ENGINE_EQUIV_LIBS),core_clk fabric_clk,,scan_en=0)
+	$(call prove,$(ENGINE_BUILD)/equiv_final.yaml) > $@.part 2>&1 || (tail -5 $@.part; exit 1)
+	mv $@.part $@
+
+.PHONY: engine-equiv
+engine-equiv: $(ENGINE_BUILD)/equiv_final.log
+
+# Worst placed paths at SS and FF, for the run records
+.PHONY: engine-worst-paths
+engine-worst-paths: $(ENGINE_STAMPS)/place.done
+	mkdir -p $(ENGINE_BUILD)/paths
+	$(ENGINE_LAYOUT) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+		DB=$(ENGINE_RESULTS)/3_place.odb SDC=$(ENGINE_SDC) OUT=$(ENGINE_BUILD)/paths/3_place.txt > /dev/null
+	@head -2 $(ENGINE_BUILD)/paths/3_place.txt

@@ -234,3 +234,11 @@ tile-area: $(TILE_STAMPS)/final.done
 		DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef BUILT=1 \
 		OUT=$(TILE_BUILD)/area/slack_final.txt > /dev/null
 	@tail -n 1 $(TILE_BUILD)/area/slack_cts.txt $(TILE_BUILD)/area/slack_final.txt
+
+# Worst placed paths at SS and FF, for the run records
+.PHONY: tile-worst-paths
+tile-worst-paths: $(TILE_STAMPS)/place.done
+	mkdir -p $(TILE_BUILD)/paths
+	$(TILE_RUN)=$(TILE_ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+		DB=$(TILE_RESULTS)/3_place.odb SDC=$(TILE_SDC) OUT=$(TILE_BUILD)/paths/3_place.txt > /dev/null
+	@head -2 $(TILE_BUILD)/paths/3_place.txt
