@@ -7,10 +7,11 @@
 # of the two engines' shares of the paths, with the engine SDC's uncertainty and derates.
 #
 # Inputs: LIB (one corner's view), PINS (the pin order), CORE_PERIOD_FUNC (ps), CORNER,
-# RESULTS (a folder for the pair's netlist), SKEW_PS (optional, 0 by default).
-# Verdict: "abutment: PASS" when every one of the 131 pairs is timed both ways and no slack is
-# negative; the lines before it give the slacks and the skew between the two clock pins that
-# the pair tolerates at this corner.
+# RESULTS (a folder for the pair's netlist), SKEW_PS (optional, 0 by default), TOP (optional, the
+# view's cell, which is otherwise the one cell of LIB).
+# Verdict: "abutment: PASS" when every pair of the pin order is timed both ways and no slack is
+# negative; the lines before it give the slacks and the skew between the two clock pins that the
+# pair tolerates at this corner.
 
 source [file join [file dirname [file normalize [info script]]] timing_common.tcl]
 
@@ -87,11 +88,25 @@ foreach signal [dict keys [dict get $pairs west]] {
     }
 }
 
+# The view's cell
+read_liberty [input_file LIB]
+set cells [lmap cell [get_lib_cells -quiet */*] { get_name $cell }]
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+    set engine $::env(TOP)
+    if {$engine ni $cells} {
+        error "the view holds no cell $engine, only [join $cells {, }]"
+    }
+} elseif {[llength $cells] == 1} {
+    set engine [lindex $cells 0]
+} else {
+    error "the view holds [llength $cells] cells, so TOP must name the engine's"
+}
+
 # The pair's netlist
-set netlist [file join $results gemm_engine_pair.v]
+set netlist [file join $results ${engine}_pair.v]
 set out [open $netlist w]
 puts $out "// Two abutted engines for the abutment timing check; written by scripts/abutment_timing.tcl"
-puts $out "module gemm_engine_pair (core_clk);"
+puts $out "module ${engine}_pair (core_clk);"
 puts $out "  input core_clk;"
 foreach {signal bits direction} $wires {
     puts $out [format "  wire %s act_%s;" [expr {$bits > 1 ? "\[[expr {$bits - 1}]:0\]" : ""}] $signal]
@@ -102,14 +117,13 @@ foreach instance {a b} {
         set side [expr {$instance eq "a" ? "east" : "west"}]
         lappend connections ".${side}_act_$signal\(act_$signal)"
     }
-    puts $out "  gemm_engine $instance ([join $connections {, }]);"
+    puts $out "  $engine $instance ([join $connections {, }]);"
 }
 puts $out "endmodule"
 close $out
 
-read_liberty [input_file LIB]
 read_verilog $netlist
-link_design gemm_engine_pair
+link_design ${engine}_pair
 
 # Clock and margins of constraints/gemm_engine.sdc's func mode
 create_clock -name core_clk -period $period [get_ports core_clk]

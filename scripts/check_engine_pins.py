@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Abutment and channel checks of a placed or routed gemm_engine DEF, and of its pin order and LEF."""
+"""Abutment and channel checks of a placed or routed engine DEF, and of its pin order and LEF."""
 
 import argparse
 import re
@@ -10,6 +10,9 @@ CHANNEL_LIMIT = 12.0
 
 # West and east activation pins: valid, last, 128 data bits and ready
 PAIRS = 131
+
+# Tiles the engine holds
+TILES = 16
 
 # Shapes and offsets agree to half a database unit
 TOLERANCE = 0.0005
@@ -22,7 +25,7 @@ ORIENTATIONS = {
 }
 
 
-def read_def(path):
+def read_def(path, master):
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -48,7 +51,7 @@ def read_def(path):
     tiles = {}
     section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
     for name, x, y in re.findall(
-            r"^\s*- (\S*u_tile_\d+_\d+) gemm_tile .*?\( (-?\d+) (-?\d+) \)", section, re.M):
+            rf"^\s*- (\S*u_tile_\d+_\d+) {re.escape(master)} .*?\( (-?\d+) (-?\d+) \)", section, re.M):
         row, col = map(int, re.search(r"u_tile_(\d+)_(\d+)$", name).groups())
         tiles[(row, col)] = (float(x) / units, float(y) / units)
     return die, pins, tiles
@@ -97,10 +100,19 @@ def edge_of(box, die):
     return None, None, None
 
 
-def tile_size(lef):
+def tile_size(lef, master=None):
+    """The tile's master, from the LEF's one macro unless named, and its size in um."""
     with open(lef) as handle:
-        found = re.search(r"MACRO gemm_tile.*?SIZE ([\d.]+) BY ([\d.]+)", handle.read(), re.S)
-    return float(found.group(1)), float(found.group(2))
+        text = handle.read()
+    macros = re.findall(r"^\s*MACRO (\S+)", text, re.M)
+    if master is None:
+        if len(macros) != 1:
+            sys.exit(f"check_engine_pins: {lef} holds {len(macros)} macros, so --tile-master must name the tile")
+        master = macros[0]
+    found = re.search(rf"^\s*MACRO {re.escape(master)}\s.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M)
+    if not found:
+        sys.exit(f"check_engine_pins: {lef} gives no size of a macro {master}")
+    return master, float(found.group(1)), float(found.group(2))
 
 
 def main():
@@ -109,15 +121,18 @@ def main():
     parser.add_argument("tile_lef")
     parser.add_argument("--pins", help="the pin order of the hand-off views, checked against the DEF")
     parser.add_argument("--lef", help="the engine's LEF abstract, checked against the DEF")
+    parser.add_argument("--tile-master", help="the tile's macro (by default the tile LEF's one macro)")
+    parser.add_argument("--tiles", type=int, default=TILES, help="tiles the engine must hold")
+    parser.add_argument("--pairs", type=int, default=PAIRS, help="west and east activation pin pairs")
     args = parser.parse_args()
-    die, pins, tiles = read_def(args.def_file)
-    tile_width, tile_height = tile_size(args.tile_lef)
+    master, tile_width, tile_height = tile_size(args.tile_lef, args.tile_master)
+    die, pins, tiles = read_def(args.def_file, master)
     faults = []
 
     # East pins at the offset and on the layer of their west partners
     west = {name: pin for name, pin in pins.items() if name.startswith("west_act_")}
-    if len(west) != PAIRS:
-        faults.append(f"{len(west)} west_act_* pins, not {PAIRS}")
+    if len(west) != args.pairs:
+        faults.append(f"{len(west)} west_act_* pins, not {args.pairs}")
     for name, (layer, x, y, box) in sorted(west.items()):
         partner = "east_" + name[len("west_"):]
         if partner not in pins:
@@ -158,8 +173,8 @@ def main():
                 faults.append(f"LEF gives {name} as {layer} {box}, the layout {pins[name][0]} {pins[name][3]}")
 
     # Channels between neighbouring tiles
-    if len(tiles) != 16:
-        faults.append(f"{len(tiles)} tiles found, not 16")
+    if len(tiles) != args.tiles:
+        faults.append(f"{len(tiles)} tiles of {master} found, not {args.tiles}")
     for (row, col), (x, y) in sorted(tiles.items()):
         if (row, col + 1) in tiles:
             gap = tiles[(row, col + 1)][0] - x - tile_width

@@ -1,4 +1,4 @@
-# Flat clock insertion delay and skew of gemm_engine, tiles included, at one corner
+# Flat clock insertion delay and skew of the engine, tiles included, at one corner
 
 source [file join [file dirname [file normalize [info script]]] timing_common.tcl]
 

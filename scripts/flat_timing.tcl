@@ -1,4 +1,4 @@
-# Flat timing of gemm_engine with every tile read as its routed netlist, one mode and corner a session
+# Flat timing of the engine with every tile read as its routed netlist, one mode and corner a session
 
 source [file join [file dirname [file normalize [info script]]] timing_common.tcl]
 

@@ -544,6 +544,23 @@ def parse_pairs(items, what):
     return found
 
 
+def tile_grid(names, level):
+    """Tile instance names by column, each column from row 0 down, from their u_tile_ROW_COLUMN names."""
+    places = {}
+    for name in names:
+        match = re.fullmatch(r"u_tile_(\d+)_(\d+)", name)
+        if not match:
+            raise ChainError(f"tile {name} of {level} is not named u_tile_ROW_COLUMN")
+        places[tuple(int(number) for number in match.groups())] = name
+    if not places:
+        raise ChainError(f"{level} holds no tiles")
+    rows = 1 + max(row for row, _ in places)
+    columns = 1 + max(column for _, column in places)
+    if len(places) != rows * columns:
+        raise ChainError(f"the {len(places)} tiles of {level} don't fill a grid of {rows} rows and {columns} columns")
+    return [[places[(row, column)] for row in range(rows)] for column in range(columns)]
+
+
 def top_module(modules, path):
     used = {master for module in modules.values() for master, _, _ in module.instances}
     tops = [name for name in modules if name not in used]
@@ -560,7 +577,8 @@ def main():
     parser.add_argument("--tile-chains", type=int, default=2)
     parser.add_argument("--tile-copies", type=int, default=16)
     parser.add_argument("--tile-columns", action="store_true",
-                        help="chain 2j + c must run down tile column j through each tile's chain c")
+                        help="chain 2j + c must run down tile column j through each tile's chain c "
+                             "(tiles named u_tile_ROW_COLUMN)")
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                           "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--macro-model", action="append", default=[],
@@ -670,6 +688,8 @@ def main():
                 raise ChainError(f"{top.name} holds {len(copies)} tiles, not {args.tile_copies}")
             if len(used) != len(copies) * args.tile_chains:
                 raise ChainError(f"the chains pass {len(used)} tile chains, not {len(copies) * args.tile_chains}")
+            if args.tile_columns:
+                grid = tile_grid(copies, top.name)
 
         for chain in chains:
             k = chain["chain"]
@@ -693,9 +713,9 @@ def main():
                                  min(len(traced), len(recorded)))
                     raise ChainError(f"chain {k} has {len(traced)} own registers where {listing} lists "
                                      f"{len(recorded)}, and departs from it at register {first}")
-            if args.tile_columns and tile and k < 2 * 4:
-                column, index = divmod(k, 2)
-                wanted = [f"u_tile_{row}_{column}[{index}]" for row in range(4)]
+            if args.tile_columns and tile and k < args.tile_chains * len(grid):
+                column, index = divmod(k, args.tile_chains)
+                wanted = [f"{name}[{index}]" for name in grid[column]]
                 if tiles != wanted:
                     raise ChainError(f"chain {k} passes {' '.join(tiles) or 'no tile'}, "
                                      f"not {' '.join(wanted)}")

@@ -12,6 +12,10 @@ foreach name {DB LEVEL SPARE_USED FLOW_COMMON} {
         exit 1
     }
 }
+if {![file readable $::env(SPARE_USED)]} {
+    puts "spare_inventory: FAIL, SPARE_USED names $::env(SPARE_USED), which can't be read"
+    exit 1
+}
 source [file join $::env(FLOW_COMMON) spare_lib.tcl]
 source [file join $::env(FLOW_COMMON) scan_lib.tcl]
 set level $::env(LEVEL)
@@ -74,9 +78,18 @@ if {$property eq "NULL"} {
 }
 set planned [$property getValue]
 if {$level eq "tile"} {
+    # PE rows and columns from the ports, as the placement hook counts them: one act_in_valid bit
+    # a row and one wt_we bit a column
+    set ports [lmap bterm [$block getBTerms] { $bterm getName }]
+    set rows [llength [lsearch -all -glob $ports {act_in_valid\[*\]}]]
+    set columns [llength [lsearch -all -glob $ports {wt_we\[*\]}]]
+    if {!$rows || !$columns} {
+        puts "spare_inventory: FAIL $design, no act_in_valid or wt_we port gives the PE rows and columns"
+        exit 1
+    }
     set required {}
-    foreach row {0 1} {
-        foreach column {0 1 2 3 4} {
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
             lappend required r${row}c${column}n r${row}c${column}s
         }
     }

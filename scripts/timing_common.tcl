@@ -104,6 +104,34 @@ proc read_spef_checked {args} {
     }
 }
 
+# The engine's tiles, into ::flat_tiles and ::flat_tile_set. They are its only hierarchical
+# instances, so their master is read from the linked design unless TILE_MASTER names it.
+proc flat_find_tiles {} {
+    set masters {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell is_hierarchical]} {
+            dict set masters [get_property $cell ref_name] 1
+        }
+    }
+    if {[info exists ::env(TILE_MASTER)] && $::env(TILE_MASTER) ne ""} {
+        set master $::env(TILE_MASTER)
+    } elseif {[dict size $masters] == 1} {
+        set master [dict keys $masters]
+    } else {
+        error "the engine holds hierarchical instances of [dict size $masters] masters\
+            ([join [dict keys $masters] {, }]), so TILE_MASTER must name the tile"
+    }
+    set ::flat_tiles [lsort [lmap cell [get_cells -filter "ref_name == $master" *] { get_full_name $cell }]]
+    set copies [setting TILE_COPIES 16]
+    if {[llength $::flat_tiles] != $copies} {
+        error "found [llength $::flat_tiles] instances of $master, expected $copies"
+    }
+    array unset ::flat_tile_set
+    foreach tile $::flat_tiles {
+        set ::flat_tile_set($tile) 1
+    }
+}
+
 proc flat_load {mode corner} {
     # Libraries
     set libs [setting LIBS]
@@ -122,17 +150,7 @@ proc flat_load {mode corner} {
         error "link_design $top failed"
     }
 
-    # Tiles
-    set master [setting TILE_MASTER gemm_tile]
-    set ::flat_tiles [lsort [lmap cell [get_cells -filter "ref_name == $master" *] { get_full_name $cell }]]
-    set copies [setting TILE_COPIES 16]
-    if {[llength $::flat_tiles] != $copies} {
-        error "found [llength $::flat_tiles] instances of $master, expected $copies"
-    }
-    array unset ::flat_tile_set
-    foreach tile $::flat_tiles {
-        set ::flat_tile_set($tile) 1
-    }
+    flat_find_tiles
 
     # Leaf cells without a library cell would be silently untimed.
     set missing {}

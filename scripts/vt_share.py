@@ -14,9 +14,9 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def masters_of(path):
-    """{instance: master} of the top module, with submodules flattened."""
+    """Name of the top module or design, and its {instance: master} with submodules flattened."""
     if path.endswith((".def", ".def.gz")):
-        return read_def_components(path)[1]
+        return read_def_components(path)
 
     modules = read_verilog(path)
     used = {master for module in modules.values() for master, _, _ in module.instances}
@@ -34,7 +34,7 @@ def masters_of(path):
                 found[prefix + name] = master
 
     walk(modules[tops[0]], "")
-    return found
+    return tops[0], found
 
 
 def count(masters, macros):
@@ -65,7 +65,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile", required=True, help="the tile's routed netlist or DEF")
     parser.add_argument("--engine", help="the engine's routed netlist or DEF")
-    parser.add_argument("--tile-master", default="gemm_tile")
+    parser.add_argument("--tile-master", help="the tile's master in the engine (by default the tile's own name)")
     parser.add_argument("--tile-copies", type=int, default=16)
     parser.add_argument("--macro", action="append", default=["fakeram7_256x32"],
                         help="other macro masters, left out of the count")
@@ -75,10 +75,14 @@ def main():
     failures = []
     figures = []
     try:
-        tile = count(masters_of(args.tile), set(args.macro))
+        tile_name, tile_masters = masters_of(args.tile)
+        args.tile_master = args.tile_master or tile_name
+        if not args.tile_master:
+            raise NetlistError(f"{args.tile} names no design, so --tile-master must name the tile")
+        tile = count(tile_masters, set(args.macro))
         levels = [("tile", tile)]
         if args.engine:
-            engine = count(masters_of(args.engine), set(args.macro) | {args.tile_master})
+            engine = count(masters_of(args.engine)[1], set(args.macro) | {args.tile_master})
             levels.append(("engine own", engine))
     except (OSError, NetlistError) as error:
         print(f"vt_share: FAIL, can't read a netlist: {error}")

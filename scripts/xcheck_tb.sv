@@ -1,5 +1,10 @@
-// Four-state check that gemm_engine's control outputs are never unknown after reset
+// Four-state check that the engine's control outputs are never unknown after reset
 `timescale 1ns/1ps
+
+// A derivative's engine is named by defining XCHECK_DUT in the file list.
+`ifndef XCHECK_DUT
+`define XCHECK_DUT gemm_engine
+`endif
 
 module xcheck_tb;
 
@@ -24,7 +29,7 @@ module xcheck_tb;
 
   // Idle inputs
   // Data buses are tied to zero and data outputs are left open, so the bench fits any widths.
-  gemm_engine dut (
+  `XCHECK_DUT dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .fabric_clk      (fabric_clk),

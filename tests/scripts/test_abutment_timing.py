@@ -1,5 +1,6 @@
 """scripts/abutment_timing.tcl on a small hand-made view: a pair that meets timing passes, and a
-slow or a fast view, a clock skew beyond the margin, and a pin order without a partner fail."""
+slow or a fast view, a clock skew beyond the margin, a pin order without a partner and a TOP that
+names no cell of the view fail."""
 
 import os
 import shutil
@@ -31,7 +32,7 @@ def input_pin(kind, name, setup, hold):
     return "%s (%s) {%s direction : input; capacitance : 1; %s }" % (kind, name, bus, arcs)
 
 
-def liberty(delay=400, setup=100, hold=50):
+def liberty(delay=400, setup=100, hold=50, cell="gemm_engine"):
     pins = [
         "pin (core_clk) { direction : input; clock : true; capacitance : 1; }",
         output_pin("pin", "east_act_valid", delay),
@@ -63,11 +64,11 @@ def liberty(delay=400, setup=100, hold=50):
   nom_temperature : 25.0;
   nom_voltage : 0.7;
   type (bus2) { base_type : array; data_type : bit; bit_width : 2; bit_from : 1; bit_to : 0; downto : true; }
-  cell (gemm_engine) {
+  cell (%s) {
     %s
   }
 }
-""" % "\n    ".join(pins)
+""" % (cell, "\n    ".join(pins))
 
 
 PINS = [
@@ -93,13 +94,16 @@ def pin_order(leave_out=()):
     return "\n".join(lines) + "\n"
 
 
-def run(tmp_path, lib_text, pins_text, skew=0, period=1250):
+def run(tmp_path, lib_text, pins_text, skew=0, period=1250, top=None):
     lib = tmp_path / "view.lib"
     lib.write_text(lib_text)
     pins = tmp_path / "view.pins"
     pins.write_text(pins_text)
     env = dict(os.environ, LIB=str(lib), PINS=str(pins), CORE_PERIOD_FUNC=str(period),
                CORNER="slow", RESULTS=str(tmp_path / "pair"), SKEW_PS=str(skew))
+    env.pop("TOP", None)
+    if top:
+        env["TOP"] = top
     done = subprocess.run([STA, "-no_init", "-exit", SCRIPT], env=env, capture_output=True,
                           text=True, timeout=120)
     return done.returncode, done.stdout + done.stderr
@@ -149,3 +153,23 @@ def test_untimed_pin_fails(tmp_path):
     code, out = run(tmp_path, text, pin_order())
     assert code != 0
     assert "untimed" in out
+
+
+def test_view_of_another_name_passes(tmp_path):
+    code, out = run(tmp_path, liberty(cell="engine_c9"), pin_order())
+    assert code == 0, out
+    assert "a to b setup +692.0, hold +322.0" in out
+    assert (tmp_path / "pair" / "engine_c9_pair.v").exists()
+
+
+def test_named_cell_passes(tmp_path):
+    code, out = run(tmp_path, liberty(cell="engine_c9"), pin_order(), top="engine_c9")
+    assert code == 0, out
+    assert "abutment: PASS" in out
+
+
+def test_cell_missing_from_the_view_fails(tmp_path):
+    code, out = run(tmp_path, liberty(cell="engine_c9"), pin_order(), top="gemm_engine")
+    assert code != 0
+    assert "abutment: PASS" not in out
+    assert "the view holds no cell gemm_engine, only engine_c9" in out

@@ -1,6 +1,7 @@
-"""scripts/spare_inventory.tcl on a small tile-shaped design (ten PEs of two registers on one chain)
-and a small engine-shaped one (two registers a unit), spares made by flow/common/spares.tcl as in
-the flow. The router runs both scripts; PNR_EXE names it (make script-test sets it)."""
+"""scripts/spare_inventory.tcl on a small tile-shaped design (ten PEs of two registers on one chain,
+and eight in a four-column variant) and a small engine-shaped one (two registers a unit), spares
+made by flow/common/spares.tcl as in the flow. The router runs both scripts; PNR_EXE names it (make
+script-test sets it)."""
 
 import os
 import re
@@ -14,19 +15,26 @@ CHECK = os.path.join(ROOT, "scripts", "spare_inventory.tcl")
 KIT = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
 LEFS = [os.path.join(KIT, "asap7_tech_1x_201209.lef"), os.path.join(KIT, "asap7sc7p5t_28_L_1x_220121a.lef")]
 
-REGISTERS = [(row, column, bit) for row in range(2) for column in range(5) for bit in range(2)]
+def pe_registers(columns):
+    return [(row, column, bit) for row in range(2) for column in range(columns) for bit in range(2)]
+
+
+REGISTERS = pe_registers(5)
 
 
 def register(row, column, bit):
     return f"g_row[{row}].g_col[{column}].u_pe.q[{bit}]"
 
 
-def netlist():
-    lines = ["module small (core_clk, scan_en, scan_in, scan_out, d);",
+# The PE rows and columns are counted from act_in_valid and wt_we, one bit a row and a column.
+def netlist(columns=5):
+    registers = pe_registers(columns)
+    lines = ["module small (core_clk, scan_en, scan_in, scan_out, d, act_in_valid, wt_we);",
              "  input core_clk, scan_en, scan_in;", "  output scan_out;",
-             f"  input [{len(REGISTERS) - 1}:0] d;", f"  wire [{len(REGISTERS)}:0] chain;",
-             "  assign chain[0] = scan_in;", f"  assign scan_out = chain[{len(REGISTERS)}];"]
-    for index, (row, column, bit) in enumerate(REGISTERS):
+             "  input [1:0] act_in_valid;", f"  input [{columns - 1}:0] wt_we;",
+             f"  input [{len(registers) - 1}:0] d;", f"  wire [{len(registers)}:0] chain;",
+             "  assign chain[0] = scan_in;", f"  assign scan_out = chain[{len(registers)}];"]
+    for index, (row, column, bit) in enumerate(registers):
         lines.append(f"  SDFHx1_ASAP7_75t_L \\{register(row, column, bit)} (.CLK(core_clk), .D(d[{index}]), "
                      f".SE(scan_en), .SI(chain[{index}]), .QN(chain[{index + 1}]));")
     lines.append("endmodule")
@@ -46,13 +54,10 @@ def router(tmp_path, commands, env=None, name="run.tcl"):
     return result.returncode, result.stdout + result.stderr
 
 
-@pytest.fixture(scope="module")
-def built(tmp_path_factory):
-    """The small design, placed, with its spares"""
-    folder = tmp_path_factory.mktemp("spares")
-    (folder / "small.v").write_text(netlist())
+def build_tile(folder, columns):
+    (folder / "small.v").write_text(netlist(columns))
     place = []
-    for row, column, bit in REGISTERS:
+    for row, column, bit in pe_registers(columns):
         x = 4.0 + 7.0 * column
         y = 33.0 - 16.0 * row - 6.0 * bit
         name = register(row, column, bit).replace("[", "\\[").replace("]", "\\]")
@@ -73,6 +78,18 @@ def built(tmp_path_factory):
     return folder
 
 
+@pytest.fixture(scope="module")
+def built(tmp_path_factory):
+    """The small design, placed, with its spares"""
+    return build_tile(tmp_path_factory.mktemp("spares"), 5)
+
+
+@pytest.fixture(scope="module")
+def built_four(tmp_path_factory):
+    """The same with four PE columns"""
+    return build_tile(tmp_path_factory.mktemp("spares_four"), 4)
+
+
 def inventory(folder, database, used="used.txt", level="tile", more=None):
     return router(folder, [f"source {CHECK}"], env={
         "DB": database, "LEVEL": level, "SPARE_USED": used, "SCAN_KEEP_PLAIN": "", **(more or {})},
@@ -91,6 +108,34 @@ def test_built_design_passes(built):
     assert code == 0, log
     assert "spare_inventory: PASS small" in log
     assert "spare_inventory: small 20 clusters, 260 cells" in log, log
+
+
+def test_four_columns_pass(built_four):
+    code, log = inventory(built_four, "small.odb")
+    assert code == 0, log
+    assert "spare_inventory: small 16 clusters, 208 cells" in log, log
+    assert "spare_inventory: PASS small" in log
+
+
+def test_column_beyond_the_plan_fails(built_four):
+    database = variant(built_four, "wide.odb", [
+        "set net [odb::dbNet_create $block extra_we]",
+        "odb::dbBTerm_create $net {wt_we[4]}",
+    ])
+    code, log = inventory(built_four, database)
+    assert code != 0
+    assert "spare_inventory: FAIL small, the plan has no cluster r0c4n" in log
+
+
+def test_tile_without_column_ports_fails(built):
+    database = variant(built, "no_columns.odb", [
+        "foreach bterm [$block getBTerms] {",
+        "    if {[string match wt_we* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }",
+        "}",
+    ])
+    code, log = inventory(built, database)
+    assert code != 0
+    assert "spare_inventory: FAIL small, no act_in_valid or wt_we port gives the PE rows and columns" in log
 
 
 def test_removed_spare_fails(built):
@@ -160,6 +205,7 @@ def test_missing_plan_fails(built):
 def test_missing_input_fails(built):
     code, log = inventory(built, "small.odb", used="none.txt")
     assert code != 0
+    assert "spare_inventory: FAIL, SPARE_USED names none.txt, which can't be read" in log
 
 
 def test_unlisted_used_gate_fails(built):
