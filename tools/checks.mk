@@ -17,32 +17,44 @@ else
 checks_simulate = poppy sim -f $(1) --top $(3) --seed 1 --threads 4 -nospecify
 endif
 
+# Level names
+# A derivative's make sets TILE_NAME, ENGINE_NAME and ENGINE_TILE_MASTER ahead of this file, and
+# the inputs below follow them.
+CHECKS_TILE_NAME ?= $(or $(TILE_NAME),gemm_tile)
+CHECKS_ENGINE_NAME ?= $(or $(ENGINE_NAME),gemm_engine)
+CHECKS_TILE_MASTER ?= $(or $(ENGINE_TILE_MASTER),$(CHECKS_TILE_NAME))
+
 # Inputs
-CHECKS_TILE_DIR ?= build/gemm_tile/results/asap7/gemm_tile/base
-CHECKS_ENGINE_DIR ?= build/gemm_engine/results/asap7/gemm_engine/base
+CHECKS_TILE_DIR ?= build/$(CHECKS_TILE_NAME)/results/asap7/$(CHECKS_TILE_NAME)/base
+CHECKS_ENGINE_DIR ?= build/$(CHECKS_ENGINE_NAME)/results/asap7/$(CHECKS_ENGINE_NAME)/base
+CHECKS_TILE_VIEWS ?= build/$(CHECKS_TILE_NAME)/views
+CHECKS_ENGINE_VIEWS ?= build/$(CHECKS_ENGINE_NAME)/views
 CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_DIR)/6_final.v
 CHECKS_TILE_SPEF_slow ?= $(CHECKS_TILE_DIR)/6_final.spef
 CHECKS_TILE_SPEF_fast ?= $(CHECKS_TILE_DIR)/6_final.spef
 CHECKS_TILE_SPEF_typical ?= $(CHECKS_TILE_DIR)/6_final.spef
-CHECKS_TILE_LIB_slow ?= $(CHECKS_TILE_DIR)/gemm_tile_slow.lib
-CHECKS_TILE_LIB_fast ?= $(CHECKS_TILE_DIR)/gemm_tile_fast.lib
-CHECKS_TILE_LIB_typical ?= $(CHECKS_TILE_DIR)/gemm_tile_typical.lib
+CHECKS_TILE_LIB_slow ?= $(CHECKS_TILE_DIR)/$(CHECKS_TILE_NAME)_slow.lib
+CHECKS_TILE_LIB_fast ?= $(CHECKS_TILE_DIR)/$(CHECKS_TILE_NAME)_fast.lib
+CHECKS_TILE_LIB_typical ?= $(CHECKS_TILE_DIR)/$(CHECKS_TILE_NAME)_typical.lib
 CHECKS_ENGINE_NETLIST ?= $(CHECKS_ENGINE_DIR)/6_final.v
 CHECKS_ENGINE_SPEF_slow ?= $(CHECKS_ENGINE_DIR)/6_final.spef
 CHECKS_ENGINE_SPEF_fast ?= $(CHECKS_ENGINE_DIR)/6_final.spef
 CHECKS_ENGINE_SPEF_typical ?= $(CHECKS_ENGINE_DIR)/6_final.spef
-CHECKS_ENGINE_LIB_slow ?= build/gemm_engine/views/gemm_engine_slow.lib
-CHECKS_ENGINE_LIB_fast ?= build/gemm_engine/views/gemm_engine_fast.lib
-CHECKS_ENGINE_LIB_typical ?= build/gemm_engine/views/gemm_engine_typical.lib
-CHECKS_ENGINE_SYNTH ?= build/gemm_engine/synth/gemm_engine.v
+CHECKS_ENGINE_LIB_slow ?= $(CHECKS_ENGINE_VIEWS)/$(CHECKS_ENGINE_NAME)_slow.lib
+CHECKS_ENGINE_LIB_fast ?= $(CHECKS_ENGINE_VIEWS)/$(CHECKS_ENGINE_NAME)_fast.lib
+CHECKS_ENGINE_LIB_typical ?= $(CHECKS_ENGINE_VIEWS)/$(CHECKS_ENGINE_NAME)_typical.lib
+CHECKS_ENGINE_SYNTH ?= build/$(CHECKS_ENGINE_NAME)/synth/$(CHECKS_ENGINE_NAME).v
 CHECKS_VT_TILE ?= $(CHECKS_TILE_NETLIST)
 CHECKS_VT_ENGINE ?= $(CHECKS_ENGINE_NETLIST)
 CHECKS_TILE_SDC ?= constraints/gemm_tile.sdc
 CHECKS_ENGINE_SDC ?= constraints/gemm_engine.sdc
 CHECKS_SRAM_MODEL ?= tb/models/fakeram7_256x32.sv
 CHECKS_ICG_MODEL ?= tb/models/ICGx1_ASAP7_75t_L.sv
-CHECKS_ENGINE_RTL ?= rtl/gemm_pkg.sv rtl/engine_pkg.sv \
-	$(filter-out rtl/gemm_pkg.sv rtl/engine_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The engine's RTL folder is that of the first source in its design description (a derivative's
+# patched copy), or rtl where the description is not read.
+CHECKS_RTL_DIR ?= $(or $(patsubst %/,%,$(dir $(patsubst $(PROJECT_ROOT)/%,%,$(firstword $(ENGINE_SOURCES))))),rtl)
+CHECKS_ENGINE_RTL ?= $(CHECKS_RTL_DIR)/gemm_pkg.sv $(CHECKS_RTL_DIR)/engine_pkg.sv \
+	$(filter-out %/gemm_pkg.sv %/engine_pkg.sv,$(sort $(wildcard $(CHECKS_RTL_DIR)/*.sv)))
 
 # Kit views at SS for slow, TT for typical and FF for fast
 # The SRAM has only its typical view, which stands in every corner.
@@ -98,7 +110,7 @@ CHECKS_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,check-f
 .PHONY: $(CHECKS_FLAT_RUNS)
 check-flat-timing: $(CHECKS_FLAT_RUNS)
 
-checks_flat_env = TOP=gemm_engine TILE_NETLIST=$(CHECKS_TILE_NETLIST) ENGINE_NETLIST=$(CHECKS_ENGINE_NETLIST) \
+checks_flat_env = TOP=$(CHECKS_ENGINE_NAME) TILE_NETLIST=$(CHECKS_TILE_NETLIST) ENGINE_NETLIST=$(CHECKS_ENGINE_NETLIST) \
 	TILE_SPEF=$(CHECKS_TILE_SPEF_$(1)) ENGINE_SPEF=$(CHECKS_ENGINE_SPEF_$(1)) SDC=$(CHECKS_ENGINE_SDC) \
 	LIBS="$(call checks_kit_libs,$(1)) $(CHECKS_SRAM_LIB)"
 
@@ -135,9 +147,9 @@ CHECKS_MODEL_RUNS := $(foreach level,tile engine,$(foreach corner,$(CHECKS_MODEL
 .PHONY: $(CHECKS_MODEL_RUNS)
 check-models: $(CHECKS_MODEL_RUNS)
 
-checks_model_env_tile = TOP=gemm_tile LEVEL=tile SDC=$(CHECKS_TILE_SDC) NETLIST=$(CHECKS_TILE_NETLIST) \
+checks_model_env_tile = TOP=$(CHECKS_TILE_NAME) LEVEL=tile SDC=$(CHECKS_TILE_SDC) NETLIST=$(CHECKS_TILE_NETLIST) \
 	SPEF=$(CHECKS_TILE_SPEF_$(1)) LIMIT_PS=10
-checks_model_env_engine = TOP=gemm_engine LEVEL=engine SDC=$(CHECKS_ENGINE_SDC) NETLIST=$(CHECKS_ENGINE_NETLIST) \
+checks_model_env_engine = TOP=$(CHECKS_ENGINE_NAME) LEVEL=engine SDC=$(CHECKS_ENGINE_SDC) NETLIST=$(CHECKS_ENGINE_NETLIST) \
 	SPEF=$(CHECKS_ENGINE_SPEF_$(1)) LIMIT_PS=10
 checks_macros_tile =
 checks_macros_engine = $(CHECKS_SRAM_LIB) $(CHECKS_TILE_LIB_$(1))
@@ -157,7 +169,7 @@ endef
 $(foreach level,tile engine,$(foreach corner,$(CHECKS_MODEL_CORNERS),$(eval $(call checks_model_run,$(level),$(corner)))))
 
 # Two engines abutted in a row, from the engine's timing view and pin order, at SS and FF
-CHECKS_ENGINE_PINS ?= build/gemm_engine/views/gemm_engine.pins
+CHECKS_ENGINE_PINS ?= $(CHECKS_ENGINE_VIEWS)/$(CHECKS_ENGINE_NAME).pins
 CHECKS_ABUTMENT_RUNS := $(foreach corner,slow fast,check-abutment-$(corner))
 .PHONY: check-abutment $(CHECKS_ABUTMENT_RUNS)
 check-abutment: $(CHECKS_ABUTMENT_RUNS)
@@ -172,11 +184,11 @@ $(foreach corner,slow fast,$(eval $(call checks_abutment_run,$(corner))))
 
 # Inputs of the model and clock checks from two folders of hand-off views:
 # $(call checks_view_inputs,TILE_VIEWS,ENGINE_VIEWS)
-checks_view_inputs = CHECKS_TILE_NETLIST=$(1)/gemm_tile.v CHECKS_ENGINE_NETLIST=$(2)/gemm_engine.v \
-	CHECKS_ENGINE_PINS=$(2)/gemm_engine.pins \
-	$(foreach corner,$(CHECKS_MODEL_CORNERS),CHECKS_TILE_SPEF_$(corner)=$(1)/gemm_tile.spef \
-	CHECKS_ENGINE_SPEF_$(corner)=$(2)/gemm_engine.spef CHECKS_TILE_LIB_$(corner)=$(1)/gemm_tile_$(corner).lib \
-	CHECKS_ENGINE_LIB_$(corner)=$(2)/gemm_engine_$(corner).lib)
+checks_view_inputs = CHECKS_TILE_NETLIST=$(1)/$(CHECKS_TILE_NAME).v CHECKS_ENGINE_NETLIST=$(2)/$(CHECKS_ENGINE_NAME).v \
+	CHECKS_ENGINE_PINS=$(2)/$(CHECKS_ENGINE_NAME).pins \
+	$(foreach corner,$(CHECKS_MODEL_CORNERS),CHECKS_TILE_SPEF_$(corner)=$(1)/$(CHECKS_TILE_NAME).spef \
+	CHECKS_ENGINE_SPEF_$(corner)=$(2)/$(CHECKS_ENGINE_NAME).spef CHECKS_TILE_LIB_$(corner)=$(1)/$(CHECKS_TILE_NAME)_$(corner).lib \
+	CHECKS_ENGINE_LIB_$(corner)=$(2)/$(CHECKS_ENGINE_NAME)_$(corner).lib)
 
 # Scan shift through every chain
 .PHONY: check-scan-tile check-scan-engine
@@ -185,7 +197,7 @@ check-scan: check-scan-tile check-scan-engine
 check-scan-tile:
 	@$(call checks_run,$(CHECKS_OUT)/scan/tile.log,scan_shift,\
 		$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_TILE_NETLIST) --chains 2 \
-			--listing $(CHECKS_TILE_DIR) --used-spares flow/gemm_tile/spares_used.txt \
+			--listing $(CHECKS_TILE_DIR) --used-spares $(CHECKS_TILE_SPARES_USED) \
 			--hold scan_en=1 --out $(CHECKS_OUT)/scan/tile && \
 		$(call checks_simulate,$(CHECKS_OUT)/scan/tile/files.f,$(CHECKS_OUT)/scan/tile,scan_shift_tb))
 
@@ -195,7 +207,7 @@ check-scan-engine:
 			--listing $(CHECKS_ENGINE_DIR) --tile-netlist $(CHECKS_TILE_NETLIST) --tile-columns \
 			$(foreach chain,0 1 2 3 4 5 6 7,--clock $(chain)=core_clk) --clock 8=fabric_clk \
 			--macro-model fakeram7_256x32=$(CHECKS_SRAM_MODEL) \
-			--used-spares $(CHECKS_ENGINE_SPARE_FLOPS_USED) --tile-used-spares flow/gemm_tile/spares_used.txt \
+			--used-spares $(CHECKS_ENGINE_SPARE_FLOPS_USED) --tile-used-spares $(CHECKS_TILE_SPARES_USED) \
 			--hold scan_en=1 --hold core_rst_n=1 --hold fabric_rst_n=1 --out $(CHECKS_OUT)/scan/engine && \
 		$(call checks_simulate,$(CHECKS_OUT)/scan/engine/files.f,$(CHECKS_OUT)/scan/engine,scan_shift_tb))
 
@@ -203,14 +215,15 @@ check-scan-engine:
 # reach (scripts/spare_inventory.tcl), read from the final database by the router. An ECO on spares
 # gives the inventory every spare it uses and the scan check its spare flops alone, and holds the
 # clusters beside the four control units to release 1.2's change without the margin (bare).
-CHECKS_ENGINE_SPARES_USED ?= flow/gemm_engine/spares_used.txt
-CHECKS_ENGINE_SPARE_FLOPS_USED ?= flow/gemm_engine/spares_used.txt
+CHECKS_TILE_SPARES_USED ?= flow/$(CHECKS_TILE_NAME)/spares_used.txt
+CHECKS_ENGINE_SPARES_USED ?= flow/$(CHECKS_ENGINE_NAME)/spares_used.txt
+CHECKS_ENGINE_SPARE_FLOPS_USED ?= flow/$(CHECKS_ENGINE_NAME)/spares_used.txt
 CHECKS_SPARE_CHANGE_BAR ?= margin
 PNR_EXE ?= $(shell command -v laypnr)
 CHECKS_PNR ?= $(PNR_EXE) -no_init -no_splash -exit
 CHECKS_TILE_DB ?= $(CHECKS_TILE_DIR)/6_final.odb
 CHECKS_ENGINE_DB ?= $(CHECKS_ENGINE_DIR)/6_final.odb
-CHECKS_SPARES_tile = DB=$(CHECKS_TILE_DB) LEVEL=tile SPARE_USED=flow/gemm_tile/spares_used.txt SCAN_KEEP_PLAIN=
+CHECKS_SPARES_tile = DB=$(CHECKS_TILE_DB) LEVEL=tile SPARE_USED=$(CHECKS_TILE_SPARES_USED) SCAN_KEEP_PLAIN=
 CHECKS_SPARES_engine = DB=$(CHECKS_ENGINE_DB) LEVEL=engine SPARE_USED=$(CHECKS_ENGINE_SPARES_USED) \
 	SPARE_CHANGE_BAR=$(CHECKS_SPARE_CHANGE_BAR) \
 	SCAN_KEEP_PLAIN='*.metastable* *.stable*'
@@ -226,15 +239,20 @@ endef
 $(foreach level,tile engine,$(eval $(call checks_spares_run,$(level))))
 
 # Control outputs known after reset, on the RTL and on the synthesized netlist
+# The testbench instantiates gemm_engine unless its file list defines XCHECK_DUT as another top.
 .PHONY: check-xprop-rtl check-xprop-netlist
 check-xprop: check-xprop-rtl check-xprop-netlist
+
+# $(call checks_xcheck_run,FOLDER): the testbench on FOLDER/files.f
+checks_xcheck_define = $(if $(filter-out gemm_engine,$(CHECKS_ENGINE_NAME)),echo +define+XCHECK_DUT=$(CHECKS_ENGINE_NAME) >> $(1) && )
+checks_xcheck_run = $(call checks_xcheck_define,$(1)/files.f)$(call checks_simulate,$(1)/files.f,$(1),xcheck_tb)
 
 check-xprop-rtl:
 	@mkdir -p $(CHECKS_OUT)/xprop/rtl
 	@printf '%s\n' $(CHECKS_ENGINE_RTL) $(CHECKS_SRAM_MODEL) $(CHECKS_ICG_MODEL) scripts/xcheck_tb.sv \
 		> $(CHECKS_OUT)/xprop/rtl/files.f
 	@$(call checks_run,$(CHECKS_OUT)/xprop/rtl.log,xcheck,\
-		$(call checks_simulate,$(CHECKS_OUT)/xprop/rtl/files.f,$(CHECKS_OUT)/xprop/rtl,xcheck_tb))
+		$(call checks_xcheck_run,$(CHECKS_OUT)/xprop/rtl))
 
 check-xprop-netlist:
 	@$(call checks_run,$(CHECKS_OUT)/xprop/netlist.log,xcheck,\
@@ -242,26 +260,28 @@ check-xprop-netlist:
 			--tile-netlist $(CHECKS_TILE_NETLIST) --macro-model fakeram7_256x32=$(CHECKS_SRAM_MODEL) \
 			--out $(CHECKS_OUT)/xprop/netlist && \
 		echo $(abspath scripts/xcheck_tb.sv) >> $(CHECKS_OUT)/xprop/netlist/files.f && \
-		$(call checks_simulate,$(CHECKS_OUT)/xprop/netlist/files.f,$(CHECKS_OUT)/xprop/netlist,xcheck_tb))
+		$(call checks_xcheck_run,$(CHECKS_OUT)/xprop/netlist))
 
 # Hold-repair cells of each level by what they sit on, with the scan hops' hold timing at the fast
 # corner and sign-off's power table of the same layout (a measurement, not a check: it fails only
 # when an input is missing or can't be read). Figures go to HOLD_CELLS_OUT/LEVEL.json.
 HOLD_CELLS_OUT ?= $(CHECKS_OUT)/hold_cells
-CHECKS_TILE_POWER ?= build/signoff/gemm_tile/power/instances.tsv
-CHECKS_ENGINE_POWER ?= build/signoff/gemm_engine/power/instances.tsv
-CHECKS_TILE_VIEW_fast ?= build/gemm_tile/views/gemm_tile_fast.lib
+CHECKS_TILE_POWER ?= build/signoff/$(CHECKS_TILE_NAME)/power/instances.tsv
+CHECKS_ENGINE_POWER ?= build/signoff/$(CHECKS_ENGINE_NAME)/power/instances.tsv
+CHECKS_TILE_VIEW_fast ?= $(CHECKS_TILE_VIEWS)/$(CHECKS_TILE_NAME)_fast.lib
 hold_cells_libs = $(addprefix --lib ,$(call checks_kit_libs,fast))
 
 hold_cells_tile_args = --netlist $(CHECKS_TILE_NETLIST) $(hold_cells_libs)
 hold_cells_engine_args = --netlist $(CHECKS_ENGINE_NETLIST) $(hold_cells_libs) --lib $(CHECKS_SRAM_LIB) \
-	--lib $(CHECKS_TILE_VIEW_fast) --sram fakeram7_256x32 --block gemm_tile
-hold_cells_tile_timing = TOP=gemm_tile NETLIST=$(CHECKS_TILE_NETLIST) SPEF=$(CHECKS_TILE_SPEF_fast) \
+	--lib $(CHECKS_TILE_VIEW_fast) --sram fakeram7_256x32 --block $(CHECKS_TILE_MASTER)
+hold_cells_tile_timing = TOP=$(CHECKS_TILE_NAME) NETLIST=$(CHECKS_TILE_NETLIST) SPEF=$(CHECKS_TILE_SPEF_fast) \
 	SDC=$(CHECKS_TILE_SDC) LIBS="$(call checks_kit_libs,fast)"
-hold_cells_engine_timing = TOP=gemm_engine NETLIST=$(CHECKS_ENGINE_NETLIST) SPEF=$(CHECKS_ENGINE_SPEF_fast) \
+hold_cells_engine_timing = TOP=$(CHECKS_ENGINE_NAME) NETLIST=$(CHECKS_ENGINE_NETLIST) SPEF=$(CHECKS_ENGINE_SPEF_fast) \
 	SDC=$(CHECKS_ENGINE_SDC) LIBS="$(call checks_kit_libs,fast) $(CHECKS_SRAM_LIB) $(CHECKS_TILE_VIEW_fast)"
 hold_cells_power_tile = $(CHECKS_TILE_POWER)
 hold_cells_power_engine = $(CHECKS_ENGINE_POWER)
+checks_name_tile = $(CHECKS_TILE_NAME)
+checks_name_engine = $(CHECKS_ENGINE_NAME)
 
 .PHONY: hold-cells hold-cells-tile hold-cells-engine
 hold-cells: hold-cells-tile hold-cells-engine
@@ -270,16 +290,16 @@ hold-cells: hold-cells-tile hold-cells-engine
 define hold_cells_run
 hold-cells-$(1):
 	@mkdir -p $$(HOLD_CELLS_OUT)
-	@$$(PYTHON) scripts/hold_cells.py $$(hold_cells_$(1)_args) --label gemm_$(1) \
+	@$$(PYTHON) scripts/hold_cells.py $$(hold_cells_$(1)_args) --label $$(checks_name_$(1)) \
 		--ends-list $$(HOLD_CELLS_OUT)/$(1)_ends.txt > $$(HOLD_CELLS_OUT)/$(1)_list.log \
 		|| { cat $$(HOLD_CELLS_OUT)/$(1)_list.log; exit 1; }
 	@$$(hold_cells_$(1)_timing) HOPS=$$(HOLD_CELLS_OUT)/$(1)_hops.tsv ENDS=$$(HOLD_CELLS_OUT)/$(1)_ends.txt \
 		ENDS_OUT=$$(HOLD_CELLS_OUT)/$(1)_ends.tsv $$(CHECKS_TIMER) scripts/hold_hops.tcl \
 		> $$(HOLD_CELLS_OUT)/$(1)_hops.log 2>&1 || { tail -1 $$(HOLD_CELLS_OUT)/$(1)_hops.log; exit 1; }
 	@tail -1 $$(HOLD_CELLS_OUT)/$(1)_hops.log
-	@$$(PYTHON) scripts/hold_cells.py $$(hold_cells_$(1)_args) --label gemm_$(1) \
+	@$$(PYTHON) scripts/hold_cells.py $$(hold_cells_$(1)_args) --label $$(checks_name_$(1)) \
 		--power $$(hold_cells_power_$(1)) --hops $$(HOLD_CELLS_OUT)/$(1)_hops.tsv \
-		--ends $$(HOLD_CELLS_OUT)/$(1)_ends.tsv --json $$(HOLD_CELLS_OUT)/gemm_$(1).json \
-		--list $$(HOLD_CELLS_OUT)/gemm_$(1).tsv
+		--ends $$(HOLD_CELLS_OUT)/$(1)_ends.tsv --json $$(HOLD_CELLS_OUT)/$$(checks_name_$(1)).json \
+		--list $$(HOLD_CELLS_OUT)/$$(checks_name_$(1)).tsv
 endef
 $(foreach level,tile engine,$(eval $(call hold_cells_run,$(level))))
