@@ -9,6 +9,9 @@ export DESIGN_NICKNAME = gemm_engine_c4
 export ENGINE_TILE_MASTER = gemm_tile_c4
 export ENGINE_LIBRARY = gemm_engine_c4
 
+# Its own (empty) list of spare flops in use
+export SPARE_USED = $(PROJECT_ROOT)/flow/gemm_engine_c4/spares_used.txt
+
 # Netlist
 export SYNTH_NETLIST_FILES = $(ENGINE_BUILD)/synth/gemm_engine_c4.v
 

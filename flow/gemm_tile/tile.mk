@@ -10,6 +10,8 @@ TILE_NAME ?= gemm_tile
 TILE_FLOW_DIR := $(TILE_ROOT)/flow/gemm_tile
 FLOW_COMMON := $(TILE_ROOT)/flow/common
 TILE_CONFIG ?= $(TILE_FLOW_DIR)/config.mk
+# Spare flops in use as functional registers: each level keeps its own list.
+TILE_SPARES_USED ?= $(TILE_FLOW_DIR)/spares_used.txt
 TILE_SDC := $(TILE_ROOT)/constraints/gemm_tile.sdc
 TILE_SDC_HELPER := $(TILE_ROOT)/constraints/signoff_sdc.tcl
 TILE_BUILD ?= $(TILE_ROOT)/build/$(TILE_NAME)
@@ -101,7 +103,7 @@ $(eval $(call tile_stage,floorplan,synth,floorplan,\
 	$(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc $(FLOW_COMMON)/scan_lib.tcl,do-floorplan))
 $(eval $(call tile_stage,place,floorplan,place,\
 	$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(FLOW_COMMON)/scan_lib.tcl \
-	$(FLOW_COMMON)/check_floorplan.tcl $(FLOW_COMMON)/spare_lib.tcl $(TILE_FLOW_DIR)/spares_used.txt,do-place))
+	$(FLOW_COMMON)/check_floorplan.tcl $(FLOW_COMMON)/spare_lib.tcl $(TILE_SPARES_USED),do-place))
 $(eval $(call tile_stage,cts,place,cts,\
 	$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC_HELPER) $(FLOW_COMMON)/hold_repair.tcl \
 	$(FLOW_COMMON)/vt_recover.tcl $(TILE_ROOT)/tools/hold_repair.mk,do-cts))
