@@ -350,3 +350,30 @@ A row 1 beat alone in cycle q changes ``psum_out`` at edge q + 4, to sums that a
 ``tile_rst`` high at edge t clears ``act_out_valid`` and drops every row beat captured at edge t, t - 1 or t - 2.
 A token that loses its row 1 beat leaves ``psum_out`` unchanged, and a token that keeps only its row 1 beat acts as a row 1 beat alone.
 The weight banks, ``act_out_bank`` and ``act_out_data`` are not reset.
+
+Four-column derivative
+----------------------
+
+``gemm_engine_c4`` is release 1.6's engine built with C = 4, and its tile is ``gemm_tile_c4``.
+Every rule on this page holds for the derivative as written, with C = 4 in each figure that depends on C.
+The figures that change are these:
+
+=============================================  ===================================  ===================================
+Figure                                         ``gemm_engine``, release 1.6         ``gemm_engine_c4``
+=============================================  ===================================  ===================================
+array                                          8 x 20 PEs, 160 MACs a cycle         8 x 16 PEs, 128 MACs a cycle
+``south_psum_data``                            640 bits                             512 bits (``[511:0]``)
+operand beats a block                          20 (c = 0 to 19)                     16 (c = 0 to 15)
+operand stride of an expert or slot            512 bytes                            256 bytes
+operand requests outstanding, at most          20                                   16
+``ID``                                         0x45524703                           0x45524304
+south bus pin order                            bits 0 to 639 from west to east,     bits 0 to 511 from west to east,
+                                               160 under each tile column           128 under each tile column
+``gemm_tile`` ``psum_in`` and ``psum_out``     160 bits                             128 bits
+``gemm_tile`` ``wt_we``                        5 bits                               4 bits
+=============================================  ===================================  ===================================
+
+Array column c is local column c mod C of tile column c / C, so in the derivative tile column j drives ``south_psum_data[128j+127:128j]``.
+A row walk of expert 3, for example, requests its 16 beats from ``OPBASE_ROW + 768`` to ``OPBASE_ROW + 1008``.
+The derivative's ``ID`` holds the characters ``ERC`` in bits 31:8 and its column count in bits 7:0, where release 1.6's holds ``ERG``, so firmware can tell the two engines apart.
+Its ``STATUS``, registers, resets, port timing and cycle counts are release 1.6's.

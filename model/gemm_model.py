@@ -7,10 +7,7 @@ PE_COLS = 5
 
 # Array and operand sizes
 ROWS = 8
-COLS = 4 * PE_COLS
 BEAT_BYTES = 16
-OPERAND_STRIDE = 1 << (BEAT_BYTES * COLS - 1).bit_length()
-SOUTH_BITS = 32 * COLS
 MAX_BLOCKS = 256
 EXPERTS = 64
 ADDR_MASK = (1 << 40) - 1
@@ -26,6 +23,20 @@ ERR_OVERFLOW = 2
 
 ORDER_ROW = 0
 ORDER_COLUMN = 1
+
+
+# Sizes that follow from the PE columns of a tile
+# They are module globals, so a caller that keeps a copy of one must take it again after a change.
+
+def set_pe_cols(pe_cols):
+    global PE_COLS, COLS, OPERAND_STRIDE, SOUTH_BITS
+    PE_COLS = pe_cols
+    COLS = 4 * pe_cols
+    OPERAND_STRIDE = 1 << (BEAT_BYTES * COLS - 1).bit_length()
+    SOUTH_BITS = 32 * COLS
+
+
+set_pe_cols(PE_COLS)
 
 
 # Decoded operands

@@ -417,8 +417,8 @@ def read_hex(path):
     return lines[1:]
 
 
-def load_case(name):
-    folder = CASES_DIR / name
+def load_case(name, root=CASES_DIR):
+    folder = root / name
     if not folder.is_dir():
         pytest.fail(f"missing vector case {folder}")
     files = {p.stem: read_hex(p) for p in folder.glob("*.hex")}
@@ -434,7 +434,11 @@ def load_case(name):
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_case_is_consistent(name):
-    data = load_case(name)
+    check_case(name, CASES_DIR)
+
+
+def check_case(name, root):
+    data = load_case(name, root)
     cfg = data["cfg"]
     assert len(cfg) == 11
     assert len(data["oprow"]) == gm.EXPERTS * gm.COLS and len(data["opcol"]) == gm.MAX_BLOCKS * gm.COLS
@@ -521,3 +525,40 @@ def test_cases_up_to_date(tmp_path):
         assert fresh == committed, name
         for file in fresh:
             assert (tmp_path / name / file).read_bytes() == (CASES_DIR / name / file).read_bytes(), f"{name}/{file}"
+
+
+# Four PE columns, the derivative gemm_engine_c4
+# The workload case is left out for its run time. The derivative's workload runs use it.
+
+FOUR_COLUMN_CASES = ["mixed", "errors", "small"]
+
+
+@pytest.fixture
+def four_columns():
+    gen_cases.set_pe_cols(4)
+    yield
+    gen_cases.set_pe_cols(5)
+
+
+@pytest.fixture(scope="module")
+def four_column_cases(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("cases_c4")
+    gen_cases.main(["--pe-cols", "4", "--out", str(folder), *FOUR_COLUMN_CASES])
+    gen_cases.set_pe_cols(5)
+    return folder
+
+
+def test_four_column_sizes(four_columns):
+    assert (gm.COLS, gm.SOUTH_BITS, gm.OPERAND_STRIDE) == (16, 512, 256)
+    assert (gen_cases.ROW_LINES, gen_cases.SOUTH_DIGITS) == (1024, 129)
+    test_sizes_follow_pe_cols()
+
+
+@pytest.mark.parametrize("name", FOUR_COLUMN_CASES)
+def test_four_column_case_is_consistent(four_column_cases, four_columns, name):
+    check_case(name, four_column_cases)
+
+
+def test_released_sizes_after_four_columns(four_columns):
+    gen_cases.set_pe_cols(5)
+    assert (gm.COLS, gm.SOUTH_BITS, gm.OPERAND_STRIDE, gen_cases.ROW_LINES) == (20, 640, 512, 1280)
