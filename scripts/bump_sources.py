@@ -77,7 +77,12 @@ def main():
                         help="centre of one pad of the net's grid, in um from the engine's origin")
     parser.add_argument("--from-origin", action="store_true",
                         help="start each grid at its origin, without the pads west and south of it")
+    parser.add_argument("--design", default="gemm_engine",
+                        help="the engine named in the file's header")
     args = parser.parse_args()
+
+    if not re.fullmatch(r"\w+", args.design):
+        sys.exit(f"bump_sources: {args.design!r} is not a design name")
 
     origins = dict(FIRST)
     for net, x, y in args.origin:
@@ -87,7 +92,7 @@ def main():
 
     die, straps = read_def(args.def_file)
     lines = [
-        "# Bump feed points of the gemm_engine grid, written by scripts/bump_sources.py from the",
+        f"# Bump feed points of the {args.design} grid, written by scripts/bump_sources.py from the",
         "# routed DEF. Generated; run the script again when the M9 straps or the outline change.",
     ]
     for net in NETS:

@@ -7,6 +7,10 @@ ENGINE_CONFIG := $(PROJECT_ROOT)/flow/gemm_engine_c4/config.mk
 ENGINE_DESIGN := $(PROJECT_ROOT)/designs/gemm_engine_c4.json
 ENGINE_BUMPS := $(PROJECT_ROOT)/signoff/gemm_engine_c4.bumps.toml
 
+# Bumps
+# Worst phase of each rail on this engine's own grid (runs/2026-12-23_c4_bump_phases.rst)
+ENGINE_BUMP_OPTIONS := --design gemm_engine_c4 --origin VDD 37 47 --origin VSS 34.832 17
+
 # Views
 # Version 1.0 of its own, with no release before it whose digests or LEF it must match
 ENGINE_VERSION := 1.0
