@@ -23,7 +23,6 @@ ifeq ($(DERIVATIVE),c4)
 $(TILE_STAMPS)/synth.in $(ENGINE_STAMPS)/synth.in $(ENGINE_STAMPS)/synth_boxed.in: $(DERIVATIVE_STAMPS)/sources.done
 endif
 
-.PHONY: c4-tile-% c4-engine-%
 c4-tile-%:
 	$(MAKE) --no-print-directory DERIVATIVE=c4 tile-$*
 
@@ -61,56 +60,75 @@ unit:
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff-ci
 
-# The two levels run side by side, because their mutants take most of the time. The engine's
-# take about five times the tile's (800 s against 164 s on 7 cores each in CI at commit 0a0e075),
-# so the engine gets 11 of the 15 cores and the tile 4. The engine's function groups run on the
-# ECO's configuration, whose RTL and bench are the engine's with release 1.6's patches, since the
-# engine's own RTL is frozen; its lock and design checks run on both.
+# Coverage and mutants run on the derivative's two levels, whose RTL is the newest. The released
+# levels' RTL is frozen and their release runs hold every group, so CI gives each of their six
+# configurations its lock, design and bench alone, one after another beside the derivative's runs.
+# The derivative's engine mutants take most of the time, so the engine gets 8 of the 15 cores, its
+# tile 3 and the released benches 4.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-ECO_FUNCTION_THREADS ?= 11
+BENCH_CHECKS := lock,design,bench
+RELEASED_CONFIGS := gemm_tile gemm_tile_900 gemm_engine gemm_engine_900 gemm_engine_eco gemm_engine_eco_900
+C4_ENGINE_FUNCTION_THREADS ?= 8
+C4_TILE_FUNCTION_THREADS ?= 3
+RELEASED_BENCH_THREADS ?= 4
 
-signoff-function: eco-sources
+signoff-function: eco-sources c4-cases
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/gemm_tile.toml -j 4 --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/gemm_tile \
-		> $(SIGNOFF_OUT).gemm_tile.log 2>&1 & tile=$$!; \
-	$(SIGNOFF) run signoff/gemm_engine_eco.toml -j $(ECO_FUNCTION_THREADS) --only $(FUNCTION_CHECKS) \
-		--out $(SIGNOFF_OUT)/gemm_engine_eco; \
-	engine=$$?; wait $$tile; tile=$$?; cat $(SIGNOFF_OUT).gemm_tile.log; \
-	test $$engine -eq 0 -a $$tile -eq 0
-	$(SIGNOFF) run signoff/gemm_engine.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_engine
-	$(MAKE) --no-print-directory signoff-function-900
+	$(SIGNOFF) run signoff/gemm_tile_c4.toml -j $(C4_TILE_FUNCTION_THREADS) --only $(FUNCTION_CHECKS) \
+		--out $(SIGNOFF_OUT)/gemm_tile_c4 > $(SIGNOFF_OUT).gemm_tile_c4.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory signoff-function-released > $(SIGNOFF_OUT).released.log 2>&1 & released=$$!; \
+	$(SIGNOFF) run signoff/gemm_engine_c4.toml -j $(C4_ENGINE_FUNCTION_THREADS) --only $(FUNCTION_CHECKS) \
+		--out $(SIGNOFF_OUT)/gemm_engine_c4; engine=$$?; \
+	wait $$tile; tile=$$?; wait $$released; released=$$?; \
+	cat $(SIGNOFF_OUT).gemm_tile_c4.log $(SIGNOFF_OUT).released.log; \
+	echo "signoff-function: gemm_engine_c4 exit $$engine, gemm_tile_c4 exit $$tile, released configurations exit $$released"; \
+	test $$engine -eq 0 -a $$tile -eq 0 -a $$released -eq 0
 
-# The 900 MHz grade reads the same sources and bench, so its configurations add the lock and
-# their design files (the bench's period among them).
-signoff-function-900:
+.PHONY: signoff-function-released
+signoff-function-released: eco-sources
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/gemm_tile_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_tile_900
-	$(SIGNOFF) run signoff/gemm_engine_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_engine_900
-	$(SIGNOFF) run signoff/gemm_engine_eco_900.toml --only lock,design --out $(SIGNOFF_OUT)/gemm_engine_eco_900
+	@status=0; for config in $(RELEASED_CONFIGS); do \
+		$(SIGNOFF) run signoff/$$config.toml -j $(RELEASED_BENCH_THREADS) --only $(BENCH_CHECKS) \
+			--out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; exit $$status
 
-# The tile's flow through detailed placement, then its constraints, placement, supply pins,
+# $(call ci_side_by_side,TARGETS): the released levels' TARGETS and the derivative's side by side,
+# on 8 and 7 threads, the derivative's log after the released one's
+ci_side_by_side = mkdir -p build; \
+	$(MAKE) --no-print-directory DERIVATIVE=c4 THREADS=7 $(1) > build/ci.c4.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory $(1); released=$$?; wait $$derivative; derivative=$$?; \
+	cat build/ci.c4.log; echo "$(1): released exit $$released, derivative exit $$derivative"; \
+	test $$released -eq 0 -a $$derivative -eq 0
+
+# Each tile's flow through detailed placement, then its constraints, placement, supply pins,
 # floorplan and scan chains
-ci-tile-flow: tile-check-placed tile-check
+ci-tile-flow:
+	$(call ci_side_by_side,tile-check-placed tile-check)
 
-# Equivalence of the placed tile netlist with the RTL
-ci-equivalence: tile-equiv-place
+# Equivalence of each placed tile netlist with its RTL
+ci-equivalence:
+	$(call ci_side_by_side,tile-equiv-place)
 
 # Constraints and taps of each level before routing
 # The engine is synthesized with the tile as a black box, because the tile is not routed here.
-# The placed tile, laid out at 1.111 ns, is judged at both grades.
-signoff-early: signoff-early-tile signoff-early-tile-900 signoff-early-engine
+# The placed tile, laid out at 1.111 ns, is judged at both grades; the derivative has one.
+signoff-early:
+	$(call ci_side_by_side,signoff-early-levels)
+
+.PHONY: signoff-early-levels
+signoff-early-levels: signoff-early-tile signoff-early-engine $(if $(DERIVATIVE),,signoff-early-tile-900)
 
 signoff-early-tile: tile-placed
-	$(SIGNOFF) run signoff/gemm_tile.toml -j $(THREADS) --early $(TILE_RESULTS)/3_place.def \
-		--out $(SIGNOFF_OUT)/gemm_tile.early
+	$(SIGNOFF) run signoff/$(TILE_NAME).toml -j $(THREADS) --early $(TILE_RESULTS)/3_place.def \
+		--out $(SIGNOFF_OUT)/$(TILE_NAME).early
 
 signoff-early-tile-900: tile-placed
 	$(SIGNOFF) run signoff/gemm_tile_900.toml -j $(THREADS) --early $(TILE_RESULTS)/3_place.def \
 		--out $(SIGNOFF_OUT)/gemm_tile_900.early
 
 signoff-early-engine: engine-synth-boxed
-	$(SIGNOFF) run signoff/gemm_engine.toml -j $(THREADS) --early $(ENGINE_BOXED)/gemm_engine.v \
-		--out $(SIGNOFF_OUT)/gemm_engine.early
+	$(SIGNOFF) run signoff/$(ENGINE_NAME).toml -j $(THREADS) --early $(ENGINE_BOXED)/$(ENGINE_NAME).v \
+		--out $(SIGNOFF_OUT)/$(ENGINE_NAME).early
 
 # Every step in turn, with its time
 CI_STEPS := model-test script-test unit chain signoff-function ci-tile-flow ci-equivalence signoff-early
@@ -138,7 +156,7 @@ signoff_pair = mkdir -p build; $(call signoff_run,$(1)) > build/signoff.$(1).log
 	echo "sign-off: $(1) exit $$first, $(2) exit $$second"; test $$first -eq 0 -a $$second -eq 0
 
 .PHONY: signoff-tile signoff-tile-900 signoff-engine signoff-engine-900 signoff-tiles signoff-engines \
-	signoff-function-900 signoff-early-tile-900
+	signoff-early-tile-900
 
 signoff-tile: tile-all
 	$(call signoff_run,gemm_tile)
@@ -165,10 +183,11 @@ project-checks: own-checks tile-check engine-check
 # Release 1.6's ECO on release 1.5's routed engine follows release 1.5's own sign-off and checks.
 signoff: signoff-engines project-checks signoff-eco eco-checks eco-equiv
 
-# The README's layout picture, drawn from the routed engine
+# The README's layout picture, drawn from the routed engine (make DERIVATIVE=c4 picture for the
+# derivative's)
 picture:
 	$(MAKE) engine-picture ENGINE_STAGE=6_final
-	convert $(ENGINE_BUILD)/engine.png -resize 480x480 -strip -colors 64 PNG8:doc/images/gemm_engine.png
+	convert $(ENGINE_BUILD)/engine.png -resize 480x480 -strip -colors 64 PNG8:doc/images/$(ENGINE_NAME).png
 
 # Every instance of each level's final database with its master, place and orientation, fill and
 # taps included. The release's digests of these lists catch a rebuild that moves even one cell.

@@ -218,6 +218,8 @@ signoff-eco: signoff-tiles $(ECO_STAMPS)/layout.done $(ECO_STAMPS)/synth.done
 
 # Sign-off's function groups on the ECO's configuration, whose RTL and bench are release 1.5's with
 # the patches, and its lock and design checks at the 900 MHz grade, for CI
+ECO_FUNCTION_THREADS ?= 11
+
 .PHONY: eco-function
 eco-function: $(ECO_STAMPS)/sources.done
 	mkdir -p $(SIGNOFF_OUT)
