@@ -622,6 +622,10 @@ The two limits share the chip's 3% static drop, so the engine and a tile togethe
 The drop is static, at TT, with ideal supplies at the feed points, and with the sustained row walk as activity.
 The grids of neighbouring engines, which join this one at its edges, are not in the model, and a chip whose bump grid is aligned to every engine's origin would see the lower figures of the aligned row.
 
+The four-column derivative ``gemm_engine_c4`` (262.656 x 308.880 um) has a bump model of its own, ``signoff/gemm_engine_c4.bumps.toml``, because its engines step through the 50 um grid by other amounts (about 14.4 um in x and 8.9 um in y).
+Its worst phases, found with sign-off's own drop check on its routed grid, are VDD pads at (37 + 50i, 47 + 50j) um and VSS pads at (34.832 + 50i, 17 + 50j) um, 256 and 240 feed points.
+They give 1.71% on VDD at a clock buffer in the west strip and 1.77% on VSS at the descriptor SRAM, at 101.5 mW with each tile at 5.15 mW (``runs/2026-12-23_c4_bump_phases.rst``).
+
 Timing exceptions
 -----------------
 

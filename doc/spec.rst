@@ -263,3 +263,18 @@ Both grades read the same constraint files, with the functional ``core_clk`` per
 The tile's outline and pin plan, and the engine's LEF and pin order, are release 1.2's.
 Release 1.3's tile synthesis aimed at 92% of the period, and its netlist filled 61% of the tile's core, where release 1.0 sized the core at 58% of its netlist (``runs/2026-12-22_tile_900_synthesis.rst``); release 1.4 brings it back to 57.4% on the same layout rules (``runs/2026-12-22_tile_area_attempts.rst``).
 The review findings of the plan are F1 to F4 in ``doc/design_review.rst``.
+
+Four-column derivative
+----------------------
+
+``gemm_engine_c4`` is the engine at C = 4, an 8 x 16 array of 128 MACs a cycle in 16 tiles of its own, ``gemm_tile_c4``.
+Release 1.6 stays the released design, and nothing in ``rtl/``, ``tb/`` or ``tests/`` changes for the derivative.
+We make its sources in the build folder instead (``make c4-sources``): a copy of the RTL, the benches and the model gets release 1.6's RTL and bench patches from ``eco/release_1.6`` first, and then the derivative's own patches from ``derivative/``.
+The derivative's RTL patch sets ``PE_COLS`` to 4 and its ``ID``, and names the modules ``gemm_engine_c4`` and ``gemm_tile_c4``.
+Its bench patches set the engine testbench and the tile testbench to four columns, to the new module names and to the new ``ID``, and they follow ``doc/interface.rst`` (Four-column derivative), not the patched RTL.
+The model writes the derivative's vectors into the same build folder with ``--pe-cols 4`` (``make c4-cases``), so they are never committed.
+
+With 16 operand beats a block, the stall-free bound of ``doc/pipeline.rst`` becomes T >= 42 + L, 82 tokens at L = 40, and a walk of N blocks takes N T + 44 + L cycles.
+The sustained workload therefore runs at about 98.4% of the 128 MACs a cycle, against the same bar of 90%.
+
+The derivative's bumps are modelled at its own worst phases, VDD pads at (37 + 50i, 47 + 50j) um and VSS pads at (34.832 + 50i, 17 + 50j) um (``signoff/gemm_engine_c4.bumps.toml``), found by a scan of both phases with sign-off's drop check (``runs/2026-12-23_c4_bump_phases.rst``).

@@ -32,6 +32,23 @@ Every text view (LEF, pin order, netlist, SPEF, three Liberty views, four SDCs) 
 The two GDS files have the same size and differ in 1,296 bytes, all in the date fields of the library and structure records.
 The manifests differ in their commit lines and in the GDS digest that follows from those dates.
 
+Again before the derivative's first pass
+----------------------------------------
+
+Commit f78228a, the last before the derivative's layouts, had changed the tile and engine make includes again (new targets, and the tile's list of used spares as a variable whose default is the released file).
+``make handoff`` from a clean clone of it, on a new machine with an empty build folder and other runs beside it, exited 0 after 1,666 s.
+
+.. code-block:: text
+
+   base_digest: PASS gemm_tile, 29898 instances
+   base_digest: PASS gemm_engine, 158767 instances
+   base_digest: PASS gemm_engine, 158767 instances
+   view_manifest: PASS, 12 views of gemm_engine version 1.6, commit f78228a3878ae79d5cf7cc040f72e8c10240a6e6 match the manifest
+   view_manifest: PASS, gemm_engine.lef gemm_engine.pins equal views/release_1.2's apart from the version header
+
+The scripts that write the views (``flow/gemm_tile/views.tcl``, ``flow/gemm_engine/views.tcl`` and the manifest) are unchanged since 9d6faf9, whose views were compared file by file with the release run above.
+The release run's own views were not on this machine, so this second run was not compared with them file by file.
+
 Not run
 -------
 

@@ -521,6 +521,66 @@ The records beside this file give the paths, the diagnosis and the fix of each r
      - clean
      - 3,836 (96,037)
      - ``2026-12-23_release_1.6.rst``
+   * - tile C4
+     - d4a33bb
+     - synthesis of the four-column derivative, C = 4, at 1.25 ns; core 52.110 x 52.380 um sized at 58.0% of the netlist with scan twins
+     -
+     -
+     -
+     -
+     -
+     - 11,482 cells, 1,582.8 with scan twins (2,843.5)
+     - ``2026-12-23_c4_trial_synthesis.rst``
+   * - engine C4
+     - d4a33bb
+     - synthesis of the derivative's own logic; outline 262.656 x 308.880 um from the tile's LEF
+     -
+     -
+     -
+     -
+     -
+     - 15,343 cells (81,129.2)
+     - ``2026-12-23_c4_trial_synthesis.rst``
+   * - tile C4
+     - f78228a
+     - first full pass: routed, sign-off PASS without the release bars (26 checks), every own check passing
+     - +32.1 (1.25)
+     - 0
+     - +3.5
+     - 0
+     - clean
+     - 1,719.7 (2,843.5)
+     - ``2026-12-23_c4_first_pass.rst``
+   * - engine C4
+     - f78228a
+     - first full pass: routed, sign-off PASS without the release bars (29 checks), every own check passing; flat setup +26.4, hold +3.0
+     - +168.8 (1.25)
+     - 0
+     - +2.5
+     - 0
+     - clean
+     - 3,598.2 (81,129.2)
+     - ``2026-12-23_c4_first_pass.rst``
+   * - engine C4
+     - f78228a
+     - bump phases on the derivative's grid: 26 runs of sign-off's power and drop checks; VDD (37, 47), VSS (34.832, 17) um, 1.71% / 1.77%
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-23_c4_bump_phases.rst``
+   * - both C4
+     - 1bf7220
+     - function groups of the derivative: 12 engine runs at 98.39%, stuck START_REFUSED failing 6 runs; mutants tile 30 of 30, engine 27 of 30 after directed rounding tests
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``2026-12-23_c4_function.rst``
 
 CI from a clean clone with an empty HOME (``bash .ci/run``) at commit 332bb55 passed in 680 s: model tests 19 s, sign-off's function groups at both levels side by side 549 s, the tile through placement with its checks 29 s, equivalence of the placed tile 7 s, and sign-off's early runs 75 s.
 At commit 6ec663e, with the unit benches and the two-engine test added and the release run sharing the machine, it passed in 1,040 s: model tests 24 s, unit benches 207 s, two-engine test 46 s, function groups 618 s, tile through placement 38 s, equivalence 9 s, and early runs 93 s.

@@ -27,6 +27,20 @@ gemm_engine_900,setup_slack_ns,0.048381
 gemm_engine_900,synth_cells,16763
 gemm_engine_900,timed_endpoints,31818
 gemm_engine_900,wire_length_um,227882
+gemm_engine_c4,bench_mac_utilization_pct,98.39
+gemm_engine_c4,cell_area_um2,3598.17
+gemm_engine_c4,core_area_um2,80579.6
+gemm_engine_c4,die_area_um2,81129.2
+gemm_engine_c4,excepted_endpoints,268
+gemm_engine_c4,exceptions,7
+gemm_engine_c4,hold_slack_ns,0.002452
+gemm_engine_c4,max_delays_ns,1.25
+gemm_engine_c4,period_ns,1.25
+gemm_engine_c4,power_mw,101.536
+gemm_engine_c4,setup_slack_ns,0.168791
+gemm_engine_c4,synth_cells,15343
+gemm_engine_c4,timed_endpoints,29402
+gemm_engine_c4,wire_length_um,201776
 gemm_engine_eco,bench_mac_utilization_pct,98.31
 gemm_engine_eco,cell_area_um2,3835.85
 gemm_engine_eco,core_area_um2,95438.6
@@ -83,3 +97,17 @@ gemm_tile_900,setup_slack_ns,0.03279
 gemm_tile_900,synth_cells,14329
 gemm_tile_900,timed_endpoints,7762
 gemm_tile_900,wire_length_um,53602.7
+gemm_tile_c4,bench_cycles,5173
+gemm_tile_c4,bench_mac_utilization_pct,99.49
+gemm_tile_c4,cell_area_um2,1719.68
+gemm_tile_c4,core_area_um2,2729.52
+gemm_tile_c4,die_area_um2,2843.54
+gemm_tile_c4,excepted_endpoints,0
+gemm_tile_c4,exceptions,1
+gemm_tile_c4,hold_slack_ns,0.003523
+gemm_tile_c4,period_ns,1.25
+gemm_tile_c4,power_mw,5.15261
+gemm_tile_c4,setup_slack_ns,0.032092
+gemm_tile_c4,synth_cells,11482
+gemm_tile_c4,timed_endpoints,6254
+gemm_tile_c4,wire_length_um,41920.4

@@ -16,7 +16,7 @@ Figures below are from that run, with release 1.5's in brackets; "A / B" gives t
 
 | Target | Required | Release 1.6 |
 |---|---|---|
-| Sign-off | PASS at the four release 1.5 configurations and at both ECO configurations, release bars | **PASS** at all six (tile 28 checks, engine 30, ECO 30) |
+| Sign-off | PASS at the four release 1.5 configurations and at both ECO configurations, release bars | **PASS** at all six (tile 28 checks, engine 30, ECO 31) |
 | `frozen` against release 1.5's routed engine | no cell added, removed, resized or moved; no more nets rerouted than the patch opens; M7 to M9 unchanged | 0, 0, 0, 0 cells; 18 nets rerouted, the 18 that the patch opens; M7, V7, M8, V8, M9 unchanged; no exception |
 | Base digest of the ECO's engine | equal to `views/release_1.5/gemm_engine.base` | equal, 158,767 instances |
 | Setup at SS | at least 0, change per path group reported | engine +187.4 / +48.4 ps (unchanged), flat `core_clk` +165.3 / +26.3 (unchanged), flat `fabric_clk` +295.5 (+339.8), through the new NAND2 into `hrdata_q[0]`; every other group unchanged |
@@ -26,6 +26,8 @@ Figures below are from that run, with release 1.5's in brackets; "A / B" gives t
 | Engine LEF and pin order; tile views | unchanged | engine's equal release 1.2's but for the header; tile LEF equal to release 1.5's (`make handoff-check`) |
 | Views against routed timing | within 10 ps at SS, TT and FF | engine 1.0 ps, tile 0.5 ps |
 | CI | under 20 minutes, function groups on the ECO's configuration | 864 s at commit 3707900, alone, with the function groups on `gemm_engine_eco` (840 s at 0d32881) |
+
+The derivative `gemm_engine_c4` (four PE columns a tile, 128 MACs a cycle, its own `ID` 0x45524304) is built through a first full pass and is not signed off under the release bars: both of its levels passed sign-off without them (`runs/2026-12-23_c4_first_pass.rst`), and its outline goals are not yet in the locked limits.
 
 Earlier releases, each rebuilt by the same command from a clean clone of its commit:
 
@@ -51,6 +53,7 @@ Closed: every target above. `signoff/pending` is empty, so it is not in the repo
 - Synthesis of the same settings gave the engine 16,763 cells on release 1.5's RTL and 16,237 on the patched RTL; only the latter's netlist is compared with the ECO's layout, which keeps release 1.5's cells.
 - The `shift` crossing bound from the core reset synchronizer into the CDC bridge keeps 790.8 ps of 1,250, 229.5 ps less than in release 1.4; not chased.
 - The leakage recovery's error after 20 rounds has not been seen to fire.
+- The derivative is open in the points of `runs/2026-12-23_c4_first_pass.rst`: hold at FF of +3.5 ps (tile) and +2.5 ps (engine), one tile and five engine mutants left as judged equivalent without proof (`runs/2026-12-23_c4_function.rst`), its bump scan's untried phase pairs (`runs/2026-12-23_c4_bump_phases.rst`), no hand-off views checked, and no outline goals in its limits yet.
 - Items carried from earlier releases are listed in `doc/integration.rst` (Known limits).
 
 ## Using the repository
@@ -63,6 +66,7 @@ Closed: every target above. `signoff/pending` is empty, so it is not in the repo
 | `make eco-layout`, `make eco-checks` | release 1.6's ECO on release 1.5's routed engine, and the own checks on it |
 | `make check-spares` | the spare inventory of each routed level |
 | `make unit`, `make chain` | the unit benches; two engines in a row |
+| `make c4-tile-TARGET`, `make c4-engine-TARGET` | a level's target (`all`, `views`, `check`, `equiv` and the rest) on the derivative; `make c4-bench` its 12 engine testbench runs |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 Build results go to `build/`, which is never committed.
