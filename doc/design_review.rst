@@ -316,3 +316,45 @@ The ECO's notes are in ``eco/release_1.6/README.rst``, and its runs in ``runs/20
      - weak
      - CI runs the function groups (lock, design, bench, coverage, mutants) on ``gemm_engine_eco``, whose RTL and bench are the engine's with the patches, in place of the engine's, and lock and design on the engine and on both 900 MHz configurations.
      - CI at release 1.6's commit 3707900, alone on the machine: passed in 864 s, its function groups in 462 s (``runs/runs.rst``).
+
+Derivative plan: the 128-MAC engine in its own outline
+------------------------------------------------------
+
+The derivative hardens release 1.6's function at ``PE_COLS`` = 4 as two new levels, ``gemm_tile_c4`` and ``gemm_engine_c4``, in outlines of their own (8 x 16 array, 512-bit south bus, 16 operand beats a block, 128 MACs a cycle, a 256-byte operand stride), with the engine's clocks, modes and budgets at 800 MHz, while every release 1.x configuration keeps building and signing off.
+One pass hunted failures at limits, errors and mode changes and against the budgets, by reading the plan, the released specification, interface and integration notes, the package constants, the flow scripts and make includes, the sign-off configurations and the bump script; it ran no tool.
+The derivative's runs are ``runs/2026-12-23_c4_trial_synthesis.rst``, ``runs/2026-12-23_level_variables_rebuild.rst``, ``runs/2026-12-23_c4_function.rst``, ``runs/2026-12-23_c4_bump_phases.rst`` and ``runs/2026-12-23_c4_first_pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The flow could not build renamed levels. The tile's view target copied ``gemm_tile.lef`` and ``gemm_tile_*.lib``, ``plan.tcl`` looked for the master ``gemm_tile``, the engine's Liberty library was named ``gemm_engine_<view>``, and the engine's manifest gave version 1.5, both grades and release 1.5's digests and was compared with release 1.2's LEF. Every edit to those shared scripts also changes release 1.5's stage inputs, so make rebuilds it, and release 1.6's ECO stops unless the rebuild still matches its base digest.
+     - serious
+     - Each derivative level has its own configuration and make include (``flow/gemm_tile_c4``, ``flow/gemm_engine_c4``): design name, build folder, core size, tile master, view and library names, version 1.0, 800 MHz only, no compared release and no base digests yet. The shared scripts read the level names from variables whose defaults are the released values (``TILE_NAME``, ``ENGINE_NAME``, ``ENGINE_TILE_MASTER``, ``ENGINE_LIBRARY``, ``ENGINE_VERSION``, ``ENGINE_BASES``, ``ENGINE_COMPARED``, ``GRADES``, ``LAYOUT_CORE_PERIOD``).
+     - ``make handoff`` from a clean clone of commit 9d6faf9, which added the variables, rebuilt release 1.5 to its committed base digests (29,898 and 158,767 instances) and release 1.6's views equal to the release run's but for their commit lines and GDS dates (``runs/2026-12-23_level_variables_rebuild.rst``). The same command at commit f78228a, before the derivative's layouts, passed again with the same base digests and view checks (1,666 s).
+   * - K2
+     - The locked bench is release 1.5's. Its ``STATUS`` compares mask bits 16:0, and the flag's model, the ``ID`` read and the fabric reset's refused start are only in release 1.6's bench patch, so a derivative with ``START_REFUSED`` stuck at 0 would pass all 12 runs.
+     - serious
+     - The derivative's bench is the locked bench, then release 1.6's bench patch, then the derivative's own (``derivative/bench.patch``: the top's name and ``ID``). The tile's bench gets a patch of the same kind (``derivative/tile_bench.patch``: ``Columns`` = 4). The vectors come from the model and the tile case generator at four columns (``--pe-cols 4``), and the released vectors stay as they are.
+     - ``make c4-bench`` passed all 12 runs, both workload runs at 98.39% of the peak rate, and ``make c4-stuck-refused`` failed 6 of 12 runs on a copy with ``START_REFUSED`` stuck at 0 (``core_reset``, ``fabric_reset``, ``reset_outstanding``, ``errors``, ``ahb``, ``stray``). Sign-off's mutants caught 27 of 30 and 18 of 20 in control logic at the engine and 30 of 30 and 19 of 20 at the tile (``runs/2026-12-23_c4_function.rst``).
+   * - K3
+     - The engine's bump model held the release's worst phases. Abutted derivative engines step through the 50 um grid by about 14.4 um in x and 8.9 um in y, so every phase occurs, and the phase moved the released engine's drop by 0.6 to 0.7 points of the 2.5% limit. ``make engine-bumps`` also wrote the file that every release 1.x engine configuration includes.
+     - serious
+     - The worst-phase scan is repeated on the derivative's routed grid with sign-off's own drop check (``scripts/bump_phase_scan.py``), and its phases go to a bump file of the derivative's own, ``signoff/gemm_engine_c4.bumps.toml``, which ``ENGINE_BUMPS`` and ``ENGINE_BUMP_OPTIONS`` in ``flow/gemm_engine_c4/level.mk`` name. ``signoff/gemm_engine.bumps.toml`` is unchanged.
+     - 26 sign-off runs of ``power`` and ``ir`` over the x and y phases of both rails found VDD at (37 + 50i, 47 + 50j) um and VSS at (34.832 + 50i, 17 + 50j) um, 1.71% and 1.77% against the released phases' 1.64% and 1.50%, and a confirm run on the new file gave the same (``runs/2026-12-23_c4_bump_phases.rst``). The engine's whole sign-off on the new file passed with the same two figures (``runs/2026-12-23_c4_first_pass.rst``), and no released bump file or configuration changed, so their record checks are as before.
+   * - K4
+     - Until the outline goals join the locked limits, the only outline check was the 58% ceiling. A derivative tile that kept the released 58.374 x 58.590 um core would pass every check at 46.3%, and the engine built on it would come out at 96,037 um2, not about 81,700.
+     - serious
+     - The derivative's floorplan check also fails a netlist that fills less than 57% of its core (``TILE_MIN_UTILIZATION`` in ``flow/gemm_tile_c4/config.mk``). The core is 52.110 x 52.380 um, 58.0% of the trial netlist, and the engine that ``plan.tcl`` derives from it is 262.656 x 308.880 um (81,129.2 um2). The outline goals join the locked limits at the review after this work.
+     - The floorplan check passed the derivative's placed tile at 58.0% (``make c4-tile-check``), and ``tests/scripts/test_floorplan_ceiling.py`` fails the released core at 46.3% (``runs/2026-12-23_c4_trial_synthesis.rst``).
+   * - K5
+     - CI at release 1.6 took 864 s, 462 s of it in the function groups. The derivative's function groups, its tile through placement, equivalence and two early runs would add about 570 s, about 24 minutes in all.
+     - weak
+     - CI keeps lock, design and bench on every configuration and runs coverage and mutants on the derivative's two configurations, whose RTL is the newest, in place of the ECO's and the released tile's, whose RTL is frozen and whose release runs hold every group.
+     - CI from a clean clone of commit d95e8d3 with an empty HOME, alone on the machine, passed in 846 s, its function groups in 477 s (``runs/runs.rst``).

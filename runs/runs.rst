@@ -594,3 +594,4 @@ At commit 2077cd1, after release 1.4's run (the tile synthesized at the highest 
 At commit 3dff6dc, after release 1.5's run (the spare inventory, scan, base digest and manifest script tests added, and the placed tile carrying its spares), alone on the machine, it passed in 810 s: model tests 18 s, script tests 5 s, unit benches 153 s, two-engine test 35 s, function groups 428 s, tile through placement 54 s, equivalence 8 s, and early runs 106 s. After it only a bad input of one script test (a path in place of the file name that the base digest refuses), an optional list of clusters that the spare inventory writes, and the records changed; ``make script-test`` passed on them, and the inventory passed on the release run's databases.
 At commit 0d32881, the last before this line, alone on the machine, it passed in 840 s: model tests 20 s, script tests 5 s, unit benches 171 s, two-engine test 32 s, function groups 430 s, tile through placement 60 s, equivalence 10 s, and early runs 109 s.
 At commit 3707900, release 1.6's, after its release run and alone on the machine, with sign-off's function groups (bench, coverage, mutants) on the ECO's configuration in place of the engine's and lock and design on the engine and on every 900 MHz configuration, it passed in 864 s: model tests 19 s, script tests 9 s, unit benches 164 s, two-engine test 36 s, function groups 462 s, tile through placement 52 s, equivalence 8 s, and early runs 111 s. Only documents and records changed after it.
+At commit d95e8d3, with coverage and mutants on the derivative's two configurations in place of the ECO's and the released tile's, lock, design and bench on the six released configurations, and the derivative's tile flow, equivalence and early runs side by side with the released ones, alone on a newly set-up machine, it passed in 846 s: model tests 26 s, script tests 8 s, unit benches 142 s, two-engine test 35 s, function groups 477 s, both tiles through placement 50 s, equivalence 7 s, and early runs of both designs 98 s.
