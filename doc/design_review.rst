@@ -101,7 +101,7 @@ Second pass
    * - S5
      - A fabric reset blanks STATUS, so BUSY read 0 while the core still ran a job. A start accepted then was queued behind that job, and the job's own completion never showed as DONE.
      - minor
-     - The slave answers a start with ERROR from a fabric reset until the first snapshot after it has been applied.
+     - The slave answers a start with ERROR from a fabric reset until ``STATUS`` shows the core again, with the first snapshot applied after the reset.
      - The engine's smoke test (``tests/unit/engine``, ``make -C tests/unit/engine``, outside CI) tries a start at the first fabric edge after a fabric reset during a walk and requires ERROR. Bench run ``fabric_reset`` checks that ``STATUS`` shows the running job again within 44 fabric cycles and that the job completes, but it tries no start in that window.
    * - S6
      - A word that arrived after 256 kept words, with a token block smaller than the last kept word's, set ``ERR_ORDER`` as well as ``ERR_OVERFLOW``. The interface specification and the reference model set ``ERR_OVERFLOW`` alone. No case sent an out-of-order word after a full list, so no test showed it.

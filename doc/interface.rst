@@ -57,6 +57,7 @@ Words are numbered in arrival order from 0, counting only the words that are kep
 * The first word is always kept, so a built list holds 1 to 256 entries.
 * Equal token blocks, and the same pair twice, are allowed and make separate blocks.
 
+During the intake, ``BLOCKS`` counts the words kept so far and ``ERR_ORDER`` and ``ERR_OVERFLOW`` are set at the drop; all three are cleared when the intake begins.
 Once the intake ends, ``BLOCKS`` (N) is the number of kept words.
 The row-ordered list holds the kept words sorted by expert, and by arrival within one expert.
 The slot of a word is its position in that list, ``rowptr[e] + j`` for the j-th kept word of expert e, where ``rowptr`` is the exclusive prefix sum of the per-expert counts.
@@ -89,7 +90,8 @@ The walk is done after the south beat of the last token of block N - 1.
 Every west beat that enters the array also leaves on the east port, unchanged and in order.
 When no older beat waits in the engine, the block's weights are loaded and the east side has not stalled, a beat that the west port accepts at clock edge t is presented on the east port from edge t + 2, three cycles after it was first presented on the west port.
 It passes exactly three registers (west, centre and east).
-West beats that arrive while no walk needs them wait in the engine (``west_act_ready`` falls once its input buffer holds four beats).
+West beats that arrive while no walk needs them wait in a four-beat input buffer.
+``west_act_ready`` is high in a cycle only when, after the edge that starts it, at most two beats wait besides one accepted at that edge.
 
 Ports of ``gemm_engine``
 ------------------------
@@ -187,17 +189,17 @@ Only 32-bit accesses (``HSIZE`` = 2) to word addresses are supported.
 An address that is not a multiple of 4 reads as 0 and ignores writes, as an unused offset does.
 ``HTRANS[0]`` is not read, so SEQ is taken as NONSEQ and BUSY as IDLE.
 
-======  =================  ======  ===================================================================================================================
+======  =================  ======  ==========================================================================================================================================================================
 Offset  Name               Access  Contents
-======  =================  ======  ===================================================================================================================
+======  =================  ======  ==========================================================================================================================================================================
 0x000   ``ID``             RO      0x45524703
-0x004   ``CTRL``           RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last accepted start, bit 0 as 0
+0x004   ``CTRL``           RW      write: bit 0 ``START``, bit 1 ``BUILD``, bit 2 ``WALK``, bit 3 ``ORDER``; read: bits 3:1 of the last start accepted since the last fabric reset (0 before any), bit 0 as 0
 0x008   ``STATUS``         RO      see below
 0x010   ``OPBASE_ROW_LO``  RW      operand base for the row-order walk, bits 31:0
 0x014   ``OPBASE_ROW_HI``  RW      bits 39:32 in bits 7:0
 0x018   ``OPBASE_COL_LO``  RW      operand base for the column-order walk, bits 31:0
 0x01C   ``OPBASE_COL_HI``  RW      bits 39:32 in bits 7:0
-======  =================  ======  ===================================================================================================================
+======  =================  ======  ==========================================================================================================================================================================
 
 Other offsets read as 0 and ignore writes.
 Writes to RO registers are ignored with an OKAY response.
@@ -292,11 +294,11 @@ West beats accepted before the reset, and those of the source that are not yet s
 
 ``fabric_rst_n`` low for a ``fabric_clk`` edge resets the fabric domain only.
 It clears the configuration registers and ``STATUS``, ``START_REFUSED`` among them.
-It does not touch a start already taken, nor the configuration captured with it, so a running job goes on with that configuration, and no job starts or stops because of it.
+It does not touch a start accepted before it, whether or not the core has taken it yet, nor the configuration captured with it, so a running job goes on with that configuration, and no job starts or stops because of it.
 Within 40 fabric cycles after ``fabric_rst_n`` rises, ``STATUS`` shows the core again.
 During the reset the slave answers OKAY with no wait state and ignores transfers.
 A transfer whose address phase is at the first ``fabric_clk`` edge after ``fabric_rst_n`` rises is carried out normally.
-From the fabric reset until the first status snapshot taken after it has been applied, when ``STATUS`` shows the core again, a start is answered with ERROR, since the blank ``BUSY`` cannot show a job that is still running.
+From the fabric reset until ``STATUS`` shows the core again, which it does with the first status snapshot applied after the reset (one taken during the reset, or shortly before it, counts), a start is answered with ERROR, since the blank ``BUSY`` cannot show a job that is still running.
 
 Ports of ``gemm_tile``
 ----------------------

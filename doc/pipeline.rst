@@ -127,7 +127,7 @@ List build and walk
 
 The intake registers each assignment word at the pins, decides in the next cycle whether to keep it, and counts it and writes it to the transpose SRAM in the cycle after.
 The scan takes two cycles per expert (128 cycles), and the scatter four cycles per kept word.
-A build of N words therefore ends 128 + 4N cycles after its last word plus a few cycles of hand-over.
+With two cycles of hand-over, the list of N words is valid from the (130 + 4N)th ``core_clk`` edge after the edge that takes the last word, and a walk in the same job has its first operand request sampled with ``op_req_valid`` high at the (137 + 4N)th.
 
 The SRAM entries hold these fields:
 
@@ -148,7 +148,7 @@ Configuration crossing
 
 A start crosses as a toggle of the fabric's request bit, with its configuration held in fabric registers until the core answers.
 The core takes a start only while it is idle, and captures the held configuration in the same cycle as it toggles its acknowledge.
-A fabric reset blanks ``STATUS.BUSY`` while the core may still run a job, so the slave refuses every start from the reset until the first snapshot after it has been applied.
+A fabric reset blanks ``STATUS.BUSY`` while the core may still run a job, so the slave refuses every start from the reset until ``STATUS`` shows the core again, with the first snapshot applied after the reset (one taken during the reset, or shortly before it, counts).
 Without that rule a start written in this window would wait in the bridge and run after the job.
 
 The fabric requests a status snapshot again as soon as the previous one has arrived.

@@ -70,8 +70,8 @@ Throughput
 ----------
 
 With back-to-back blocks of T tokens, block k + 1's bank frees a fixed number of cycles F after block k's first beat enters the array, and block k + 1 needs it T cycles after that beat.
-The reload takes the 20 operand beats, the operand latency L, and the four register stages from the ``op_rsp`` pins to the weight registers.
-No stall occurs while T >= 20 + L + F + 4, which is 86 tokens at L = 40 with F = 22 (the exact figure is derived in ``doc/pipeline.rst``).
+The reload takes the 20 operand beats, the operand latency L, and six cycles: three for the walker to take the block, form its base and issue the first request, and three from the ``op_rsp`` pin register to the first beat.
+No stall occurs while T >= 20 + L + F + 6, which is 86 tokens at L = 40 with F = 20 (the exact figure is derived in ``doc/pipeline.rst``).
 The sustained workload uses 128-token blocks and operand latencies of 8 to 40 cycles, so its steady state has no stalls.
 Fill and drain cost about 90 cycles a walk, so a walk of 40 blocks (5,120 tokens) stays near 98% of the 160 MACs per cycle.
 The testbench's two sustained runs, one for each walk order, print ``FIGURE mac_utilization_pct``, which is 100 x MACs done / (160 x cycles from the walk's first operand request to its last south beat).
