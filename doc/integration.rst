@@ -440,11 +440,12 @@ A fabric reset clears the configuration registers and ``STATUS`` only, and a run
 ``fabric_rst_n`` is timed as an AHB input with the 1,000 ps budget and has no synchronizer.
 
 A core reset must cover every engine of a row together with the source of the row's west stream.
-Every engine of a row must walk at the same time, over lists of the same number of blocks, because each passes the whole west stream east.
-A walk whose east neighbour takes no beats waits until it does, or until a core reset of the row.
 Every one of them must be in reset before any is released.
 An engine reset alone would take the rest of an old block from its western neighbour after the reset, and every block of its next walk would then use the wrong operand.
 The two-engine test shows exactly that in its ``b_alone`` run (``make chain``), and shows a clean walk after a reset of the whole row in ``row_reset``.
+
+Every engine of a row must walk at the same time, over lists of the same number of blocks, because each passes the whole west stream east.
+A walk whose east neighbour takes no beats waits until it does, or until a core reset of the row.
 
 Scan
 ----
